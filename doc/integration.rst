@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+The cluster is delivered as one hard block, ``sju_cluster``, with the eight ``sju_tile`` instances and sixteen SRAM macros inside it. The chip places it twelve times. Its function, clocks and sizes are given in the Sumner-SJU specification, and its ports and registers in the Sumner-SJU interface.
+
+Hand-off views
+--------------
+
+.. list-table:: Views
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - the routed top with the tile layout merged in. The SRAM macros are the kit's abstract ``fakeram_256x128`` and carry their outline and pins only, so the chip's own SRAM layout must be merged in their place
+   * - LEF
+     - the abstract of ``sju_cluster``: outline, signal pins on their edges, supply pins, and blockages on M1 to M7
+   * - Liberty
+     - one timing view per corner, SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold, made from the routed block with the same constraints as sign-off
+   * - netlist
+     - the final Verilog netlist of the top and of the tile, with scan chains stitched
+   * - SPEF
+     - parasitics of the top and of the tile, per corner
+   * - SDC
+     - one constraint file per mode: ``func``, ``shift``, ``capture`` and ``mbist``
+   * - scan
+     - the definition of every chain, with its ports, phase and length
+
+The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
+
+Clocks
+------
+
+``clk`` is the core clock, 714 ps at the SS corner. ``cfg_clk`` is generated inside the block from ``clk`` and leaves on the output port of that name. The AXI4-Lite master must run on that port's clock, or on its phase at the boundary. No other clock of the chip may drive the AXI4-Lite port.
+
+The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
+
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, the first shift phase pulses only once ``test_mode`` has passed its two-register synchronizer and the phase counter has started, so the tester must run ``scan_clk`` for a few reference cycles before the first shift pulse counts. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period.
+
+Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is started over AXI4-Lite.
+
+Reset sequencing
+----------------
+
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. Each must be held low with its clock running for long enough to pass its synchronizer and reach every register. That is at least four rising edges of ``clk`` for ``rst_n``, one more than its synchronizer and the register that carries it to the tiles, and at least three rising edges of ``cfg_clk`` for ``cfg_rst_n``. ``cfg_clk`` runs while ``rst_n`` is low. The two resets may be released in either order.
+
+A typical start-up is:
+
+#. Start ``clk`` with ``test_mode``, ``scan_en`` and ``scan_clk`` low, and hold both resets low.
+#. Release both resets. The ports open two clock edges after the logic behind them leaves reset.
+#. Write ``FOLLOWER_COUNT`` and, where lanes are not all used, ``LANE_ENABLE``.
+#. Run BIST if wanted. It leaves every word at 0.
+#. Fill the follower array through the fill port.
+#. Send leader streams.
+
+Either reset may be applied alone at any later time. The outcome at the ports is given in the Sumner-SJU interface, section Reset at the ports. After a core reset that interrupted a fill or a BIST run, the array must be filled again.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with no power switch and no retention. Supply enters from bumps at 50 um pitch that alternate VDD and VSS along each row, through straps on M9 and M8. The block's supply pins are its M9 straps under the bumps. M7 straps carry the supply over the tiles to the tiles' M6 supply pins, and the SRAM macros take theirs on M4. The static IR budget of the block is 1.6% in the top and 0.8% in the tile at the peak workload, measured from the bumps. The chip's own drop to the bumps is outside these figures.
+
+Port edges
+----------
+
+.. list-table:: Edges
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Edge
+     - Ports
+     - Faces
+   * - west
+     - ``leader_*``, ``fill_*``
+     - memory
+   * - east
+     - ``tuple_*``
+     - the MAC array
+   * - north
+     - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, and ``clk`` and ``rst_n`` at the centre
+     - configuration and test
+   * - south
+     - none
+     -
+
+The input and output delays that the block is closed against are given in the Sumner-SJU specification, section Sizes and margins. The chip's paths to and from these ports must fit in the rest of the cycle.

@@ -1,0 +1,439 @@
+Sumner-SJU interface
+====================
+
+This is what a user of ``sju_cluster`` and of ``sju_tile`` sees at their ports and registers. The function behind the ports, the forward-only search and the tuple formats are defined in the Sumner-SJU specification, section Function.
+
+Handshake
+---------
+
+Every data port is a valid/ready port. A transfer takes place at a rising edge of the port's clock at which valid and ready are both high.
+
+* A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs and relies on it at its inputs.
+* Valid never waits for ready. Ready may wait for valid.
+* Every ``ready`` and ``valid`` output of the cluster and of the tile is driven from a register, and is forced low by the asynchronously asserted reset of its domain.
+* The leader port has one handshake per slot. The tuple port has one ``tuple_ready`` for all sixteen slots, and a beat moves every slot whose ``tuple_valid`` is high at that edge. A slot whose record has not yet moved keeps it, and other slots may become valid meanwhile.
+
+Cluster ports
+-------------
+
+Leader, fill and tuple ports are on ``clk``. Slot *i* of the leader and tuple ports belongs to lane *i* and occupies data bits [32\ *i*\ +31:32\ *i*] and bit *i* of the one-bit-per-slot signals.
+
+.. list-table:: ``sju_cluster`` data ports
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``leader_valid``
+     - in
+     - 16
+     - ``clk``
+     - a leader is offered in the slot
+   * - ``leader_ready``
+     - out
+     - 16
+     - ``clk``
+     - the slot takes a leader
+   * - ``leader_data``
+     - in
+     - 512
+     - ``clk``
+     - leader coordinate per slot
+   * - ``leader_last``
+     - in
+     - 16
+     - ``clk``
+     - the leader is the last of its stream
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - a fill beat is offered
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - the fill unit takes a beat, only while the load interlock grants a fill
+   * - ``fill_data``
+     - in
+     - 256
+     - ``clk``
+     - two follower lines, line 2\ *k* in bits 127:0 and line 2\ *k*\ +1 in bits 255:128
+   * - ``fill_last``
+     - in
+     - 1
+     - ``clk``
+     - the beat is the last of the fill
+   * - ``tuple_valid``
+     - out
+     - 16
+     - ``clk``
+     - the slot holds a record
+   * - ``tuple_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes every valid slot
+   * - ``tuple_data``
+     - out
+     - 512
+     - ``clk``
+     - one record per slot
+   * - ``tuple_last``
+     - out
+     - 16
+     - ``clk``
+     - the slot's record is an end record
+
+.. list-table:: ``sju_cluster`` configuration, clock, reset and test ports
+   :header-rows: 1
+   :widths: 20 8 8 14 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - write byte address
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - write address handshake
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``cfg_clk``
+     - byte strobes
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - write data handshake
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - write response, 00 OKAY or 10 SLVERR
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - write response handshake
+   * - ``axi_araddr``
+     - in
+     - 12
+     - ``cfg_clk``
+     - read byte address
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1, 1
+     - ``cfg_clk``
+     - read address handshake
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - read response, 00 OKAY or 10 SLVERR
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1, 1
+     - ``cfg_clk``
+     - read data handshake
+   * - ``cfg_clk``
+     - out
+     - 1
+     - (is a clock)
+     - ``clk`` divided by 2, the clock of the AXI4-Lite port
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - configuration domain reset, active low
+   * - ``clk``
+     - in
+     - 1
+     - (is a clock)
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     - (is a clock)
+     - shift reference, used only while ``test_mode`` is high
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift phases
+     - 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 36
+     - shift phase of the chain
+     - chain inputs, bit 4\ *t*\ +\ *c* for chain *c* of tile *t* and bit 32+\ *k* for the top's chain on phase *k*
+   * - ``scan_out``
+     - out
+     - 36
+     - shift phase of the chain
+     - chain outputs, numbered as ``scan_in``
+
+The AXI4-Lite master must be clocked by the cluster's ``cfg_clk`` output, which carries the configuration clock, or by its phase, to the boundary.
+
+Tile ports
+----------
+
+Every tile port is on the tile's spine edge and every one except the scan ports is registered inside the tile. Lane *l* of the tile (0 or 1) uses bit *l* of the per-lane signals and bits [32\ *l*\ +31:32\ *l*] of the data. In the tile, ``clk`` is the clock of every port.
+
+.. list-table:: ``sju_tile`` ports
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the tile's clock group, ``clk`` in ``func`` and one shift phase in the test modes
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from a top register, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static in a mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - chains of the tile
+   * - ``clear``
+     - in
+     - 1
+     - level. While it is high every lane empties its window, reorder buffer and prefetched lines. The top raises it only while every lane is idle, and the lanes fetch lines 0 to 3 after it falls
+   * - ``leader_valid``, ``leader_ready``
+     - in, out
+     - 2, 2
+     - leader handshake per lane
+   * - ``leader_data``
+     - in
+     - 64
+     - leader coordinate per lane
+   * - ``leader_last``
+     - in
+     - 2
+     - last leader of a stream
+   * - ``tuple_valid``, ``tuple_ready``
+     - out, in
+     - 2, 2
+     - record handshake per lane
+   * - ``tuple_data``
+     - out
+     - 64
+     - record per lane
+   * - ``tuple_last``
+     - out
+     - 2
+     - the record is an end record
+   * - ``req_valid``
+     - out
+     - 1
+     - a line request, at most one per cycle
+   * - ``req_bank``
+     - out
+     - 4
+     - line index mod 16
+   * - ``req_row``
+     - out
+     - 8
+     - line index div 16
+   * - ``req_tag``
+     - out
+     - 5
+     - {lane, reorder entry}
+   * - ``req_credit``
+     - in
+     - 16
+     - one-cycle pulse per bank, that bank has taken this tile's slot
+   * - ``ret_valid``
+     - in
+     - 1
+     - a line returns. The tile never refuses it
+   * - ``ret_tag``
+     - in
+     - 5
+     - the request's tag
+   * - ``ret_data``
+     - in
+     - 128
+     - the line
+   * - ``cfg_follower_count``
+     - in
+     - 15
+     - follower count
+   * - ``cfg_lane_enable``
+     - in
+     - 2
+     - lane enable per lane
+   * - ``lane_busy``
+     - out
+     - 2
+     - the lane has an open stream, a leader or record anywhere in the tile, or a requested line that has not returned
+
+At the tile boundary, valid, data, last and ready are each driven from a register on its own side, and the receiving side qualifies its capture with its own ready register. The request port has no ready signal. The tile holds one credit per bank, spends it at issue and sends a request only to a bank whose credit it holds.
+
+Registers
+---------
+
+The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit data. Bits not listed read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 9 17 14 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x534A5501
+     - identification
+   * - 0x004
+     - ``LANE_ENABLE``
+     - RW
+     - 0x0000FFFF
+     - [15:0] enable of lane *i* in bit *i*
+   * - 0x008
+     - ``FOLLOWER_COUNT``
+     - RW
+     - 0
+     - [14:0] follower count. A write above 16,384 sets 16,384
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - [15:0] lane busy, [16] load pending, [17] fill active, [18] BIST running, [19] a stream is open
+   * - 0x010
+     - ``BIST_CONTROL``
+     - W1S
+     - 0
+     - [0] start. Reads 0
+   * - 0x014
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] done, [1] fail, [2] running, [31:16] fail flag of bank *b* in bit 16+\ *b*
+   * - 0x018
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - [3:0] first failing bank, [11:4] its address, [14:12] its March element (0 to 5), [15] valid
+   * - 0x020
+     - ``LEADER_COUNT``
+     - RO, write clears
+     - 0
+     - leaders taken at the leader port
+   * - 0x024
+     - ``TUPLE_COUNT``
+     - RO, write clears
+     - 0
+     - hit records sent at the tuple port
+   * - 0x028
+     - ``END_COUNT``
+     - RO, write clears
+     - 0
+     - end records sent at the tuple port
+   * - 0x02C
+     - ``REQUEST_COUNT``
+     - RO, write clears
+     - 0
+     - line requests from all tiles
+
+A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and at most one write and one read are outstanding.
+
+Meeting requests
+----------------
+
+Where two requests meet on one address or resource, the outcome is as below. Where the table says the order is free, a testbench must accept either order.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - AXI read and write to one register in one cycle
+     - the read returns the value before the write
+   * - write to ``FOLLOWER_COUNT`` or ``LANE_ENABLE`` and a stream in progress
+     - the stream keeps the values latched at its first leader. A stream whose first leader is taken after the write response uses the new value. For a first leader taken while the write is in flight the order is free
+   * - both lanes of a tile request in one cycle
+     - one is sent and the other follows in the next cycle. The lanes alternate
+   * - two tiles request one bank
+     - each request waits in its own slot, and the bank's round-robin arbiter takes one slot per cycle. Which tile is served first is free. Every request is served within eight grants of the bank, not counting cycles in which the bank's queue is full
+   * - two banks return to one tile in one cycle
+     - the tile's return arbiter takes one, and the other line waits in its bank's read data queue. The order in which lines reach a lane is free, and the reorder buffer restores request order
+   * - fill offered during a join
+     - the load becomes pending, slots without an open stream refuse new leaders, open streams run to their end records, and the fill is then taken. No leader is taken from the first fill beat until ``fill_last`` has been written
+   * - fill offered in the same cycle as a stream's first leader
+     - the leader is taken and opens its stream, because the fill is seen only one cycle later. The stream runs to its end against the old array, and the fill is taken afterwards
+   * - BIST start during a join
+     - as a fill offered during a join. Every ``leader_ready`` stays low for the whole run
+   * - fill and BIST start pending in one cycle
+     - the fill runs first
+   * - records of different lanes
+     - order free, slot by slot
+   * - records of one lane
+     - fixed, with hits in leader order, then the stream's end record, then the next stream's records
+
+Reset at the ports
+------------------
+
+A reset of either domain may be asserted at any time, also in mid-traffic. From the edge at which it is asserted, the domain's ports refuse every transfer. They stay closed until two edges of the domain's clock after its logic leaves reset.
+
+.. list-table:: Ports during a reset of one domain
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Outputs forced low while asserted
+     - Afterwards
+   * - ``rst_n``
+     - ``leader_ready``, ``fill_ready``, ``tuple_valid``
+     - leaders and records in flight are lost, lanes hold no open stream and the counters read 0. Each lane fetches lines 0 to 3 before its first stream. The AXI4-Lite port works throughout, and the registers keep their values
+   * - ``cfg_rst_n``
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
+     - a write or read that was in flight has no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values

@@ -1,0 +1,563 @@
+Sumner-SJU specification
+========================
+
+Sumner-SJU is the sparse stream join cluster of the sparse attention and convolution accelerator. It intersects sorted streams of 32-bit leader coordinates with one shared array of sorted 32-bit follower coordinates, and reports every match as a tuple that holds the leader's index in its stream and the follower's index in the array. The cluster has sixteen join lanes, two in each of eight join tiles, around a top level that keeps the follower array in sixteen SRAM banks. A lane resolves one leader per cycle while the leader's match lies in the lane's window, so the cluster resolves 16 leaders per cycle. At 4 bytes a leader and a 714 ps cycle (1.4 GHz) that is 89.6 GB/s, the rate of two HBM4 pseudo-channels at 11.2 Gb/s, which is what sets the clock. The chip holds twelve clusters. The design is written in SystemVerilog and implemented in ASAP7.
+
+Function
+--------
+
+Streams
+~~~~~~~
+
+Lane *i* (0 to 15) owns slot *i* of the leader port and slot *i* of the tuple port, and sits in tile *i*/2 as that tile's lane *i* mod 2. A stream is a sequence of leaders in one slot, ended by the leader that carries ``leader_last``, so a stream has at least one leader. The leaders of a stream are numbered from 0 in the order in which they are taken. This number is the leader index, kept modulo 2\ :sup:`18`.
+
+For every stream a lane sends its hit tuples in leader order and then one end record, all in its own tuple slot. A slot carries one 32-bit record per beat.
+
+.. list-table:: Tuple slot formats
+   :header-rows: 1
+   :widths: 18 12 35 35
+
+   * - Record
+     - ``tuple_last``
+     - Bits 31:14
+     - Bits 13:0
+   * - hit
+     - 0
+     - leader index
+     - follower index
+   * - end record
+     - 1
+     - number of leaders in the stream, modulo 2\ :sup:`18`
+     - 0
+
+Follower array
+~~~~~~~~~~~~~~
+
+The array holds follower coordinates *f*\ [*i*] for follower index *i* from 0 to 16,383. Follower line *n* (0 to 4,095) holds *f*\ [4\ *n*] to *f*\ [4\ *n*\ +3], with coordinate *k* of the line in bits [32\ *k*\ +31:32\ *k*] of the 128-bit line. The array is written through the fill port and is kept across streams.
+
+The follower count *C* (0 to 16,384) is set in the register ``FOLLOWER_COUNT``. Entry *i* is valid when *i* < *C*. An invalid entry never matches and compares as larger than any coordinate. Validity is carried as a bit per entry, not as a padding value, because a padding value of 0xFFFFFFFF would match a leader of 0xFFFFFFFF.
+
+Forward-only search
+~~~~~~~~~~~~~~~~~~~
+
+A lane computes exactly the following for each stream. The leaders are *x*\ :sub:`0` to *x*\ :sub:`m-1`, and *C* and the lane enable *E* are the values latched when *x*\ :sub:`0` reaches the lane. The position *P* is a line index.
+
+.. code-block:: text
+
+   P = 0
+   for j = 0 .. m-1
+       L = the least n with P <= n <= 4095 such that 4n+3 >= C or f[4n+3] >= x[j],
+           or 4095 if there is none
+       P = L
+       if E = 1 and some k in 0..3 has 4L+k < C and f[4L+k] = x[j]
+           send the hit {j mod 2^18, 4L+k} for the least such k
+   send the end record {m mod 2^18, 0}
+
+For strictly increasing leaders and followers this is the sorted intersection, so every coordinate present in both is reported once, in leader order. For other input the result is still this definition and nothing else. The position never moves back, so a leader that is smaller than an earlier one is compared only with line *P* and the lines after it, and the hardware masks window lines below *P* to keep to that.
+
+Lane enable and latched values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit *i* of ``LANE_ENABLE`` enables lane *i*. A lane latches the follower count and its enable when the first leader of a stream reaches it, and holds both until it sends that stream's end record. Register writes therefore never change a stream in progress. A lane whose latched enable is 0 takes and discards every leader of the stream, requests no line for it, sends no hit and still sends the end record with the leaders counted. The only lines such a lane requests are lines 0 to 3 for the stream that follows, as every lane does (see Reorder buffer below).
+
+Units and levels
+----------------
+
+The design has two levels. The tile ``sju_tile`` is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Tiles 0 to 3 form the upper row from west to east and tiles 4 to 7 the lower row, mirrored about the X axis, so tiles *k* and *k*\ +4 share column *k*. The top ``sju_cluster`` holds the tiles, the sixteen SRAM macros and the shared logic. The cell figures are the plan's estimates, to be replaced by the first synthesis.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 8 52 16
+
+   * - Unit
+     - Level
+     - Function
+     - Cells (estimate)
+   * - ``sju_lane`` (2 per tile)
+     - tile
+     - leader FIFO, 16-entry window with four probe ports, compare-and-advance, gallop control, 12-entry reorder buffer, tuple FIFO
+     - 16,500 each
+   * - request merge and return steering
+     - tile
+     - merges the two lanes' requests onto the tile's request port, holds one credit per bank, steers returned lines to a lane's reorder buffer by tag
+     - 3,000
+   * - ``sju_bank`` (16)
+     - top
+     - one SRAM behind ``sju_sram_256x128``, eight request slots, round-robin arbiter, two-entry read data queue, BIST compare
+     - 1,000 each
+   * - return crossbar
+     - top
+     - per tile, a return arbiter over the sixteen banks and a registered-select line choice split into west and east halves
+     - 9,000
+   * - ``sju_leader_dist``
+     - top
+     - leader port registers, one slot per lane, flow control to each lane
+     - 4,000
+   * - fill unit
+     - top
+     - fill port registers, writes two lines per beat into the banks
+     - 1,500
+   * - ``sju_tuple_collect``
+     - top
+     - gathers the sixteen lanes' records into the tuple port
+     - 5,000
+   * - ``sju_axi_regs``
+     - top
+     - AXI4-Lite configuration, status, counters and BIST results, on ``cfg_clk``
+     - 2,000
+   * - ``sju_bist``
+     - top
+     - March C- on all sixteen banks in parallel
+     - 1,500
+   * - ``sju_clock_reset`` and ``sju_interlock``
+     - top
+     - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock
+     - 600
+
+The banks, the return crossbar and the fill unit form ``sju_memory``. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
+
+Lane operation
+--------------
+
+Window and probes
+~~~~~~~~~~~~~~~~~
+
+A lane holds a window of 16 follower entries, four lines of four, whose base is a line index. Each cycle the lane compares the leader at the head of its leader FIFO with the window. Four range probes compare the leader with entry 3 of each window line and pick the first line at or after *P* whose entry 3 is invalid or not smaller than the leader. Four equality probes then compare the leader with that line's four entries through the window's four read ports. A hit writes a tuple into the lane's tuple FIFO. Either way the leader is resolved and the next leader comes to the head in the following cycle. This compare-and-advance step closes in one cycle and is the tile's critical path. A leader whose line lies beyond the window waits at the head, and the lane slides, prefetches or gallops.
+
+Slide and prefetch
+~~~~~~~~~~~~~~~~~~
+
+The window slides forward by one line in the same cycle as a compare when the leader has passed the window's first line and the line after the window is present in the reorder buffer. The lane keeps requesting the lines that follow the window into its reorder buffer, so a stream whose followers are about as dense as its leaders runs without a stall.
+
+Gallop
+~~~~~~
+
+When the leader lies beyond every line that the lane holds or has requested, the lane gallops. It issues rounds of four line requests at growing distances ahead of the window, keeps the last line whose first entry does not exceed the leader, narrows the interval with further rounds of four, and then loads the window at the line found. Distances that are multiples of 16 lines fall in one bank, so the probe distances are chosen to spread over banks. Lines that the gallop no longer needs are dropped as described below.
+
+Lines beyond the array
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane keeps a 13-bit line index. A line whose first entry is at or beyond the latched count, or whose index is 4,096 or more, is never requested. The lane forms it locally with every entry invalid. Every line that has at least one valid entry is requested, and its invalid entries are masked at compare time. No request can therefore alias onto row 0 of a bank.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Lines return out of order under bank conflicts, so each lane keeps a reorder buffer of twelve 128-bit entries. The tag of a request is {lane, entry} and comes back with the line.
+
+* Entries 0 to 7 serve the current stream, for prefetch and gallop. An entry is allocated when its request is issued, filled when its line returns and freed in request order when its line enters the window.
+* An entry whose line a gallop or the end of a stream no longer needs is marked to be dropped. It is freed only after its line has returned, so a late line never fills an entry that a new request has taken.
+* Entries 8 to 11 are reserved for lines 0 to 3 of the next stream. They are requested as soon as the current stream's ``leader_last`` has entered the leader FIFO, and after reset and after ``clear`` falls for the first stream. The four lines enter the window together when the next stream's first leader has been taken and all four have returned, and the entries are freed then.
+* Lines 0 to 3 are always requested, whatever the count. Their validity is applied at compare time with the count latched at the next stream's first leader, so a count written between streams takes effect.
+* A lane never issues a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
+
+Because the next stream has entries of its own, its prefetch never takes an entry that the current stream needs to finish. Back-to-back streams then start without a full miss.
+
+Tile request port
+~~~~~~~~~~~~~~~~~
+
+A tile sends at most one line request per cycle and alternates between its lanes when both have one. It keeps one credit per bank, spends it when it issues a request to that bank and gets it back with the bank's ``req_credit`` pulse. It sends a request only to a bank whose credit it holds, so each bank holds at most one request per tile. Returned lines are steered to the lane named in the tag and written into the entry named in it.
+
+Memory and crossbar
+-------------------
+
+Line interleave
+~~~~~~~~~~~~~~~
+
+Follower line *n* lies in bank *n* mod 16 at row *n* div 16. Sixteen banks of 256 rows hold the 4,096 lines. Each bank is one ``fakeram_256x128`` macro behind the wrapper ``sju_sram_256x128``. The kit's behavioural model ORs written data into the old word, so simulation uses the project's own model of the macro, which overwrites.
+
+Requests, credits and returns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one request slot per tile and a round-robin arbiter that takes one slot per cycle. Taking a slot sends a one-cycle ``req_credit`` pulse to its tile. Each bank has a two-entry read data queue. The arbiter grants only when registered state (queue occupancy, the read in flight and the registered return grant) shows that an entry will be free when the data arrives. A line that waits for its tile's return port is therefore never overwritten, and no stall has to cross the spine within a cycle.
+
+Each tile has a round-robin return arbiter over the sixteen banks. It is told one cycle ahead which banks will hold data for the tile, so the line select is driven from a register. The select is split into a west half (banks 0 to 7) and an east half (banks 8 to 15), each a registered 8:1 choice, and a final 2:1 choice at the tile, so each tile's return bus carries one line across the middle of the spine. The return arbiter's registered grant pops the bank's queue.
+
+Miss latency
+~~~~~~~~~~~~
+
+A line miss that meets no other request at its bank or at its tile's request and return ports is compared seven cycles after the miss. Each stage below takes one cycle, and the stages are fixed, because none can be added within the 7-cycle bound. At the memory's boundary a request seen in cycle *N* returns in cycle *N*\ +3.
+
+.. list-table:: Uncontended miss
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - the compare finds the miss and the request is written into the tile's request port register
+     - tile
+   * - 1
+     - the request crosses the spine into the bank's slot register
+     - top
+   * - 2
+     - the bank arbiter grants, and the address and enable are registered into the SRAM
+     - top
+   * - 3
+     - the SRAM read lands in the read data queue, and the return grant is registered
+     - top
+   * - 4
+     - the return select crosses the spine into the tile's return port register
+     - top
+   * - 5
+     - the line is written into the reorder buffer
+     - tile
+   * - 6
+     - the line enters the window
+     - tile
+   * - 7
+     - the compare uses the new line
+     - tile
+
+Contention adds waiting cycles at three places: the tile's request port when both lanes miss in one cycle, a bank's arbiter when several tiles hold requests in its slots, and a tile's return port when several banks hold data for it. The testbench reports the uncontended and the contended latency.
+
+Fill
+~~~~
+
+The fill port writes two lines per beat. Beat *k*, counted from the first beat after the fill is granted, writes ``fill_data[127:0]`` as line 2\ *k* and ``fill_data[255:128]`` as line 2\ *k*\ +1, that is banks 2\ *k* mod 16 and 2\ *k*\ +1 mod 16 at row 2\ *k* div 16. A full array takes 2,048 beats, and a longer fill wraps to line 0. The beat that carries ``fill_last`` ends the fill. Lines that a fill does not reach keep their contents. Fill data reach the SRAM through the bank's own input path, so every SRAM input has one driver.
+
+Load interlock
+~~~~~~~~~~~~~~
+
+One interlock in the top orders fills, BIST runs and joins, so that no lane ever compares against a half-written or stale array. A stream counts as open from the handshake of its first leader at the top's leader port until its end record has left the top's tuple port.
+
+#. A fill offered at the fill port, or a BIST start, makes a load pending. From then on a slot with no open stream has ``leader_ready`` low, and open streams run to their end.
+#. When no stream is open, no lane is busy and the memory is idle, for four consecutive cycles, the interlock asserts ``clear`` to every tile. Every lane empties its window, its reorder buffer and its prefetched lines.
+#. The interlock then grants the fill (``fill_ready`` may rise) until the ``fill_last`` beat has been written, or runs BIST until it is done. Every ``leader_ready`` stays low throughout.
+#. ``clear`` falls, the lanes fetch lines 0 to 3 again, and the leader slots open.
+
+A fill has priority over a BIST start when both become pending in one cycle. A fill and a leader are never taken on one edge.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 40 12 28
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk``
+     - input port
+     - 714 ps
+     - every register and SRAM in functional and BIST operation
+   * - ``cfg_clk``
+     - ``clk`` divided by 2 in the clock unit, created on the clock buffer after the divider register
+     - 1,428 ps
+     - the AXI4-Lite registers, and the output port ``cfg_clk``
+   * - ``scan_clk``
+     - test port, the 1 GHz shift reference
+     - 1.0 ns
+     - the scan phase generator only
+   * - ``shift_clk0`` to ``shift_clk3``
+     - four clock gates on ``scan_clk``, enabled in turn by a two-bit Johnson counter
+     - 4.0 ns, rising at 0, 1, 2 and 3 ns
+     - phase *k* clocks tiles *k* and *k*\ +4 and the top registers of phase *k*, in shift and capture
+
+``cfg_clk`` is synchronous to ``clk``, so paths between the two domains are timed and carry no synchronizer. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers a named phase in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low, when both inputs of every mux are low, so no switch makes an edge.
+
+The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously. Each domain has two synchronizers on its own clock:
+
+* A two-register synchronizer with asynchronous clear gives ``port_enable``. It falls as soon as the reset is asserted and rises two edges after the logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
+* A plain two-register synchronizer gives the logic reset, with both edges synchronized. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
+
+Tile *t* receives its reset from a top register clocked by group *t* mod 4.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 32 22 32
+
+   * - Reset
+     - Cleared
+     - Ports closed
+     - Kept
+   * - ``rst_n``
+     - lanes, tiles, the banks' slots and queues, the interlock, the BIST controller and its results, the counters
+     - leader, fill and tuple
+     - the AXI4-Lite registers, ``cfg_clk`` and the array contents in the SRAMs
+   * - ``cfg_rst_n``
+     - ``LANE_ENABLE`` and ``FOLLOWER_COUNT``, to their reset values
+     - AXI4-Lite
+     - the core and every open stream, whose lanes hold their latched count and enable
+
+A core reset in the middle of a fill leaves the array partly written. A lane's first stream after a core reset sees whatever the array then holds, so the array must be filled again after a reset that interrupted a fill or a BIST run.
+
+Modes
+~~~~~
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Register clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` and ``cfg_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``shift_clk0`` to ``shift_clk3``
+   * - ``capture``
+     - 1
+     - 0
+     - ``shift_clk0`` to ``shift_clk3``, one pulse per phase
+   * - ``mbist``
+     - 0
+     - 0
+     - ``clk``, with BIST owning the SRAM inputs
+
+The tile has the modes ``func``, ``shift`` and ``capture``. Its ``clk`` pin carries ``clk`` in ``func`` and one 4.0 ns shift phase in the test modes. Every clock is created in every mode's constraints, since every source is present in the netlist.
+
+Test
+----
+
+Scan
+~~~~
+
+Every register is a scan register except the reset synchronizers, the ``cfg_clk`` divider, the ``test_mode`` synchronizer and the scan phase generator. A tile has four chains that enter and leave on its spine edge, and each is brought to its own pair of top ports. The top's own registers form four further chains, one per phase. No chain crosses phases or the tile boundary, so no shift path spans a phase offset, and chains are balanced within 5% at each level.
+
+.. list-table:: Chain ports
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chain
+   * - 4\ *t* + *c* (0 to 31)
+     - chain *c* of tile *t*, on phase *t* mod 4
+   * - 32 + *k* (32 to 35)
+     - the top's chain on phase *k*
+
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers take the phase of their lane's tile, and a bank's registers that of its column. The fill and AXI registers, which serve no tile, are split across the phases so that the four top chains match within 5%. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+
+In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all sixteen banks in parallel, over rows 0 to 255 with all-0 and all-1 words. The elements are numbered as below.
+
+.. list-table:: March C- elements
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Element
+     - Address order
+     - Operations
+   * - 0
+     - either (up)
+     - w0
+   * - 1
+     - up
+     - r0, w1
+   * - 2
+     - up
+     - r1, w0
+   * - 3
+     - down
+     - r0, w1
+   * - 4
+     - down
+     - r1, w0
+   * - 5
+     - either (up)
+     - r0
+
+A run is started by a write to ``BIST_CONTROL`` through the load interlock. It records a fail flag per bank and the first failing bank, address and element. When several banks fail in one cycle the lowest bank number is recorded. The banks have no spares, so there is no repair. A run leaves every word at 0, so the array must be filled after BIST.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 3:2. The two tile rows lie on either side of a spine that runs from west to east, with the lower row mirrored, and every tile has all of its pins on the edge that faces the spine. The sixteen SRAMs stand upright in the middle of the spine in eight mirrored pairs. The pins of each pair face a shared channel that holds those two banks' logic. Two pairs lie in each tile column, so banks 4\ *k* to 4\ *k*\ +3 sit between tiles *k* and *k*\ +4. The bands above and below the SRAM row carry the return, request, leader, tuple and fill buses, on M4 and M6 beside the macros and on M6 over them, since the macros block M1 to M4.
+
+The west end holds the leader and fill registers and the distributor, facing memory. The east end holds the tuple collector, facing the MAC array. The north centre, between tile columns 1 and 2, holds the clock and reset unit, the test control and the AXI registers. The leader and fill ports are on the west edge, the tuple port on the east edge, and the configuration, clock, reset and test ports on the north edge.
+
+The tiles use M1 to M6 and the top M1 to M7. The sizes are derived under Sizes and margins, and are recomputed from the first synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
+
+Power
+-----
+
+Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins.
+
+Static IR drop is held to 3% per rail at 1.25 times the peak functional workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. The tile's drop adds to the top's drop at the tile's pins, so the budget is shared between the levels.
+
+.. list-table:: Static IR budget at the workload
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Drop per rail
+     - Reason for the share
+   * - ``sju_tile``
+     - 0.8%
+     - current spreads from M6 pins over 88 um
+   * - ``sju_cluster``
+     - 1.6%
+     - the cluster's whole current, the SRAMs included, flows from the bumps through M9 to M7
+   * - sum
+     - 2.4%
+     -
+
+The SRAMs are taken at 3 mW each when read every cycle, 48 mW for the sixteen. This figure rests on the abstract SRAM model and is an estimate. The same limit holds in shift at 1.25 times the shift power with half the registers toggling, and the project's own script computes that case from the same bump sources.
+
+Sizes and margins
+-----------------
+
+The figures in this section are derived from the plan's estimates and the kit's views. Each is replaced by the figure of a run once one exists.
+
+Tile
+~~~~
+
+.. list-table:: Tile size (plan estimate)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Figure
+     - Derivation
+   * - cell area
+     - about 5,500 um\ :sup:`2`
+     - 38,000 cells at an average of 0.145 um\ :sup:`2`
+   * - tile area
+     - about 7,640 um\ :sup:`2`
+     - cell area at 72% utilization
+   * - tile side
+     - 88 um
+     - square root of the tile area, rounded up
+   * - tile pins
+     - 340
+     - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
+
+Spine and die
+~~~~~~~~~~~~~
+
+About 2,200 wires cross the spine's middle, the vertical cut between tile columns 1 and 2. The largest share is the return buses, one line per tile because the select is split at the middle.
+
+.. list-table:: Wires across the middle cut
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Bus
+     - Wires
+     - Count
+   * - return (data, tag, valid), one per tile
+     - 1,072
+     - 8 x 134
+   * - leader slots of the four east tiles
+     - 280
+     - 4 x 70
+   * - tuple slots of the four west tiles
+     - 280
+     - 4 x 70
+   * - fill data, valid and last to the east banks
+     - 258
+     - 256 + 2
+   * - requests, every tile to the far half
+     - 144
+     - 8 x 18
+   * - credits from the far half
+     - 64
+     - 8 x 8
+   * - configuration, clear, BIST and control
+     - about 100
+     -
+   * - total
+     - about 2,200
+     -
+
+The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal layers that cross the cut are M4 (48 nm pitch) in the two bands and M6 (64 nm pitch) over the whole spine, less its straps. With the router's 25% track reduction, the spine holds the cut when each band is at least 30 um, with 3 um of keep-out at each macro edge. The M6 straps are taken to use a fifth of the M6 tracks until the power grid is drawn.
+
+.. list-table:: Outline (plan estimate)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Figure
+     - Derivation
+   * - spine height
+     - 150 um
+     - 84 um macros, two 30 um bands, 6 um of keep-out
+   * - spine tracks at the cut
+     - about 2,340
+     - 0.75 x (0.8 x 150 um / 64 nm + 60 um / 48 nm)
+   * - column pitch
+     - 98 um
+     - 88 um tile and a 10 um channel
+   * - bank channel
+     - about 15 um
+     - a column pitch less four 16.72 um macros, shared by two pairs
+   * - die width
+     - about 490 um
+     - four columns (382 um) and about 54 um at each end
+   * - die height
+     - about 326 um
+     - two 88 um tile rows and the spine
+   * - aspect
+     - 1.50
+     -
+
+Timing across boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock closes at SS, 0.63 V, 100 C with 5% OCV and a setup uncertainty of 20 ps. Hold is also checked at FF, with an uncertainty of 8 ps.
+
+.. list-table:: Boundary budgets
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Budget
+     - Figure
+     - Use
+   * - tile outputs
+     - leave within 120 ps of the tile's clock arrival
+     - output delay of 594 ps on every tile output in ``func``
+   * - tile inputs
+     - arrive at least 150 ps before the next edge
+     - input delay of 564 ps on every tile input in ``func``
+   * - spine crossing
+     - at most 450 ps
+     - wire, repeaters and setup of the capturing register, in a register-to-register crossing
+   * - crossing margin
+     - 124 ps
+     - 714 ps less 120 ps, 450 ps and 20 ps, left for clock skew between the tile and top trees
+
+.. list-table:: Top port delays
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Delay
+     - Clock
+   * - leader
+     - 290 ps
+     - ``clk``
+   * - fill
+     - 360 ps
+     - ``clk``
+   * - tuple
+     - 320 ps
+     - ``clk``
+   * - AXI4-Lite
+     - 640 ps
+     - ``cfg_clk``
+   * - scan
+     - 40% of the shift period
+     - ``shift_clk0`` to ``shift_clk3``
+
+SRAM
+~~~~
+
+The SRAM view has one typical corner only. It gives 218 ps from clock to output and 50 ps of setup and hold on every input. Taken with a 10% derate at SS, the read leaves 714 ps less 240 ps and the 20 ps uncertainty, 454 ps, for the path from the macro to the read data queue. The SRAM figures are estimates, because the model is abstract and has no slow or fast view.
