@@ -1,0 +1,60 @@
+module sju_skid_buffer #(
+  parameter int WIDTH = 33
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic allow,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic skid_valid;
+  logic skid_valid_next;
+  logic [WIDTH-1:0] skid_data;
+  logic main_free;
+  logic in_take;
+
+  assign in_take = in_valid && in_ready;
+  assign main_free = !out_valid || out_ready;
+
+  // the skid entry fills when the output register is held
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (skid_valid && main_free) begin
+      skid_valid_next = 1'b0;
+    end else if (!skid_valid && in_take && !main_free) begin
+      skid_valid_next = 1'b1;
+    end
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      if (main_free) begin
+        out_valid <= skid_valid || in_take;
+      end
+      skid_valid <= skid_valid_next;
+      in_ready <= !skid_valid_next && allow;
+    end
+  end
+
+  // data
+  // Both data registers load without looking at in_valid, so the input port only reaches the control flops.
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (!skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
