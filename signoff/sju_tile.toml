@@ -1,0 +1,29 @@
+include = "signoff/sju_tile.limits.toml"
+design = "designs/sju_tile.json"
+
+[files]
+synth = "build/sju_tile/synth/netlist.v"
+def = "build/sju_tile/pnr/final.def"
+gds = "build/sju_tile/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sju_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sju_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sju_tile/capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the layout flow"
