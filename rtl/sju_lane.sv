@@ -349,7 +349,7 @@ module sju_lane
   end
 
   // the current stream goes first while its queue runs low
-  assign current_first = (mode != MODE_SCAN) || (queue_count < 4'd2);
+  assign current_first = (mode != MODE_SCAN) || (queue_count < 4'd6);
   assign use_current = current_want && (current_first || !next_want);
   assign request_valid = (current_want || next_want) && !clear;
   assign request_entry = use_current ? {1'b0, queue_tail} : ENTRY_BITS'(QUEUE_ENTRIES + 32'(next_slot));
