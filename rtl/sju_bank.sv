@@ -1,0 +1,190 @@
+module sju_bank (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [7:0] request_valid,
+  input  logic [63:0] request_row,
+  input  logic [39:0] request_tag,
+  output logic [7:0] credit,
+  input  logic fill_write,
+  input  logic [7:0] fill_row,
+  input  logic [127:0] fill_line,
+  input  logic bist_active,
+  input  logic bist_write,
+  input  logic bist_read,
+  input  logic [7:0] bist_addr,
+  input  logic bist_data,
+  output logic bist_fail,
+  input  logic return_take,
+  output logic [4:0] head_tag,
+  output logic [127:0] head_line,
+  output logic [7:0] ahead,
+  output logic busy
+);
+
+  logic [7:0] slot_valid;
+  logic [7:0] slot_row [8];
+  logic [4:0] slot_tag [8];
+  logic [7:0] grant;
+  logic granted;
+  logic allow;
+  logic [7:0] grant_row;
+  logic [4:0] grant_tag;
+  logic [2:0] grant_slot;
+  logic read_valid;
+  logic [2:0] read_tile;
+  logic [4:0] read_tag;
+  logic return_grant;
+  logic head_valid;
+  logic ahead_valid;
+  logic [2:0] ahead_tile;
+  logic space_for_grant;
+  logic sram_enable;
+  logic sram_write;
+  logic [7:0] sram_address;
+  logic [127:0] sram_write_data;
+  logic [127:0] sram_read_data;
+  logic check_pending;
+  logic check_expect;
+
+  // request slots, one per tile
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~grant) | request_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < 8; tile++) begin
+      if (request_valid[tile]) begin
+        slot_row[tile] <= request_row[8*tile +: 8];
+        slot_tag[tile] <= request_tag[5*tile +: 5];
+      end
+    end
+  end
+
+  // slot choice
+  assign allow = space_for_grant && !fill_write && !bist_active;
+
+  sju_bank_arbiter u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(slot_valid),
+    .allow(allow),
+    .grant(grant),
+    .granted(granted)
+  );
+
+  always_comb begin
+    grant_row = '0;
+    grant_tag = '0;
+    grant_slot = '0;
+    for (int tile = 0; tile < 8; tile++) begin
+      grant_row = grant_row | (slot_row[tile] & {8{grant[tile]}});
+      grant_tag = grant_tag | (slot_tag[tile] & {5{grant[tile]}});
+      grant_slot = grant_slot | (3'(tile) & {3{grant[tile]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit <= grant;
+    end
+  end
+
+  // sram inputs: bist, then fill, then the granted read
+  always_comb begin
+    if (bist_active) begin
+      sram_enable = bist_write || bist_read;
+      sram_write = bist_write;
+      sram_address = bist_addr;
+    end else if (fill_write) begin
+      sram_enable = 1'b1;
+      sram_write = 1'b1;
+      sram_address = fill_row;
+    end else begin
+      sram_enable = granted;
+      sram_write = 1'b0;
+      sram_address = grant_row;
+    end
+  end
+
+  assign sram_write_data = bist_active ? {128{bist_data}} : fill_line;
+
+  sju_sram_256x128 u_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .address(sram_address),
+    .write_data(sram_write_data),
+    .read_data(sram_read_data)
+  );
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      read_tile <= grant_slot;
+      read_tag <= grant_tag;
+    end
+  end
+
+  // read data queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_grant <= 1'b0;
+    end else begin
+      return_grant <= return_take;
+    end
+  end
+
+  sju_bank_queue u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(read_valid),
+    .push_tile(read_tile),
+    .push_tag(read_tag),
+    .push_line(sram_read_data),
+    .pop(return_grant),
+    .head_valid(head_valid),
+    .head_tag(head_tag),
+    .head_line(head_line),
+    .ahead_valid(ahead_valid),
+    .ahead_tile(ahead_tile),
+    .space_for_grant(space_for_grant)
+  );
+
+  always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      ahead[tile] = ahead_valid && (ahead_tile == 3'(tile));
+    end
+  end
+
+  // bist compare, one cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_pending <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      check_pending <= bist_active && bist_read;
+      bist_fail <= check_pending && (sram_read_data != {128{check_expect}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_expect <= bist_data;
+  end
+
+  assign busy = (|slot_valid) || read_valid || head_valid;
+
+endmodule
