@@ -1,0 +1,58 @@
+module sju_return_port (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [15:0] ready,
+  output logic [15:0] take,
+  input  logic [79:0] head_tag,
+  input  logic [2047:0] head_line,
+  output logic ret_valid,
+  output logic [4:0] ret_tag,
+  output logic [127:0] ret_data
+);
+
+  logic [4:0] west_tag;
+  logic [4:0] east_tag;
+  logic [127:0] west_line;
+  logic [127:0] east_line;
+
+  sju_return_arbiter u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ready(ready),
+    .take(take)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= 1'b0;
+    end else begin
+      ret_valid <= |ready;
+    end
+  end
+
+  // west banks 0 to 7, east banks 8 to 15
+  sju_return_half u_west (
+    .clk(clk),
+    .rst_n(rst_n),
+    .select_next(take[7:0]),
+    .head_tag(head_tag[39:0]),
+    .head_line(head_line[1023:0]),
+    .tag(west_tag),
+    .line(west_line)
+  );
+
+  sju_return_half u_east (
+    .clk(clk),
+    .rst_n(rst_n),
+    .select_next(take[15:8]),
+    .head_tag(head_tag[79:40]),
+    .head_line(head_line[2047:1024]),
+    .tag(east_tag),
+    .line(east_line)
+  );
+
+  // the half that lost has an all-zero select, so an or makes the final choice
+  assign ret_tag = west_tag | east_tag;
+  assign ret_data = west_line | east_line;
+
+endmodule
