@@ -138,18 +138,38 @@ module sju_tile
 
       assign leader_ready[lane] = ready;
 
-      // tuple port register
-      assign take = !out_valid || tuple_ready[lane];
+      // tuple port register and a spare register behind it
+      logic spare_valid;
+      logic [COORD_BITS-1:0] spare_data;
+      logic spare_last;
+      logic tuple_sent;
+      logic out_free;
+
+      // the lane is read only while the spare register is empty, so tuple_ready stays out of the lane
+      assign take = lane_tuple_valid && !spare_valid;
+      assign tuple_sent = out_valid && tuple_ready[lane];
+      assign out_free = !out_valid || tuple_sent;
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           out_valid <= 1'b0;
           out_data <= '0;
           out_last <= 1'b0;
-        end else if (take) begin
-          out_valid <= lane_tuple_valid;
-          out_data <= lane_tuple_data;
-          out_last <= lane_tuple_last;
+          spare_valid <= 1'b0;
+        end else begin
+          if (out_free) begin
+            out_valid <= spare_valid || take;
+            out_data <= spare_valid ? spare_data : lane_tuple_data;
+            out_last <= spare_valid ? spare_last : lane_tuple_last;
+          end
+          spare_valid <= (spare_valid || take) && !out_free;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (take) begin
+          spare_data <= lane_tuple_data;
+          spare_last <= lane_tuple_last;
         end
       end
 
@@ -198,7 +218,7 @@ module sju_tile
         if (!reset_n) begin
           busy_q <= 1'b0;
         end else begin
-          busy_q <= lane_busy_now || in_valid || out_valid;
+          busy_q <= lane_busy_now || in_valid || out_valid || spare_valid;
         end
       end
 
