@@ -17,7 +17,7 @@ Hand-off views
    * - LEF
      - the abstract of ``sju_cluster``: outline, signal pins on their edges, supply pins, and blockages on M1 to M7
    * - Liberty
-     - one timing view per corner, SS (0.63 V, 100 C) for setup and FF (0.77 V, 0 C) for hold, made from the routed block with the same constraints as sign-off
+     - one timing view per corner, slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C), made from the routed block with the functional constraints
    * - netlist
      - the final Verilog netlist of the top and of the tile, with scan chains stitched
    * - SPEF
@@ -36,14 +36,14 @@ Clocks
 
 The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
 
-``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, the first shift phase pulses only once ``test_mode`` has passed its two-register synchronizer and the phase counter has started, so the tester must run ``scan_clk`` for a few reference cycles before the first shift pulse counts. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period.
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period.
 
 Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is started over AXI4-Lite.
 
 Reset sequencing
 ----------------
 
-``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. Each must be held low with its clock running for long enough to pass its synchronizer and reach every register. That is at least four rising edges of ``clk`` for ``rst_n``, one more than its synchronizer and the register that carries it to the tiles, and at least three rising edges of ``cfg_clk`` for ``cfg_rst_n``. ``cfg_clk`` runs while ``rst_n`` is low. The two resets may be released in either order.
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. Each must be held low with ``clk`` running for long enough to pass its synchronizers and reach every register. For ``rst_n`` that is at least five rising edges of ``clk``: two in the synchronizer, one in the group register, one in the tile's own register and the edge at which the registers take the reset. For ``cfg_rst_n`` it is at least eight rising edges of ``clk``, four in its synchronizer on ``clk`` and two edges of ``cfg_clk``. ``cfg_clk`` is held low while both resets are asserted together and runs while either is released, so the AXI4-Lite master sees no clock during a full reset. The two resets may be released in either order, and the configuration logic takes its reset at the first ``cfg_clk`` edges after the divider restarts.
 
 A typical start-up is:
 

@@ -8,7 +8,7 @@ Handshake
 
 Every data port is a valid/ready port. A transfer takes place at a rising edge of the port's clock at which valid and ready are both high.
 
-* A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs and relies on it at its inputs.
+* A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken also withdraws the load (see Meeting requests).
 * Valid never waits for ready. Ready may wait for valid.
 * Every ``ready`` and ``valid`` output of the cluster and of the tile is driven from a register, and is forced low by the asynchronously asserted reset of its domain.
 * The leader port has one handshake per slot. The tuple port has one ``tuple_ready`` for all sixteen slots, and a beat moves every slot whose ``tuple_valid`` is high at that edge. A slot whose record has not yet moved keeps it, and other slots may become valid meanwhile.
@@ -345,13 +345,13 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
+     - core state
      - [15:0] lane busy, [16] load pending, [17] fill active, [18] BIST running, [19] a stream is open
    * - 0x010
      - ``BIST_CONTROL``
      - W1S
      - 0
-     - [0] start. Reads 0
+     - [0] start, written as 1 with ``axi_wstrb[0]`` set. Reads 0
    * - 0x014
      - ``BIST_STATUS``
      - RO
@@ -383,7 +383,9 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - 0
      - line requests from all tiles
 
-A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and at most one write and one read are outstanding.
+A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted. Reads work alike, one at a time. Reads and writes are independent of each other.
+
+``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide, wrap, and count an event two cycles after it happens at its port. ``STATUS`` shows every lane busy while the core is in reset.
 
 Meeting requests
 ----------------
@@ -412,8 +414,14 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
      - the leader is taken and opens its stream, because the fill is seen only one cycle later. The stream runs to its end against the old array, and the fill is taken afterwards
    * - BIST start during a join
      - as a fill offered during a join. Every ``leader_ready`` stays low for the whole run
-   * - fill and BIST start pending in one cycle
-     - the fill runs first
+   * - fill offered and withdrawn before the interlock raises ``clear``
+     - the load is no longer pending, unless a BIST start is, and the slots take new streams again. A fill withdrawn later is still waited for, and new streams stay refused until a fill ending with ``fill_last`` has been taken
+   * - fill and BIST start pending together
+     - the fill runs first and the BIST run follows it
+   * - BIST start while a run is pending or in progress
+     - one further run follows
+   * - counter clear and a counted event in one cycle
+     - the counter reads 0 afterwards, and the event is not counted
    * - records of different lanes
      - order free, slot by slot
    * - records of one lane
@@ -422,18 +430,20 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
 Reset at the ports
 ------------------
 
-A reset of either domain may be asserted at any time, also in mid-traffic. From the edge at which it is asserted, the domain's ports refuse every transfer. They stay closed until two edges of the domain's clock after its logic leaves reset.
+A reset of either domain may be asserted at any time, also in mid-traffic. From the moment it is asserted, before the next clock edge, the domain's ready and valid outputs are low, and they stay low until after its logic has left reset. Edges are counted below from the first rising edge of the domain's clock at which the reset input is seen high.
 
-.. list-table:: Ports during a reset of one domain
+.. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 30 56
 
    * - Reset
-     - Outputs forced low while asserted
+     - Outputs forced low
      - Afterwards
    * - ``rst_n``
      - ``leader_ready``, ``fill_ready``, ``tuple_valid``
-     - leaders and records in flight are lost, lanes hold no open stream and the counters read 0. Each lane fetches lines 0 to 3 before its first stream. The AXI4-Lite port works throughout, and the registers keep their values
+     - ``tuple_valid`` may rise from edge 4 and ``leader_ready`` from edge 5, so a leader offered in the first cycle after the reset is taken at edge 6 at the earliest. ``fill_ready`` stays low until a fill is granted. Leaders and records in flight are lost, no stream is open, the counters and the BIST results read 0, and each lane fetches lines 0 to 3 before its first stream. The AXI4-Lite port works throughout and the registers keep their values
    * - ``cfg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
-     - a write or read that was in flight has no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values
+     - the ready outputs rise at the fourth rising edge of ``cfg_clk``, so a request offered in the first cycle after the reset is taken at the fifth. A write or read that was in flight gets no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values
+
+While both resets are asserted together, ``cfg_clk`` is held low.

@@ -53,12 +53,12 @@ A lane computes exactly the following for each stream. The leaders are *x*\ :sub
            send the hit {j mod 2^18, 4L+k} for the least such k
    send the end record {m mod 2^18, 0}
 
-For strictly increasing leaders and followers this is the sorted intersection, so every coordinate present in both is reported once, in leader order. For other input the result is still this definition and nothing else. The position never moves back, so a leader that is smaller than an earlier one is compared only with line *P* and the lines after it, and the hardware masks window lines below *P* to keep to that.
+For strictly increasing leaders and followers this is the sorted intersection, so every coordinate present in both is reported once, in leader order. Leaders need not increase, and the result is then still this definition. The position never moves back, so a leader that is smaller than an earlier one is compared only with line *P* and the lines after it, and the hardware masks window lines below *P* to keep to that. The valid followers must not decrease. For a follower array that decreases somewhere the result is not defined, because the gallop (see Gallop below) may then pass the line at which the search stops.
 
 Lane enable and latched values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bit *i* of ``LANE_ENABLE`` enables lane *i*. A lane latches the follower count and its enable when the first leader of a stream reaches it, and holds both until it sends that stream's end record. Register writes therefore never change a stream in progress. A lane whose latched enable is 0 takes and discards every leader of the stream, requests no line for it, sends no hit and still sends the end record with the leaders counted. The only lines such a lane requests are lines 0 to 3 for the stream that follows, as every lane does (see Reorder buffer below).
+Bit *i* of ``LANE_ENABLE`` enables lane *i*. A lane latches the follower count and its enable when the first leader of a stream reaches it, and holds both until it sends that stream's end record. Register writes therefore never change a stream in progress. A lane whose latched enable is 0 takes and discards one leader of the stream per cycle, requests no line, sends no hit and still sends the end record with the leaders counted.
 
 Units and levels
 ----------------
@@ -67,95 +67,112 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 24 8 52 16
+   :widths: 26 8 50 16
 
-   * - Unit
+   * - Module
      - Level
      - Function
-     - Cells (estimate)
-   * - ``sju_lane`` (2 per tile)
+     - Cells (plan)
+   * - ``sju_lane``, ``sju_lane_compare`` (2 per tile)
      - tile
      - leader FIFO, 16-entry window with four probe ports, compare-and-advance, gallop control, 12-entry reorder buffer, tuple FIFO
      - 16,500 each
-   * - request merge and return steering
+   * - ``sju_tile``
      - tile
-     - merges the two lanes' requests onto the tile's request port, holds one credit per bank, steers returned lines to a lane's reorder buffer by tag
+     - port registers, request merge with one credit per bank, return steering by tag, lane clock gates
      - 3,000
-   * - ``sju_bank`` (16)
+   * - ``sju_bank``, ``sju_bank_arbiter``, ``sju_bank_queue`` (16)
      - top
      - one SRAM behind ``sju_sram_256x128``, eight request slots, round-robin arbiter, two-entry read data queue, BIST compare
      - 1,000 each
-   * - return crossbar
+   * - ``sju_return_port``, ``sju_return_arbiter``, ``sju_return_half`` (8)
      - top
-     - per tile, a return arbiter over the sixteen banks and a registered-select line choice split into west and east halves
+     - per tile, a round-robin return arbiter over the sixteen banks and a registered-select line choice split into west and east halves
      - 9,000
-   * - ``sju_leader_dist``
+   * - ``sju_leader_dist``, ``sju_leader_slot``, ``sju_skid_buffer``
      - top
-     - leader port registers, one slot per lane, flow control to each lane
+     - leader port registers, one slot per lane, stream tracking and flow control
      - 4,000
-   * - fill unit
+   * - ``sju_fill``
      - top
-     - fill port registers, writes two lines per beat into the banks
+     - fill port register, writes two lines per beat into one bank pair
      - 1,500
-   * - ``sju_tuple_collect``
+   * - ``sju_tuple_collect``, ``sju_tuple_slot``
      - top
-     - gathers the sixteen lanes' records into the tuple port
+     - a two-entry slot per lane into the tuple port
      - 5,000
-   * - ``sju_axi_regs``
+   * - ``sju_axi_regs``, ``sju_counters``
      - top
-     - AXI4-Lite configuration, status, counters and BIST results, on ``cfg_clk``
+     - AXI4-Lite configuration, status and BIST results on ``cfg_clk``, event counters on ``clk``
      - 2,000
    * - ``sju_bist``
      - top
      - March C- on all sixteen banks in parallel
      - 1,500
-   * - ``sju_clock_reset`` and ``sju_interlock``
+   * - ``sju_clock_reset``, ``sju_interlock``, ``sju_tile_config``
      - top
-     - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock
+     - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock, per-tile copies of the configuration
      - 600
 
-The banks, the return crossbar and the fill unit form ``sju_memory``. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
+The banks, the return ports and the fill unit form ``sju_memory``. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
 
 Lane operation
 --------------
 
+Leaders and records
+~~~~~~~~~~~~~~~~~~~
+
+A tile registers each lane's leader slot at its port and passes the leader into the lane's leader FIFO of eight entries, which feeds a head register. The tile's ``leader_ready`` is a register that stays high while the FIFO has room for every leader already taken. A lane's records pass through a one-cycle record stage into a tuple FIFO of four entries, and from there into the tile's tuple port register and a spare register behind it. The compare stops while the tuple FIFO is full, so a receiver that holds ``tuple_ready`` low stalls the lane without losing a record.
+
+Stream start
+~~~~~~~~~~~~
+
+A stream starts when its first leader reaches the head register, the lane has sent the previous stream's end record into its record stage, ``clear`` is low and, for an enabled lane, lines 0 to 3 of the array are present in reorder entries 8 to 11. At that edge the lane latches the follower count and its enable from the tile's configuration registers, sets *P* to 0 and loads lines 0 to 3 into the window.
+
 Window and probes
 ~~~~~~~~~~~~~~~~~
 
-A lane holds a window of 16 follower entries, four lines of four, whose base is a line index. Each cycle the lane compares the leader at the head of its leader FIFO with the window. Four range probes compare the leader with entry 3 of each window line and pick the first line at or after *P* whose entry 3 is invalid or not smaller than the leader. Four equality probes then compare the leader with that line's four entries through the window's four read ports. A hit writes a tuple into the lane's tuple FIFO. Either way the leader is resolved and the next leader comes to the head in the following cycle. This compare-and-advance step closes in one cycle and is the tile's critical path. A leader whose line lies beyond the window waits at the head, and the lane slides, prefetches or gallops.
+The window holds four lines from a base line index, and an offset from 0 to 4 holds the position *P* relative to the base. Window lines below the offset are masked. Each cycle, four range probes compare the head leader with entry 3 of each unmasked window line, and the first line whose entry 3 is not smaller than the leader, or is invalid, or is the last line that the count allows, is selected. Four equality probes per line compare the leader with every valid entry, and the lowest matching entry of the selected line gives the hit. The leader is resolved in that cycle and the offset moves to the selected line. This compare-and-advance step closes in one cycle and is the tile's critical path. When no line is selected, the leader lies beyond the window, the offset becomes 4 and the leader waits at the head.
 
 Slide and prefetch
 ~~~~~~~~~~~~~~~~~~
 
-The window slides forward by one line in the same cycle as a compare when the leader has passed the window's first line and the line after the window is present in the reorder buffer. The lane keeps requesting the lines that follow the window into its reorder buffer, so a stream whose followers are about as dense as its leaders runs without a stall.
+The window slides forward by one line when the offset is above 0 and the next line is ready, either returned into the head of the current stream's reorder queue or formed locally. A slide can happen in the same cycle as a compare. The lane keeps requesting the lines that follow the window into its reorder queue, so a stream whose followers are about as dense as its leaders runs without a stall.
 
 Gallop
 ~~~~~~
 
-When the leader lies beyond every line that the lane holds or has requested, the lane gallops. It issues rounds of four line requests at growing distances ahead of the window, keeps the last line whose first entry does not exceed the leader, narrows the interval with further rounds of four, and then loads the window at the line found. Distances that are multiples of 16 lines fall in one bank, so the probe distances are chosen to spread over banks. Lines that the gallop no longer needs are dropped as described below.
+A leader that stays beyond the window for eight slides in a row, with more than eleven lines left before the last line that the count allows, starts a gallop. The search interval runs from the window's last line to that last line.
+
+#. Each round issues up to four line requests at one step apart from the low end of the interval. The first step is 5 lines, and while every probe lies below the leader the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
+#. When all probes of a round have returned, the first probe whose entry 3 is not smaller than the leader becomes the high end, and the probe before it the low end.
+#. Once the interval is bounded, each round uses a step of about a fifth of the interval.
+#. When the interval is eight lines or fewer, the lane continues with ordinary slides from the low end.
+
+Every step is odd, so the four probes of a round fall in four different banks. Probe lines stay in the reorder queue only until the round is decided, and are then dropped. The gallop finds the same line as the forward-only search when the valid followers do not decrease, because entry 3 then grows with the line index. For a follower array that decreases somewhere, the gallop can pass a line at which the forward-only search stops, so the result is only defined for non-decreasing follower arrays.
 
 Lines beyond the array
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lane keeps a 13-bit line index. A line whose first entry is at or beyond the latched count, or whose index is 4,096 or more, is never requested. The lane forms it locally with every entry invalid. Every line that has at least one valid entry is requested, and its invalid entries are masked at compare time. No request can therefore alias onto row 0 of a bank.
+The lane keeps a 13-bit line index. A line with no valid entry is never requested, and the lane forms it locally with every entry invalid. Every line that has at least one valid entry is requested, and its invalid entries are masked at compare time. The count allows at most 4,096 lines, so no request can go past row 255 of a bank or alias onto row 0.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-Lines return out of order under bank conflicts, so each lane keeps a reorder buffer of twelve 128-bit entries. The tag of a request is {lane, entry} and comes back with the line.
+Lines return out of order under bank conflicts, so each lane keeps a reorder buffer of twelve 128-bit entries. The tag of a request is {lane, entry}, and the returned line is written into exactly the tagged entry. Each entry is free, pending, returned or dropped.
 
-* Entries 0 to 7 serve the current stream, for prefetch and gallop. An entry is allocated when its request is issued, filled when its line returns and freed in request order when its line enters the window.
-* An entry whose line a gallop or the end of a stream no longer needs is marked to be dropped. It is freed only after its line has returned, so a late line never fills an entry that a new request has taken.
-* Entries 8 to 11 are reserved for lines 0 to 3 of the next stream. They are requested as soon as the current stream's ``leader_last`` has entered the leader FIFO, and after reset and after ``clear`` falls for the first stream. The four lines enter the window together when the next stream's first leader has been taken and all four have returned, and the entries are freed then.
+* Entries 0 to 7 form the current stream's reorder queue, a ring used for prefetch and gallop. An entry is allocated at the ring's tail when its request is issued, filled when its line returns, and freed at the ring's head when its line enters the window.
+* At a gallop decision, at the start of a gallop and at the end of a stream, every entry of the ring is released. A returned entry is freed at once. A pending entry is marked as dropped and is freed only when its line returns, so a late line never fills an entry that a new request has taken.
+* Entries 8 to 11 hold lines 0 to 3 for the next stream. The lane requests them whenever they are free, that is after reset, after ``clear`` falls and as soon as a stream has loaded them into its window. While the current stream has fewer than six lines in its queue, or is galloping, its own requests go first.
 * Lines 0 to 3 are always requested, whatever the count. Their validity is applied at compare time with the count latched at the next stream's first leader, so a count written between streams takes effect.
 * A lane never issues a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
 
-Because the next stream has entries of its own, its prefetch never takes an entry that the current stream needs to finish. Back-to-back streams then start without a full miss.
+Because the next stream has entries of its own, its lines never take an entry that the current stream needs to finish, and back-to-back streams start without a full miss. A disabled stream leaves entries 8 to 11 as they are, so the next stream finds them returned.
 
 Tile request port
 ~~~~~~~~~~~~~~~~~
 
-A tile sends at most one line request per cycle and alternates between its lanes when both have one. It keeps one credit per bank, spends it when it issues a request to that bank and gets it back with the bank's ``req_credit`` pulse. It sends a request only to a bank whose credit it holds, so each bank holds at most one request per tile. Returned lines are steered to the lane named in the tag and written into the entry named in it.
+A tile sends at most one line request per cycle and alternates between its lanes when both can send. It keeps one credit per bank, spends it when it issues a request to that bank and gets it back with the bank's ``req_credit`` pulse. A lane's request is eligible only when the tile holds the credit of its bank, so each bank holds at most one request per tile. The lane clock is gated off when the lane has no open stream, no leader, no record, no request to make and no line in flight.
 
 Memory and crossbar
 -------------------
@@ -168,9 +185,9 @@ Follower line *n* lies in bank *n* mod 16 at row *n* div 16. Sixteen banks of 25
 Requests, credits and returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has one request slot per tile and a round-robin arbiter that takes one slot per cycle. Taking a slot sends a one-cycle ``req_credit`` pulse to its tile. Each bank has a two-entry read data queue. The arbiter grants only when registered state (queue occupancy, the read in flight and the registered return grant) shows that an entry will be free when the data arrives. A line that waits for its tile's return port is therefore never overwritten, and no stall has to cross the spine within a cycle.
+Each bank has one request slot per tile, written from the tile's request register, and a round-robin arbiter that grants one slot per cycle, starting after the slot granted last. A grant sends the row to the SRAM in the same cycle and a one-cycle ``req_credit`` pulse to the slot's tile in the next. Each bank has a two-entry read data queue and grants only when its registered state shows that an entry will be free when the data arrive, that is when the entries held, plus the read in flight, less the entry that a registered return select takes in this cycle, come to at most one. A line that waits for its tile's return port is therefore never overwritten, and no stall has to cross the spine within a cycle. Fill writes and BIST take the SRAM inputs ahead of the arbiter, which then grants nothing.
 
-Each tile has a round-robin return arbiter over the sixteen banks. It is told one cycle ahead which banks will hold data for the tile, so the line select is driven from a register. The select is split into a west half (banks 0 to 7) and an east half (banks 8 to 15), each a registered 8:1 choice, and a final 2:1 choice at the tile, so each tile's return bus carries one line across the middle of the spine. The return arbiter's registered grant pops the bank's queue.
+Each tile has a return port in the top with a round-robin arbiter over the sixteen banks. Every bank tells the arbiters, one cycle ahead, whose line will be at the head of its queue, so the line select is driven from a register. The select is split into a west half (banks 0 to 7) and an east half (banks 8 to 15), each a registered 8:1 choice, and the two halves are joined by an OR at the port, so each tile's return bus carries one line across the middle of the spine. The registered select also pops the head of the chosen bank's queue.
 
 Miss latency
 ~~~~~~~~~~~~
@@ -214,19 +231,20 @@ Contention adds waiting cycles at three places: the tile's request port when bot
 Fill
 ~~~~
 
-The fill port writes two lines per beat. Beat *k*, counted from the first beat after the fill is granted, writes ``fill_data[127:0]`` as line 2\ *k* and ``fill_data[255:128]`` as line 2\ *k*\ +1, that is banks 2\ *k* mod 16 and 2\ *k*\ +1 mod 16 at row 2\ *k* div 16. A full array takes 2,048 beats, and a longer fill wraps to line 0. The beat that carries ``fill_last`` ends the fill. Lines that a fill does not reach keep their contents. Fill data reach the SRAM through the bank's own input path, so every SRAM input has one driver.
+The fill port writes two lines per beat. Beat *k*, counted from the first beat after the fill is granted, writes ``fill_data[127:0]`` as line 2\ *k* and ``fill_data[255:128]`` as line 2\ *k*\ +1, that is banks 2\ *k* mod 16 and 2\ *k*\ +1 mod 16 at row *k* div 8. A full array takes 2,048 beats, and a longer fill wraps to line 0. The beat that carries ``fill_last`` ends the fill, and ``fill_ready`` then stays low until the next fill is granted. Lines that a fill does not reach keep their contents. A beat is registered in the fill unit and written into its bank pair in the next cycle, through the bank's own SRAM input path, so every SRAM input has one driver.
 
 Load interlock
 ~~~~~~~~~~~~~~
 
-One interlock in the top orders fills, BIST runs and joins, so that no lane ever compares against a half-written or stale array. A stream counts as open from the handshake of its first leader at the top's leader port until its end record has left the top's tuple port.
+One interlock in the top orders fills, BIST runs and joins, so that no lane ever compares against a half-written or stale array. A leader slot counts as open from the handshake of a stream's first leader at the top's leader port until the end record of every stream that it has taken has left the top's tuple port. A slot takes the first leader of a new stream while at most 59 of its end records are still owed.
 
-#. A fill offered at the fill port, or a BIST start, makes a load pending. From then on a slot with no open stream has ``leader_ready`` low, and open streams run to their end.
-#. When no stream is open, no lane is busy and the memory is idle, for four consecutive cycles, the interlock asserts ``clear`` to every tile. Every lane empties its window, its reorder buffer and its prefetched lines.
-#. The interlock then grants the fill (``fill_ready`` may rise) until the ``fill_last`` beat has been written, or runs BIST until it is done. Every ``leader_ready`` stays low throughout.
-#. ``clear`` falls, the lanes fetch lines 0 to 3 again, and the leader slots open.
+#. A fill offered at the fill port, or a BIST start, makes a load pending. From then on no slot takes the first leader of a new stream. A stream whose first leader has been taken goes on taking leaders up to its ``leader_last``, and every open stream runs to its end record.
+#. If the fill is withdrawn before it is granted and no BIST start is pending, the load is no longer pending and the slots take new streams again.
+#. When no slot is open, no lane is busy and the memory is idle, for four consecutive cycles, the interlock raises ``clear`` to every tile for four cycles. Every lane empties its window, its reorder buffer and its prefetched lines.
+#. With ``clear`` still high, the interlock grants the fill until the ``fill_last`` beat has been written, or runs BIST until it has finished.
+#. ``clear`` falls, the lanes fetch lines 0 to 3 again, and four cycles later the slots take new streams.
 
-A fill has priority over a BIST start when both become pending in one cycle. A fill and a leader are never taken on one edge.
+A fill has priority over a BIST start that is pending at the same time, and the BIST run follows the fill. A BIST start written while a run is pending or in progress gives one further run. A fill and a leader are never taken on one edge.
 
 Clocks, resets and modes
 ------------------------
@@ -261,17 +279,17 @@ Clocks
 
 ``cfg_clk`` is synchronous to ``clk``, so paths between the two domains are timed and carry no synchronizer. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers a named phase in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low, when both inputs of every mux are low, so no switch makes an edge.
 
-The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
+The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, which enable phases 0, 1, 2 and 3, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The test enable of these four gates is tied low, because ``scan_en`` would otherwise open every phase at once. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
 
 Resets
 ~~~~~~
 
-The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously. Each domain has two synchronizers on its own clock:
+The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously, and each is used in two ways.
 
-* A two-register synchronizer with asynchronous clear gives ``port_enable``. It falls as soon as the reset is asserted and rises two edges after the logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
-* A plain two-register synchronizer gives the logic reset, with both edges synchronized. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
+* A synchronizer with asynchronous clear gives the domain's ``port_enable``. It falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
+* A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
 
-Tile *t* receives its reset from a top register clocked by group *t* mod 4.
+The core logic reset passes two registers on ``clk`` and then one register per clock group, which drives the tiles, the leader and tuple slots, the memory, the interlock, the BIST controller and the counters. Each tile registers its reset once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -341,7 +359,7 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
    * - 32 + *k* (32 to 35)
      - the top's chain on phase *k*
 
-A top register takes the phase of the tile that it serves. Leader and tuple slot registers take the phase of their lane's tile, and a bank's registers that of its column. The fill and AXI registers, which serve no tile, are split across the phases so that the four top chains match within 5%. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill unit and the memory's reset register are on phase 0, the AXI registers on phase 1, the counters on phase 2, and the interlock and BIST controller on phase 3. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
 
 In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
 
@@ -376,7 +394,7 @@ BIST runs March C- on all sixteen banks in parallel, over rows 0 to 255 with all
      - either (up)
      - r0
 
-A run is started by a write to ``BIST_CONTROL`` through the load interlock. It records a fail flag per bank and the first failing bank, address and element. When several banks fail in one cycle the lowest bank number is recorded. The banks have no spares, so there is no repair. A run leaves every word at 0, so the array must be filled after BIST.
+A run is started by a write to ``BIST_CONTROL`` and begins once the load interlock has drained the lanes. It performs one operation per cycle on every bank, 2,560 in all, and ends five cycles after the last read. The read data are compared with the expected all-0 or all-1 word in the bank, and the result reaches the controller three cycles after the read. The controller clears its results at the start of a run and records a fail flag per bank and the first failing bank, address and element. When several banks fail in one cycle the lowest bank number is recorded. The results are held until the next run or a core reset. The banks have no spares, so there is no repair. A run leaves every word at 0, so the array must be filled after BIST.
 
 Floorplan
 ---------
