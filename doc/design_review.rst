@@ -45,7 +45,7 @@ The architecture plan was reviewed before any design work, from the requirements
    * - R7
      - Every stream restarted with a full miss on line 0. With all sixteen lanes ending together the first compares come 7 to 22 cycles later, so 256-leader streams give 14.8 to 15.6 leaders per cycle.
      - medium
-     - Lines 0 to 3 of the next stream are fetched once ``leader_last`` is in the leader FIFO (as refined by S1).
+     - Lines 0 to 3 of the next stream are fetched ahead of its first leader into entries of their own (see S1).
      - workload figure ``leaders_per_cycle``, ``+test=back_to_back``
    * - R8
      - Both lanes of tile 2 miss in one cycle, on banks 5 and 9 with no other requester. The tile's single request port sends the second request a cycle later, and its line is compared in cycle 8.
@@ -70,7 +70,7 @@ The architecture plan was reviewed before any design work, from the requirements
    * - S1
      - ``leader_last`` enters the leader FIFO while the stream still needs a gallop. The four lines fetched for the next stream hold reorder entries that are freed only when the next stream starts, the gallop cannot get its entries, and the current stream never reaches its end record.
      - high
-     - Entries 8 to 11 are reserved for lines 0 to 3 of the next stream, and entries 0 to 7 serve the current stream alone.
+     - Entries 8 to 11 are reserved for lines 0 to 3 of the next stream, and entries 0 to 7 serve the current stream alone. The reserved entries are requested as soon as they are free, and the current stream's requests go first while its queue holds fewer than six lines.
      - request and return model (deadlock), ``+test=gallop_stream_end``
    * - S2
      - The cluster is idle. ``fill_valid`` and a stream's first leader arrive in one cycle. The interlock sees every lane idle and grants the fill, the leader slot sees no load and takes the leader, and the stream compares against a half-written array.

@@ -225,7 +225,7 @@ Every tile port is on the tile's spine edge and every one except the scan ports 
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from a top register, active low
+     - synchronous reset from a top register, active low, registered once more in the tile
    * - ``test_mode``
      - in
      - 1
@@ -245,7 +245,7 @@ Every tile port is on the tile's spine edge and every one except the scan ports 
    * - ``leader_valid``, ``leader_ready``
      - in, out
      - 2, 2
-     - leader handshake per lane
+     - leader handshake per lane. ``leader_ready`` is high while the lane's port register and eight-entry leader FIFO have room for every leader taken
    * - ``leader_data``
      - in
      - 64

@@ -122,12 +122,12 @@ Lane operation
 Leaders and records
 ~~~~~~~~~~~~~~~~~~~
 
-A tile registers each lane's leader slot at its port and passes the leader into the lane's leader FIFO of eight entries, which feeds a head register. The tile's ``leader_ready`` is a register that stays high while the FIFO has room for every leader already taken. A lane's records pass through a one-cycle record stage into a tuple FIFO of four entries, and from there into the tile's tuple port register and a spare register behind it. The compare stops while the tuple FIFO is full, so a receiver that holds ``tuple_ready`` low stalls the lane without losing a record.
+A tile registers each lane's leader slot at its port and passes the leader into the lane's leader FIFO of eight entries, which feeds a head register. The tile's ``leader_ready`` is a register that stays high while the FIFO has room for every leader already taken. A lane's records pass through a one-cycle record stage into a tuple FIFO of four entries, and from there into the tile's tuple port register and a spare register behind it. The compare runs only while the record stage and the tuple FIFO together hold fewer than four records, so a receiver that holds ``tuple_ready`` low stalls the lane without losing a record.
 
 Stream start
 ~~~~~~~~~~~~
 
-A stream starts when its first leader reaches the head register, the lane has sent the previous stream's end record into its record stage, ``clear`` is low and, for an enabled lane, lines 0 to 3 of the array are present in reorder entries 8 to 11. At that edge the lane latches the follower count and its enable from the tile's configuration registers, sets *P* to 0 and loads lines 0 to 3 into the window.
+A stream starts when its first leader reaches the head register, the lane has sent the previous stream's end record into its record stage, ``clear`` is low and, for an enabled lane, lines 0 to 3 of the array are present in reorder entries 8 to 11. The start takes one cycle in which nothing is compared. In it the lane latches the follower count and its enable from the tile's configuration registers, sets *P* to 0, loads lines 0 to 3 into the window and frees entries 8 to 11. When the last leader of a stream has been resolved or discarded, the lane closes the stream, releases its reorder queue and writes the end record into the record stage in the next cycle.
 
 Window and probes
 ~~~~~~~~~~~~~~~~~
@@ -137,7 +137,7 @@ The window holds four lines from a base line index, and an offset from 0 to 4 ho
 Slide and prefetch
 ~~~~~~~~~~~~~~~~~~
 
-The window slides forward by one line when the offset is above 0 and the next line is ready, either returned into the head of the current stream's reorder queue or formed locally. A slide can happen in the same cycle as a compare. The lane keeps requesting the lines that follow the window into its reorder queue, so a stream whose followers are about as dense as its leaders runs without a stall.
+The window slides forward by one line when the offset is above 0 and the next line is ready, either returned into the head of the current stream's reorder queue or formed locally. A slide can happen in the same cycle as a compare. The lane keeps requesting up to eight lines that follow the window into its reorder queue, so a stream whose followers are about as dense as its leaders runs without a stall.
 
 Gallop
 ~~~~~~
@@ -162,8 +162,8 @@ Reorder buffer
 Lines return out of order under bank conflicts, so each lane keeps a reorder buffer of twelve 128-bit entries. The tag of a request is {lane, entry}, and the returned line is written into exactly the tagged entry. Each entry is free, pending, returned or dropped.
 
 * Entries 0 to 7 form the current stream's reorder queue, a ring used for prefetch and gallop. An entry is allocated at the ring's tail when its request is issued, filled when its line returns, and freed at the ring's head when its line enters the window.
-* At a gallop decision, at the start of a gallop and at the end of a stream, every entry of the ring is released. A returned entry is freed at once. A pending entry is marked as dropped and is freed only when its line returns, so a late line never fills an entry that a new request has taken.
-* Entries 8 to 11 hold lines 0 to 3 for the next stream. The lane requests them whenever they are free, that is after reset, after ``clear`` falls and as soon as a stream has loaded them into its window. While the current stream has fewer than six lines in its queue, or is galloping, its own requests go first.
+* At a gallop decision, at the start of a gallop and at the end of a stream, every entry of the ring is released. A returned entry is freed at once. A pending entry is marked as dropped and is freed only when its line returns. The ring's tail waits at a dropped entry, so an entry is reused only after its line is back and always in ring order, and a late line never fills an entry that a new request has taken.
+* Entries 8 to 11 hold lines 0 to 3 for the next stream. The lane requests them whenever they are free and ``clear`` is low, that is after reset, after ``clear`` falls and as soon as a stream has loaded them into its window. This is earlier than the entry of ``leader_last`` into the leader FIFO and gives the same lines, because the array cannot change while a stream is open. While the current stream has fewer than six lines in its queue, or is galloping, its own requests go first.
 * Lines 0 to 3 are always requested, whatever the count. Their validity is applied at compare time with the count latched at the next stream's first leader, so a count written between streams takes effect.
 * A lane never issues a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
 
