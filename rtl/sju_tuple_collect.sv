@@ -20,36 +20,20 @@ module sju_tuple_collect (
   for (genvar slot = 0; slot < 16; slot++) begin : g_slot
     localparam int GROUP = (slot / 2) % 4;
 
-    sju_skid_buffer #(
-      .WIDTH(33)
-    ) u_buffer (
+    sju_tuple_slot u_slot (
       .clk(clk_group[GROUP]),
       .rst_n(group_reset_n[GROUP]),
-      .allow(1'b1),
-      .in_valid(tile_tuple_valid[slot]),
-      .in_ready(tile_tuple_ready[slot]),
-      .in_data({tile_tuple_last[slot], tile_tuple_data[32*slot +: 32]}),
-      .out_valid(valid_register[slot]),
-      .out_ready(tuple_ready),
-      .out_data({tuple_last[slot], tuple_data[32*slot +: 32]})
+      .tile_valid(tile_tuple_valid[slot]),
+      .tile_ready(tile_tuple_ready[slot]),
+      .tile_data(tile_tuple_data[32*slot +: 32]),
+      .tile_last(tile_tuple_last[slot]),
+      .tuple_valid(valid_register[slot]),
+      .tuple_ready(tuple_ready),
+      .tuple_data(tuple_data[32*slot +: 32]),
+      .tuple_last(tuple_last[slot]),
+      .hit_sent(hit_sent[slot]),
+      .end_sent(end_sent[slot])
     );
-
-    // records that left the port
-    logic hit_register;
-    logic end_register;
-
-    always_ff @(posedge clk_group[GROUP]) begin
-      if (!group_reset_n[GROUP]) begin
-        hit_register <= 1'b0;
-        end_register <= 1'b0;
-      end else begin
-        hit_register <= valid_register[slot] && tuple_ready && !tuple_last[slot];
-        end_register <= valid_register[slot] && tuple_ready && tuple_last[slot];
-      end
-    end
-
-    assign hit_sent[slot] = hit_register;
-    assign end_sent[slot] = end_register;
   end
 
   // port gating
