@@ -17,7 +17,7 @@ module sju_leader_slot #(
   output logic leader_taken
 );
 
-  localparam logic [END_BITS-1:0] END_LIMIT = {{(END_BITS-1){1'b1}}, 1'b0};
+  localparam logic [END_BITS-1:0] END_LIMIT = {{(END_BITS-2){1'b1}}, 2'b00};
 
   logic take;
   logic allow;
@@ -26,6 +26,8 @@ module sju_leader_slot #(
   logic [END_BITS-1:0] ends_owed;
   logic [END_BITS-1:0] ends_owed_next;
   logic ends_full;
+  logic last_taken;
+  logic stream_open_next;
 
   assign take = leader_valid && leader_ready;
 
@@ -34,16 +36,20 @@ module sju_leader_slot #(
   // end record at the tuple port, and the stream stays open until every owed end record has left.
   assign in_stream_next = take ? !leader_last : in_stream;
 
+  // A taken leader_last is counted one cycle later from its own register, which keeps the port inputs off
+  // the owed-count adder. Any taken leader leaves the stream open, so the open flag has no such lag.
   always_comb begin
     ends_owed_next = ends_owed;
-    if (take && leader_last && !end_sent) begin
+    if (last_taken && !end_sent) begin
       ends_owed_next = ends_owed + 1'b1;
-    end else if (end_sent && !(take && leader_last)) begin
+    end else if (end_sent && !last_taken) begin
       ends_owed_next = ends_owed - 1'b1;
     end
   end
 
-  // The owed count is checked from its register, so a new stream is refused one count early.
+  assign stream_open_next = take || in_stream || last_taken || (end_sent ? (ends_owed > 1) : (ends_owed != '0));
+
+  // The owed count lags by up to two streams when it is checked, so new streams stop four short of the top.
   assign ends_full = (ends_owed >= END_LIMIT);
   assign allow = in_stream_next || (!refuse && !ends_full);
 
@@ -51,12 +57,14 @@ module sju_leader_slot #(
     if (!rst_n) begin
       in_stream <= 1'b0;
       ends_owed <= '0;
+      last_taken <= 1'b0;
       stream_open <= 1'b0;
       leader_taken <= 1'b0;
     end else begin
       in_stream <= in_stream_next;
       ends_owed <= ends_owed_next;
-      stream_open <= in_stream_next || (ends_owed_next != '0);
+      last_taken <= take && leader_last;
+      stream_open <= stream_open_next;
       leader_taken <= take;
     end
   end
