@@ -39,6 +39,7 @@ module sju_bist (
   logic descending;
   logic descending_next;
   logic last_address;
+  logic near_end;
   logic [2:0] drain_count;
   logic [2:0] read_element [3];
   logic [7:0] read_address [3];
@@ -52,7 +53,7 @@ module sju_bist (
   assign operation_write = (element == 3'd0) || second;
   assign descending = (element == 3'd3) || (element == 3'd4);
   assign descending_next = (element_next == 3'd3) || (element_next == 3'd4);
-  assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
+  assign near_end = descending ? (address == 8'd1) : (address == 8'd254);
 
   // next operation
   always_comb begin
@@ -73,13 +74,15 @@ module sju_bist (
   end
 
   // sequencer and memory controls
-  // The controls are registers that match the operation state, so the bank inputs see no decode.
+  // The controls are registers that match the operation state, so the bank inputs see no decode. The end of
+  // an element is flagged one step ahead, which keeps the address compare off the sequencer path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       element <= '0;
       address <= '0;
       second <= 1'b0;
+      last_address <= 1'b0;
       drain_count <= '0;
       bist_active <= 1'b0;
       bist_write <= 1'b0;
@@ -96,6 +99,7 @@ module sju_bist (
             element <= '0;
             address <= '0;
             second <= 1'b0;
+            last_address <= 1'b0;
             bist_active <= 1'b1;
             bist_write <= 1'b1;
             bist_read <= 1'b0;
@@ -113,6 +117,11 @@ module sju_bist (
             element <= element_next;
             address <= address_next;
             second <= second_next;
+            if (element_next != element) begin
+              last_address <= 1'b0;
+            end else if (!second_next) begin
+              last_address <= near_end;
+            end
             bist_addr <= address_next;
             bist_write <= (element_next == 3'd0) || second_next;
             bist_read <= (element_next != 3'd0) && !second_next;
