@@ -20,6 +20,7 @@ module sju_clock_reset #(
   logic core_reset_sync;
   logic cfg_reset_sync;
   logic cfg_reset_delayed;
+  logic unused_cfg_reset;
   logic divider_state;
   logic divided_clock;
   logic test_sync;
@@ -35,13 +36,15 @@ module sju_clock_reset #(
     .reset_n(core_reset_sync)
   );
 
-  // cfg_rst_n is synchronized on clk, which never stops, because cfg_clk is held while both resets are low.
-  // Two more stages keep the cfg reset low over the first cfg_clk edge after the divider restarts.
-  sju_reset_sync u_cfg_reset (
+  // cfg_rst_n reaches the cfg logic through a synchronizer on clk, which never stops, because cfg_clk is
+  // held while both resets are low. Two more stages keep the cfg reset low over the first cfg_clk edge after
+  // the divider restarts.
+  sju_sync #(
+    .WIDTH(1)
+  ) u_cfg_reset (
     .clk(clk),
-    .reset_n_async(cfg_rst_n),
-    .port_enable(cfg_port_enable),
-    .reset_n(cfg_reset_sync)
+    .async_in(cfg_rst_n),
+    .sync_out(cfg_reset_sync)
   );
 
   sju_sync #(
@@ -50,6 +53,15 @@ module sju_clock_reset #(
     .clk(clk),
     .async_in(cfg_reset_sync),
     .sync_out(cfg_reset_delayed)
+  );
+
+  // The AXI handshake gate is released on cfg_clk so that the ports are timed from cfg_clk alone. Its
+  // release lags the cfg logic reset by a few cfg_clk cycles.
+  sju_reset_sync u_cfg_port (
+    .clk(cfg_clock),
+    .reset_n_async(cfg_rst_n),
+    .port_enable(cfg_port_enable),
+    .reset_n(unused_cfg_reset)
   );
 
   // cfg_clk divider
