@@ -259,12 +259,12 @@ module sju_lane
   assign slide_possible = open && enabled && (mode == MODE_SCAN) && (offset != 3'd0)
                           && (((queue_count != '0) && queue_head_ready) || next_local);
 
-  // leader still past the window after a run of slides
+  // leader still past the window after a run of slides, and the next line not there
   assign gallop_room = last_line - base;
-  assign gallop_start = open && enabled && head_valid && (mode == MODE_SCAN) && (offset == 3'd4)
+  assign gallop_start = open && enabled && head_valid && (mode == MODE_SCAN) && (offset == 3'd4) && !slide_possible
                         && (scan_count == GALLOP_SCANS) && (gallop_room > GALLOP_ROOM);
 
-  assign slide = slide_possible && !gallop_start;
+  assign slide = slide_possible;
   assign slide_from_queue = slide && !next_local;
 
   always_ff @(posedge clk) begin
@@ -310,7 +310,7 @@ module sju_lane
 
       if (start || resolved || gallop_finish) begin
         scan_count <= '0;
-      end else if (slide && (offset == 3'd4) && (scan_count != GALLOP_SCANS)) begin
+      end else if (slide && (passed || (offset == 3'd4)) && (scan_count != GALLOP_SCANS)) begin
         scan_count <= scan_count + 1'b1;
       end
     end
@@ -328,6 +328,8 @@ module sju_lane
   logic grant_current;
   logic grant_next;
   logic [REQUEST_LINE_BITS-1:0] current_line;
+  logic queue_reset;
+  logic decide;
 
   assign tail_free = rob_state[{1'b0, queue_tail}] == ENTRY_FREE;
   assign prefetch_want = open && enabled && (mode == MODE_SCAN) && tail_free && (next_line < limit_line);
@@ -351,17 +353,54 @@ module sju_lane
   // the current stream goes first while its queue runs low
   assign current_first = (mode != MODE_SCAN) || (queue_count < 4'd6);
   assign use_current = current_want && (current_first || !next_want);
-  assign request_valid = (current_want || next_want) && !clear;
-  assign request_entry = use_current ? {1'b0, queue_tail} : ENTRY_BITS'(QUEUE_ENTRIES + 32'(next_slot));
-  assign request_line = use_current ? current_line : REQUEST_LINE_BITS'(next_slot);
-  assign grant_current = request_grant && use_current;
-  assign grant_next = request_grant && !use_current;
+
+  // offer register
+  logic offer_valid;
+  logic offer_current;
+  logic [ENTRY_BITS-1:0] offer_entry;
+  logic [REQUEST_LINE_BITS-1:0] offer_line;
+  logic offer_kill;
+  logic issue_ending;
+
+  // an offer made before a queue reset, a start or a gallop step is withdrawn, and none follows a grant
+  assign issue_ending = (mode == MODE_ISSUE) && ((probes_issued == 3'd4) || (probe_next >= STEP_BITS'(gallop_high)));
+  assign offer_kill = queue_reset || stream_done || start || gallop_finish || issue_ending
+                      || (mode == MODE_STEP) || (mode == MODE_WAIT) || (mode == MODE_DECIDE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= (current_want || next_want) && !request_grant && !offer_kill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_current <= use_current;
+    offer_entry <= use_current ? {1'b0, queue_tail} : ENTRY_BITS'(QUEUE_ENTRIES + 32'(next_slot));
+    offer_line <= use_current ? current_line : REQUEST_LINE_BITS'(next_slot);
+  end
+
+  assign request_valid = offer_valid && !clear;
+  assign request_entry = offer_entry;
+  assign request_line = offer_line;
+  assign grant_current = request_grant && offer_current;
+  assign grant_next = request_grant && !offer_current;
 
   // queue of current stream lines
-  logic queue_reset;
-  logic decide;
 
-  assign queue_reset = gallop_start || stream_done || decide || clear;
+  // the queue of a finished stream is dropped one cycle later, to keep the compare off the entry states
+  logic stream_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_closed <= 1'b0;
+    end else begin
+      stream_closed <= stream_done;
+    end
+  end
+
+  assign queue_reset = gallop_start || stream_closed || decide || clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -404,10 +443,10 @@ module sju_lane
     for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
       entry_returning[entry] = return_valid && (return_entry == ENTRY_BITS'(entry));
       if (entry < QUEUE_ENTRIES) begin
-        entry_allocated[entry] = grant_current && (queue_tail == QUEUE_BITS'(entry));
+        entry_allocated[entry] = grant_current && (offer_entry == ENTRY_BITS'(entry));
         entry_freed[entry] = slide_from_queue && (queue_head == QUEUE_BITS'(entry));
       end else begin
-        entry_allocated[entry] = grant_next && (next_slot == 2'(entry - QUEUE_ENTRIES));
+        entry_allocated[entry] = grant_next && (offer_entry == ENTRY_BITS'(entry));
         entry_freed[entry] = start_load;
       end
     end
@@ -579,7 +618,7 @@ module sju_lane
 
   always_ff @(posedge clk) begin
     if ((mode == MODE_ISSUE) && grant_current) begin
-      probe_line[probes_issued[1:0]] <= probe_next[LINE_INDEX_BITS-1:0];
+      probe_line[probes_issued[1:0]] <= {1'b0, offer_line};
     end
   end
 

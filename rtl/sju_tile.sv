@@ -117,15 +117,20 @@ module sju_tile
 
       // leader port register and space count
       assign transfer = leader_valid[lane] && ready;
-      assign held_next = held + HELD_BITS'(transfer) - HELD_BITS'(pop);
+      // pops are counted a cycle late to keep the compare off leader_ready, so the count never runs low
+      logic pop_q;
+
+      assign held_next = held + HELD_BITS'(transfer) - HELD_BITS'(pop_q);
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           in_valid <= 1'b0;
           ready <= 1'b0;
           held <= '0;
+          pop_q <= 1'b0;
         end else begin
           in_valid <= transfer;
+          pop_q <= pop;
           ready <= held_next < HELD_BITS'(LEADER_DEPTH);
           held <= held_next;
         end
