@@ -1,0 +1,70 @@
+# libraries
+set vt_flavors {R L SL}
+set tile_views $::env(TILE_VIEWS)
+set macro_views [list \
+  $platform_dir/lef/fakeram_256x128.lef $platform_dir/lib/NLDM/fakeram_256x128.lib \
+  $tile_views/sju_tile.lef $tile_views/sju_tile_$corner.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+set ocv_derate 0.05
+
+# floorplan
+set aspect_ratio 1.5
+set core_margin 1.08
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tile_master sju_tile
+set tile_index_pattern {(\d+)\D*$}
+set tile_channel 10.0
+set north_band 12.0
+set sram_master fakeram_256x128
+set sram_index_pattern {g_bank\[(\d+)\]}
+set band_height 30.0
+set macro_halo {1.5 3.0}
+set placement_grid 0.432
+
+# pins
+set west_pins {leader_* fill_*}
+set east_pins {tuple_*}
+set north_pins {axi_* cfg_clk cfg_rst_n clk rst_n scan_clk scan_en test_mode scan_in* scan_out*}
+set north_pin_span 120.0
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_layers {M1 M2}
+set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
+set strap_m6 {width 0.288 pitch 10.8 offset 5.4}
+set strap_m7 {width 0.544 pitch 10.0 offset 2.5}
+set strap_m8 {width 1.6 spacing 6.4}
+set strap_m9 {width 1.6 spacing 6.4}
+set sram_strap_m5 {width 0.12 pitch 3.0 offset 1.0}
+set bump_pitch 50.0
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_balance 0.05
+set scan_column 20.0
+set scan_exclude {
+  *u_clock_reset.u_core_reset.* *u_clock_reset.u_cfg_reset.* *u_clock_reset.u_cfg_reset_delay.*
+  *u_clock_reset.u_cfg_port.* *u_clock_reset.u_test_sync.* *u_clock_reset.divider_state*
+  *u_clock_reset.phase_state*
+}
+set scan_groups {
+  {*u_clock_reset.g_phase\[0\].u_shift_gate.u_icg} {32}
+  {*u_clock_reset.g_phase\[1\].u_shift_gate.u_icg} {33}
+  {*u_clock_reset.g_phase\[2\].u_shift_gate.u_icg} {34}
+  {*u_clock_reset.g_phase\[3\].u_shift_gate.u_icg} {35}
+}
+
+# placement
+set place_density 0.70
+set route_after_place 1
+set routing_adjustment 0.25
