@@ -1,0 +1,126 @@
+# layout stages, floorplan to placement, run with laypnr
+#
+#   make -f tools/pnr.mk pnr            both levels, the tile first
+#   make -f tools/pnr.mk pnr-tile       floorplan, power grid, scan, placement, views
+#   make -f tools/pnr.mk pnr-cluster    the same for the top, on the tile's views
+#   make -f tools/pnr.mk pnr-check      floorplan and scan targets on both placed levels
+#   make -f tools/pnr.mk pnr-images     layout pictures in doc/images
+#
+# A stage reruns only when the content of one of its inputs changed: each input is seen through a
+# stamp that holds its checksum and is rewritten only when that checksum changes.
+
+PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+PNR_TOOL ?= laypnr
+PNR_THREADS ?= 4
+PNR_RUN = $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit
+
+TILE_NETLIST ?= build/sju_tile/synth/netlist.v
+TILE_SDC ?= constraints/sju_tile/func.sdc
+TILE_PNR ?= build/sju_tile/pnr
+TILE_VIEWS ?= build/sju_tile/abstract
+CLUSTER_NETLIST ?= build/sju_cluster/synth/netlist.v
+CLUSTER_SDC ?= constraints/sju_cluster/func.sdc
+CLUSTER_PNR ?= build/sju_cluster/pnr
+PNR_STAMPS ?= build/pnr_stamps
+
+pnr_stamp = $(addprefix $(PNR_STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(PNR_STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
+# DESIGN NETLIST SDC PNR_DIR STAGE [CORNER]
+define pnr_stage
+	@mkdir -p $(4)
+	@echo "layout: $(1) $(5) $(6)"
+	@cd $(PNR_ROOT) && DESIGN=$(1) NETLIST=$(2) SDC=$(3) PNR_DIR=$(4) TILE_VIEWS=$(TILE_VIEWS) \
+	  ABSTRACT_DIR=$(TILE_VIEWS) CORNER=$(if $(6),$(6),slow) \
+	  $(PNR_RUN) -log $(4)/$(5)$(if $(6),_$(6)).log flow/$(5).tcl > /dev/null \
+	  || { tail -n 30 $(4)/$(5)$(if $(6),_$(6)).log; exit 1; }
+endef
+
+# tile
+TILE_INPUTS = flow/common.tcl flow/settings/sju_tile.tcl $(TILE_NETLIST) $(TILE_SDC)
+
+$(TILE_PNR)/floorplan.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/floorplan_tile.tcl)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),floorplan_tile)
+
+$(TILE_PNR)/pdn.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/pdn_tile.tcl $(TILE_PNR)/floorplan.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),pdn_tile)
+
+$(TILE_PNR)/scan.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/scan.tcl $(TILE_PNR)/pdn.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),scan)
+
+$(TILE_PNR)/place.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/place.tcl $(TILE_PNR)/scan.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),place)
+
+# one session a corner, so that each view keeps its own clock-to-output
+TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract_tile.tcl $(TILE_PNR)/place.odb)
+
+$(TILE_VIEWS)/sju_tile_slow.lib: $(TILE_VIEW_INPUTS)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,slow)
+
+$(TILE_VIEWS)/sju_tile.lef: $(TILE_VIEWS)/sju_tile_slow.lib
+
+$(TILE_VIEWS)/sju_tile_typical.lib: $(TILE_VIEW_INPUTS)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,typical)
+
+$(TILE_VIEWS)/sju_tile_fast.lib: $(TILE_VIEW_INPUTS)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,fast)
+
+TILE_VIEW_FILES = $(TILE_VIEWS)/sju_tile.lef $(addprefix $(TILE_VIEWS)/sju_tile_,slow.lib typical.lib fast.lib)
+
+.PHONY: pnr-tile
+pnr-tile: $(TILE_PNR)/place.odb $(TILE_VIEW_FILES)
+
+# top, on the tile's LEF and slow view
+CLUSTER_INPUTS = flow/common.tcl flow/settings/sju_cluster.tcl $(CLUSTER_NETLIST) $(CLUSTER_SDC) \
+  $(TILE_VIEWS)/sju_tile.lef $(TILE_VIEWS)/sju_tile_slow.lib
+
+$(CLUSTER_PNR)/floorplan.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/floorplan_cluster.tcl)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),floorplan_cluster)
+
+$(CLUSTER_PNR)/pdn.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/pdn_cluster.tcl $(CLUSTER_PNR)/floorplan.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),pdn_cluster)
+
+$(CLUSTER_PNR)/scan.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/scan.tcl $(CLUSTER_PNR)/pdn.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),scan)
+
+$(CLUSTER_PNR)/place.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/place.tcl $(CLUSTER_PNR)/scan.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),place)
+
+.PHONY: pnr-cluster pnr
+pnr-cluster: $(CLUSTER_PNR)/place.odb
+pnr: pnr-tile pnr-cluster
+
+# checks on the placed levels
+.PHONY: pnr-check pnr-check-tile pnr-check-cluster
+pnr-check: pnr-check-tile pnr-check-cluster
+
+pnr-check-tile: $(TILE_PNR)/place.odb
+	cd $(PNR_ROOT) && python3 scripts/check_floorplan.py --level sju_tile --def $(TILE_PNR)/place.def \
+	  --settings flow/settings/sju_tile.tcl
+
+pnr-check-cluster: $(CLUSTER_PNR)/place.odb
+	cd $(PNR_ROOT) && python3 scripts/check_floorplan.py --level sju_cluster --def $(CLUSTER_PNR)/place.def \
+	  --settings flow/settings/sju_cluster.tcl --lef $(TILE_VIEWS)/sju_tile.lef \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	cd $(PNR_ROOT) && python3 scripts/check_spine.py --def $(CLUSTER_PNR)/place.def \
+	  --segments $(CLUSTER_PNR)/place_route.segments --settings flow/settings/sju_cluster.tcl
+
+# pictures, drawn by openroad from the DEF, since laypnr draws none
+.PHONY: pnr-images
+pnr-images: doc/images/sju_tile.png doc/images/sju_cluster.png
+
+doc/images/sju_tile.png: $(TILE_PNR)/place.odb flow/image.tcl
+	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PNR)/place.def IMAGE_LEFS= \
+	  IMAGE_WIDTH=600 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
+
+doc/images/sju_cluster.png: $(CLUSTER_PNR)/place.odb flow/image.tcl
+	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CLUSTER_PNR)/place.def \
+	  IMAGE_LEFS="$(TILE_VIEWS)/sju_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+	  IMAGE_WIDTH=900 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
