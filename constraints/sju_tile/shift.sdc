@@ -1,0 +1,69 @@
+set period 4000
+
+# clocks
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test modes hold test_mode high
+set_case_analysis 1 [get_ports test_mode]
+
+# scan muxes select the chains
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# budgets from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set tile_clock [at_mean_arrival clk]
+
+# the tile keeps 120 ps after its clock for outputs and 150 ps before the edge for inputs, the rest is spine
+set input_budget [expr {$period - 150}]
+set output_budget [expr {$period - 120}]
+
+# leader
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {leader_valid[*] leader_data[*] leader_last[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {leader_valid[*] leader_data[*] leader_last[*]}]
+set_output_delay {*}$tile_clock -max $output_budget [get_ports {leader_ready[*]}]
+set_output_delay {*}$tile_clock -min 0 [get_ports {leader_ready[*]}]
+
+# tuple
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {tuple_ready[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {tuple_ready[*]}]
+set_output_delay {*}$tile_clock -max $output_budget [get_ports {tuple_valid[*] tuple_data[*] tuple_last[*]}]
+set_output_delay {*}$tile_clock -min 0 [get_ports {tuple_valid[*] tuple_data[*] tuple_last[*]}]
+
+# line requests and credits
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {req_credit[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {req_credit[*]}]
+set_output_delay {*}$tile_clock -max $output_budget [get_ports {req_valid req_bank[*] req_row[*] req_tag[*]}]
+set_output_delay {*}$tile_clock -min 0 [get_ports {req_valid req_bank[*] req_row[*] req_tag[*]}]
+
+# line returns
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {ret_valid ret_tag[*] ret_data[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {ret_valid ret_tag[*] ret_data[*]}]
+
+# reset, clear, configuration and status
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {rst_n clear cfg_follower_count[*] cfg_lane_enable[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {rst_n clear cfg_follower_count[*] cfg_lane_enable[*]}]
+set_output_delay {*}$tile_clock -max $output_budget [get_ports {lane_busy[*]}]
+set_output_delay {*}$tile_clock -min 0 [get_ports {lane_busy[*]}]
+
+# test
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {test_mode scan_en}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {test_mode scan_en}]
+
+# chains: the top keeps 40% of the phase at its ports and 30% for its wiring, so the tile has 30%
+set scan_budget [expr {0.7 * $period}]
+set_input_delay {*}$tile_clock -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$tile_clock -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$tile_clock -min 0 [get_ports {scan_out[*]}]
