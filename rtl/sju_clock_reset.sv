@@ -9,7 +9,8 @@ module sju_clock_reset #(
   input  logic test_mode,
   output logic [3:0] clk_group,
   output logic cfg_clock,
-  output logic core_port_enable,
+  output logic west_port_enable,
+  output logic east_port_enable,
   output logic cfg_port_enable,
   output logic [3:0] group_reset_n,
   output logic [7:0] tile_reset_n,
@@ -21,6 +22,7 @@ module sju_clock_reset #(
   logic cfg_reset_sync;
   logic cfg_reset_delayed;
   logic unused_cfg_reset;
+  logic unused_east_reset;
   logic divider_state;
   logic divided_clock;
   logic test_sync;
@@ -32,8 +34,16 @@ module sju_clock_reset #(
   sju_reset_sync u_core_reset (
     .clk(clk),
     .reset_n_async(rst_n),
-    .port_enable(core_port_enable),
+    .port_enable(west_port_enable),
     .reset_n(core_reset_sync)
+  );
+
+  // The tuple port is at the far edge from the leader and fill ports, so it has its own gate.
+  sju_reset_sync u_east_port (
+    .clk(clk),
+    .reset_n_async(rst_n),
+    .port_enable(east_port_enable),
+    .reset_n(unused_east_reset)
   );
 
   // cfg_rst_n reaches the cfg logic through a synchronizer on clk, which never stops, because cfg_clk is

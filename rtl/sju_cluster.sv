@@ -50,7 +50,8 @@ module sju_cluster (
 
   logic [3:0] clk_group;
   logic cfg_clock;
-  logic core_port_enable;
+  logic west_port_enable;
+  logic east_port_enable;
   logic cfg_port_enable;
   logic [3:0] group_reset_n;
   logic [7:0] tile_reset_n;
@@ -132,7 +133,8 @@ module sju_cluster (
     .test_mode(test_mode),
     .clk_group(clk_group),
     .cfg_clock(cfg_clock),
-    .core_port_enable(core_port_enable),
+    .west_port_enable(west_port_enable),
+    .east_port_enable(east_port_enable),
     .cfg_port_enable(cfg_port_enable),
     .group_reset_n(group_reset_n),
     .tile_reset_n(tile_reset_n),
@@ -146,7 +148,7 @@ module sju_cluster (
   sju_leader_dist u_leader_dist (
     .clk_group(clk_group),
     .group_reset_n(group_reset_n),
-    .port_enable(core_port_enable),
+    .port_enable(west_port_enable),
     .refuse(refuse),
     .leader_valid(leader_valid),
     .leader_ready(leader_ready),
@@ -165,7 +167,7 @@ module sju_cluster (
   sju_tuple_collect u_tuple_collect (
     .clk_group(clk_group),
     .group_reset_n(group_reset_n),
-    .port_enable(core_port_enable),
+    .port_enable(east_port_enable),
     .tile_tuple_valid(slot_tuple_valid),
     .tile_tuple_ready(slot_tuple_ready),
     .tile_tuple_data(slot_tuple_data),
@@ -313,7 +315,7 @@ module sju_cluster (
     .fill_enable(fill_enable),
     .fill_done(fill_done),
     .fill_seen(fill_seen),
-    .port_enable(core_port_enable),
+    .port_enable(west_port_enable),
     .bist_active(bist_active),
     .bist_write(bist_write),
     .bist_read(bist_read),
