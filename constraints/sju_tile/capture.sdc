@@ -2,7 +2,8 @@ set period 4000
 
 # clocks
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 20 [all_clocks]
+set setup_uncertainty 20
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test modes hold test_mode high
@@ -25,9 +26,10 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tile_clock [at_mean_arrival clk]
 
-# the tile keeps 120 ps after its clock for outputs and 150 ps before the edge for inputs, the rest is spine
-set input_budget [expr {$period - 150}]
-set output_budget [expr {$period - 120}]
+# The tile has 120 ps from its clock to an output and 150 ps from an input to the edge. The clock
+# uncertainty comes out of the spine's share, so it is taken off the outside delays here.
+set input_budget [expr {$period - 150 - $setup_uncertainty}]
+set output_budget [expr {$period - 120 - $setup_uncertainty}]
 
 # leader
 set_input_delay {*}$tile_clock -max $input_budget [get_ports {leader_valid[*] leader_data[*] leader_last[*]}]
