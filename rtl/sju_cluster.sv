@@ -41,12 +41,12 @@ module sju_cluster (
 
   // phase of the shared registers
   // Slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
-  // four top chains come out near the same length.
+  // four top chains come out near the same length: the fill unit (about 290 registers) alone on phase 0,
+  // BIST and interlock (150) on phase 1, AXI and one counter (135) on phase 2, three counters (150) on 3.
   localparam int FILL_GROUP = 0;
   localparam int MEMORY_GROUP = 0;
-  localparam int AXI_GROUP = 1;
-  localparam int COUNTER_GROUP = 2;
-  localparam int CONTROL_GROUP = 3;
+  localparam int CONTROL_GROUP = 1;
+  localparam int AXI_GROUP = 2;
 
   logic [3:0] clk_group;
   logic cfg_clock;
@@ -224,9 +224,14 @@ module sju_cluster (
   );
 
   // event counters
-  sju_counters u_counters (
-    .clk(clk_group[COUNTER_GROUP]),
-    .rst_n(group_reset_n[COUNTER_GROUP]),
+  sju_counters #(
+    .LEADER_GROUP(2),
+    .TUPLE_GROUP(3),
+    .END_GROUP(3),
+    .REQUEST_GROUP(3)
+  ) u_counters (
+    .clk_group(clk_group),
+    .group_reset_n(group_reset_n),
     .leader_taken(leader_taken),
     .hit_sent(hit_sent),
     .end_sent(end_sent),
