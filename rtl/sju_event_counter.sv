@@ -14,6 +14,8 @@ module sju_event_counter #(
   logic [SUM_BITS-1:0] total;
   logic [SUM_BITS-1:0] sum;
   logic clear_register;
+  logic [8:0] low_total;
+  logic [23:0] upper_incremented;
 
   // event register
   always_ff @(posedge clk) begin
@@ -43,14 +45,22 @@ module sju_event_counter #(
   end
 
   // count
-  // A clear is a pulse of one cfg_clk cycle, two core cycles, so only its rising edge counts.
+  // The low byte adds the sum and the upper bits only choose between themselves and their increment, so
+  // no carry runs the full 32 bits. A clear is a pulse of one cfg_clk cycle, two core cycles, so only its
+  // rising edge counts.
+  assign low_total = {1'b0, count[7:0]} + 9'(sum);
+  assign upper_incremented = count[31:8] + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (clear && !clear_register) begin
       count <= '0;
     end else begin
-      count <= count + 32'(sum);
+      count[7:0] <= low_total[7:0];
+      if (low_total[8]) begin
+        count[31:8] <= upper_incremented;
+      end
     end
   end
 
