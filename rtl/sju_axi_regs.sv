@@ -26,6 +26,7 @@ module sju_axi_regs (
   input  logic bist_done,
   input  logic bist_fail_any,
   input  logic bist_running,
+  input  logic bist_pending,
   input  logic [15:0] bist_bank_fail,
   input  logic [3:0] bist_first_bank,
   input  logic [7:0] bist_first_address,
@@ -72,6 +73,8 @@ module sju_axi_regs (
   logic [9:0] read_index;
   logic read_mapped;
   logic [31:0] read_value;
+  logic bist_busy;
+  logic bist_finished;
 
   assign write_take = axi_awvalid && axi_wvalid && write_ready;
   assign write_index = axi_awaddr[11:2];
@@ -146,6 +149,11 @@ module sju_axi_regs (
     end
   end
 
+  // A BIST start waits in the interlock for the lanes to drain. Software sees it as running from the
+  // write on, and the done flag of the previous run is hidden until this one ends.
+  assign bist_busy = bist_running || bist_pending;
+  assign bist_finished = bist_done && !bist_pending;
+
   // read decode
   // Status, BIST results and counts are core registers. cfg_clk is divided from clk, so they are read here
   // without a synchronizer and the path is timed from the core edge before each cfg_clk edge.
@@ -156,9 +164,9 @@ module sju_axi_regs (
       ID: read_value = ID_VALUE;
       LANE_ENABLE: read_value = {16'd0, lane_enable};
       FOLLOWER_COUNT: read_value = {17'd0, follower_count};
-      STATUS: read_value = {12'd0, any_open, bist_running, fill_active, load_pending, lane_busy};
+      STATUS: read_value = {12'd0, any_open, bist_busy, fill_active, load_pending, lane_busy};
       BIST_CONTROL: read_value = '0;
-      BIST_STATUS: read_value = {bist_bank_fail, 13'd0, bist_running, bist_fail_any, bist_done};
+      BIST_STATUS: read_value = {bist_bank_fail, 13'd0, bist_busy, bist_fail_any, bist_finished};
       BIST_FAIL: read_value = {16'd0, bist_first_valid, bist_first_element, bist_first_address, bist_first_bank};
       LEADER_COUNT: read_value = leader_count;
       TUPLE_COUNT: read_value = tuple_count;

@@ -92,6 +92,7 @@ module sju_cluster (
   logic memory_idle;
   logic load_pending;
   logic fill_active;
+  logic bist_pending;
   logic any_open;
   logic [15:0] lane_busy_seen;
 
@@ -197,6 +198,7 @@ module sju_cluster (
     .bist_run(bist_run),
     .load_pending(load_pending),
     .fill_active(fill_active),
+    .bist_pending(bist_pending),
     .any_open(any_open),
     .lane_busy_seen(lane_busy_seen)
   );
@@ -272,6 +274,7 @@ module sju_cluster (
     .bist_done(bist_done),
     .bist_fail_any(bist_fail_any),
     .bist_running(bist_running),
+    .bist_pending(bist_pending),
     .bist_bank_fail(bist_bank_fail),
     .bist_first_bank(bist_first_bank),
     .bist_first_address(bist_first_address),

@@ -18,6 +18,7 @@ module sju_interlock #(
   output logic bist_run,
   output logic load_pending,
   output logic fill_active,
+  output logic bist_pending,
   output logic any_open,
   output logic [15:0] lane_busy_seen
 );
@@ -149,6 +150,7 @@ module sju_interlock #(
       bist_run <= 1'b0;
       load_pending <= 1'b0;
       fill_active <= 1'b0;
+      bist_pending <= 1'b0;
       any_open <= 1'b0;
     end else begin
       state <= state_next;
@@ -163,6 +165,7 @@ module sju_interlock #(
       bist_run <= (state == CLEAR) && (state_next == BIST);
       load_pending <= (state_next == DRAIN);
       fill_active <= (state_next == FILL);
+      bist_pending <= bist_request_next || (state_next == BIST);
       any_open <= |stream_open;
     end
   end
