@@ -7,17 +7,18 @@ module sju_bank (
   output logic [7:0] credit,
   input  logic fill_write,
   input  logic [7:0] fill_row,
-  input  logic [127:0] fill_line,
+  input  logic [127:0] write_line,
   input  logic bist_active,
   input  logic bist_write,
   input  logic bist_read,
   input  logic [7:0] bist_addr,
-  input  logic bist_data,
+  input  logic bist_expect,
   output logic bist_fail,
   input  logic return_take,
   output logic [4:0] head_tag,
   output logic [127:0] head_line,
-  output logic [7:0] ahead,
+  output logic [7:0] ahead_after_pop,
+  output logic [7:0] ahead_without_pop,
   output logic busy
 );
 
@@ -29,19 +30,15 @@ module sju_bank (
   logic allow;
   logic [7:0] grant_row;
   logic [4:0] grant_tag;
-  logic [2:0] grant_slot;
   logic read_valid;
-  logic [2:0] read_tile;
+  logic [7:0] read_tile;
   logic [4:0] read_tag;
   logic return_grant;
   logic head_valid;
-  logic ahead_valid;
-  logic [2:0] ahead_tile;
   logic space_for_grant;
   logic sram_enable;
   logic sram_write;
   logic [7:0] sram_address;
-  logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
   logic check_pending;
   logic check_expect;
@@ -55,9 +52,10 @@ module sju_bank (
     end
   end
 
+  // an empty slot loads every cycle, so only the valid bit waits for the bank decode
   always_ff @(posedge clk) begin
     for (int tile = 0; tile < 8; tile++) begin
-      if (request_valid[tile]) begin
+      if (!slot_valid[tile]) begin
         slot_row[tile] <= request_row[8*tile +: 8];
         slot_tag[tile] <= request_tag[5*tile +: 5];
       end
@@ -79,11 +77,9 @@ module sju_bank (
   always_comb begin
     grant_row = '0;
     grant_tag = '0;
-    grant_slot = '0;
     for (int tile = 0; tile < 8; tile++) begin
       grant_row = grant_row | (slot_row[tile] & {8{grant[tile]}});
       grant_tag = grant_tag | (slot_tag[tile] & {5{grant[tile]}});
-      grant_slot = grant_slot | (3'(tile) & {3{grant[tile]}});
     end
   end
 
@@ -96,6 +92,7 @@ module sju_bank (
   end
 
   // sram inputs: bist, then fill, then the granted read
+  // write_line carries fill and bist data alike
   always_comb begin
     if (bist_active) begin
       sram_enable = bist_write || bist_read;
@@ -112,14 +109,12 @@ module sju_bank (
     end
   end
 
-  assign sram_write_data = bist_active ? {128{bist_data}} : fill_line;
-
   sju_sram_256x128 u_sram (
     .clk(clk),
     .enable(sram_enable),
     .write(sram_write),
     .address(sram_address),
-    .write_data(sram_write_data),
+    .write_data(write_line),
     .read_data(sram_read_data)
   );
 
@@ -132,9 +127,17 @@ module sju_bank (
     end
   end
 
+  // the tile goes one-hot and zero without a read, for the return arbiters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_tile <= '0;
+    end else begin
+      read_tile <= grant;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (granted) begin
-      read_tile <= grant_slot;
       read_tag <= grant_tag;
     end
   end
@@ -159,16 +162,10 @@ module sju_bank (
     .head_valid(head_valid),
     .head_tag(head_tag),
     .head_line(head_line),
-    .ahead_valid(ahead_valid),
-    .ahead_tile(ahead_tile),
+    .ahead_after_pop(ahead_after_pop),
+    .ahead_without_pop(ahead_without_pop),
     .space_for_grant(space_for_grant)
   );
-
-  always_comb begin
-    for (int tile = 0; tile < 8; tile++) begin
-      ahead[tile] = ahead_valid && (ahead_tile == 3'(tile));
-    end
-  end
 
   // bist compare, one cycle after the read
   always_ff @(posedge clk) begin
@@ -177,12 +174,12 @@ module sju_bank (
       bist_fail <= 1'b0;
     end else begin
       check_pending <= bist_active && bist_read;
-      bist_fail <= check_pending && (sram_read_data != {128{check_expect}});
+      bist_fail <= check_pending && (check_expect ? !(&sram_read_data) : (|sram_read_data));
     end
   end
 
   always_ff @(posedge clk) begin
-    check_expect <= bist_data;
+    check_expect <= bist_expect;
   end
 
   assign busy = (|slot_valid) || read_valid || head_valid;

@@ -2,21 +2,21 @@ module sju_bank_queue (
   input  logic clk,
   input  logic rst_n,
   input  logic push,
-  input  logic [2:0] push_tile,
+  input  logic [7:0] push_tile,
   input  logic [4:0] push_tag,
   input  logic [127:0] push_line,
   input  logic pop,
   output logic head_valid,
   output logic [4:0] head_tag,
   output logic [127:0] head_line,
-  output logic ahead_valid,
-  output logic [2:0] ahead_tile,
+  output logic [7:0] ahead_after_pop,
+  output logic [7:0] ahead_without_pop,
   output logic space_for_grant
 );
 
-  logic [2:0] head_tile;
+  logic [7:0] head_tile;
   logic second_valid;
-  logic [2:0] second_tile;
+  logic [7:0] second_tile;
   logic [4:0] second_tag;
   logic [127:0] second_line;
   logic head_from_second;
@@ -59,16 +59,9 @@ module sju_bank_queue (
     end
   end
 
-  // head of the next cycle, for the return arbiters
-  always_comb begin
-    if (pop) begin
-      ahead_valid = second_valid || push;
-      ahead_tile = second_valid ? second_tile : push_tile;
-    end else begin
-      ahead_valid = head_valid || push;
-      ahead_tile = head_valid ? head_tile : push_tile;
-    end
-  end
+  // head of the next cycle by tile, with and without a pop in this cycle
+  assign ahead_after_pop = second_valid ? second_tile : push_tile;
+  assign ahead_without_pop = head_valid ? head_tile : push_tile;
 
   // a read granted now lands two edges later, after at most one more pop
   assign occupancy = 2'(head_valid) + 2'(second_valid) + 2'(push) - 2'(pop);

@@ -51,11 +51,10 @@ module sju_fill (
     end
   end
 
+  // loaded every cycle, since write_pair alone marks a beat
   always_ff @(posedge clk) begin
-    if (accept) begin
-      write_row <= beat_index[10:3];
-      write_data <= fill_data;
-    end
+    write_row <= beat_index[10:3];
+    write_data <= fill_data;
   end
 
   // status

@@ -31,13 +31,18 @@ module sju_memory #(
   logic [7:0] write_pair;
   logic [7:0] write_row;
   logic [255:0] write_data;
+  logic [255:0] line_data;
   logic fill_busy;
   logic [7:0] bank_request [16];
   logic [7:0] bank_credit [16];
-  logic [7:0] bank_ahead [16];
-  logic [15:0] port_ready [8];
+  logic [7:0] bank_after_pop [16];
+  logic [7:0] bank_without_pop [16];
+  logic [15:0] port_after_pop [8];
+  logic [15:0] port_without_pop [8];
   logic [15:0] port_take [8];
+  logic [15:0] port_taken [8];
   logic [15:0] bank_take;
+  logic [15:0] bank_pop;
   logic [79:0] head_tag;
   logic [2047:0] head_line;
   logic [15:0] bank_busy;
@@ -60,6 +65,9 @@ module sju_memory #(
     .busy(fill_busy)
   );
 
+  // one write data bus for fill and bist
+  assign line_data = bist_active ? {256{bist_data}} : write_data;
+
   // request decode
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
@@ -80,17 +88,18 @@ module sju_memory #(
       .credit(bank_credit[bank]),
       .fill_write(write_pair[bank/2]),
       .fill_row(write_row),
-      .fill_line(write_data[128*(bank%2) +: 128]),
+      .write_line(line_data[128*(bank%2) +: 128]),
       .bist_active(bist_active),
       .bist_write(bist_write),
       .bist_read(bist_read),
       .bist_addr(bist_addr),
-      .bist_data(bist_data),
+      .bist_expect(bist_data),
       .bist_fail(bist_fail[bank]),
       .return_take(bank_take[bank]),
       .head_tag(head_tag[5*bank +: 5]),
       .head_line(head_line[128*bank +: 128]),
-      .ahead(bank_ahead[bank]),
+      .ahead_after_pop(bank_after_pop[bank]),
+      .ahead_without_pop(bank_without_pop[bank]),
       .busy(bank_busy[bank])
     );
   end
@@ -98,11 +107,14 @@ module sju_memory #(
   // crossbar wiring between banks and tiles
   always_comb begin
     bank_take = '0;
+    bank_pop = '0;
     for (int tile = 0; tile < 8; tile++) begin
       for (int bank = 0; bank < 16; bank++) begin
         req_credit[16*tile + bank] = bank_credit[bank][tile];
-        port_ready[tile][bank] = bank_ahead[bank][tile];
+        port_after_pop[tile][bank] = bank_after_pop[bank][tile];
+        port_without_pop[tile][bank] = bank_without_pop[bank][tile];
         bank_take[bank] = bank_take[bank] | port_take[tile][bank];
+        bank_pop[bank] = bank_pop[bank] | port_taken[tile][bank];
       end
     end
   end
@@ -112,8 +124,11 @@ module sju_memory #(
     sju_return_port u_return (
       .clk(clk_group[tile%4]),
       .rst_n(rst_n),
-      .ready(port_ready[tile]),
+      .bank_pop(bank_pop),
+      .ready_after_pop(port_after_pop[tile]),
+      .ready_without_pop(port_without_pop[tile]),
       .take(port_take[tile]),
+      .taken(port_taken[tile]),
       .head_tag(head_tag),
       .head_line(head_line),
       .ret_valid(ret_valid[tile]),

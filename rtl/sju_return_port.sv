@@ -1,8 +1,11 @@
 module sju_return_port (
   input  logic clk,
   input  logic rst_n,
-  input  logic [15:0] ready,
+  input  logic [15:0] bank_pop,
+  input  logic [15:0] ready_after_pop,
+  input  logic [15:0] ready_without_pop,
   output logic [15:0] take,
+  output logic [15:0] taken,
   input  logic [79:0] head_tag,
   input  logic [2047:0] head_line,
   output logic ret_valid,
@@ -10,6 +13,7 @@ module sju_return_port (
   output logic [127:0] ret_data
 );
 
+  logic [15:0] ready;
   logic [4:0] west_tag;
   logic [4:0] east_tag;
   logic [127:0] west_line;
@@ -18,14 +22,20 @@ module sju_return_port (
   sju_return_arbiter u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
+    .bank_pop(bank_pop),
+    .ready_after_pop(ready_after_pop),
+    .ready_without_pop(ready_without_pop),
     .ready(ready),
     .take(take)
   );
 
+  // the arbiter's own copy of the select, so that the pop loop stays beside it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken <= '0;
       ret_valid <= 1'b0;
     end else begin
+      taken <= take;
       ret_valid <= |ready;
     end
   end
