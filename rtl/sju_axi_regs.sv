@@ -107,7 +107,7 @@ module sju_axi_regs (
   end
 
   // write channel
-  // AW and W are taken together and the next pair only after the response has gone.
+  // AW and W are taken together and the next pair only after the response has gone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
@@ -149,14 +149,14 @@ module sju_axi_regs (
     end
   end
 
-  // A BIST start waits in the interlock for the lanes to drain. Software sees it as running from the
-  // write on, and the done flag of the previous run is hidden until this one ends.
+  // a BIST start waits in the interlock for the lanes to drain. Software sees it as running from the
+  // write on, and the done flag of the previous run is hidden until this one ends
   assign bist_busy = bist_running || bist_pending;
   assign bist_finished = bist_done && !bist_pending;
 
   // read decode
-  // Status, BIST results and counts are core registers. cfg_clk is divided from clk, so they are read here
-  // without a synchronizer and the path is timed from the core edge before each cfg_clk edge.
+  // status, BIST results and counts are core registers. cfg_clk is divided from clk, so they are read here
+  // without a synchronizer and the path is timed from the core edge before each cfg_clk edge
   always_comb begin
     read_mapped = 1'b1;
     read_value = '0;
@@ -177,7 +177,7 @@ module sju_axi_regs (
   end
 
   // read channel
-  // A read taken with a write to the same register samples the value before that write.
+  // a read taken with a write to the same register samples the value before that write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ready <= 1'b0;

@@ -48,7 +48,7 @@ module sju_bist (
   logic [15:0] fail_flags;
   logic [3:0] fail_bank;
 
-  // March C- elements
+  // march C- elements
   // 0: w0 up, 1: r0 w1 up, 2: r1 w0 up, 3: r0 w1 down, 4: r1 w0 down, 5: r0 up
   assign operation_write = (element == 3'd0) || second;
   assign descending = (element == 3'd3) || (element == 3'd4);
@@ -74,8 +74,8 @@ module sju_bist (
   end
 
   // sequencer and memory controls
-  // The controls are registers that match the operation state, so the bank inputs see no decode. The end of
-  // an element is flagged one step ahead, which keeps the address compare off the sequencer path.
+  // the controls are registers that match the operation state, so the bank inputs see no decode. The end of
+  // an element is flagged one step ahead, which keeps the address compare off the sequencer path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -146,8 +146,8 @@ module sju_bist (
   end
 
   // read tags
-  // A compare result arrives two cycles after the read leaves these registers and is registered once here,
-  // so each read's element and address are delayed three cycles to meet it.
+  // a compare result arrives two cycles after the read leaves these registers and is registered once here,
+  // so each read's element and address are delayed three cycles to meet it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= '0;

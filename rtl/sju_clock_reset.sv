@@ -38,7 +38,7 @@ module sju_clock_reset #(
     .reset_n(core_reset_sync)
   );
 
-  // The tuple port is at the far edge from the leader and fill ports, so it has its own gate.
+  // the tuple port is at the far edge from the leader and fill ports, so it has its own gate
   sju_reset_sync u_east_port (
     .clk(clk),
     .reset_n_async(rst_n),
@@ -48,7 +48,7 @@ module sju_clock_reset #(
 
   // cfg_rst_n reaches the cfg logic through a synchronizer on clk, which never stops, because cfg_clk is
   // held while both resets are low. Two more stages keep the cfg reset low over the first cfg_clk edge after
-  // the divider restarts.
+  // the divider restarts
   sju_sync #(
     .WIDTH(1)
   ) u_cfg_reset (
@@ -65,8 +65,8 @@ module sju_clock_reset #(
     .sync_out(cfg_reset_delayed)
   );
 
-  // The AXI handshake gate is released on cfg_clk so that the ports are timed from cfg_clk alone. Its
-  // release lags the cfg logic reset by a few cfg_clk cycles.
+  // the AXI handshake gate is released on cfg_clk so that the ports are timed from cfg_clk alone. Its
+  // release lags the cfg logic reset by a few cfg_clk cycles
   sju_reset_sync u_cfg_port (
     .clk(cfg_clock),
     .reset_n_async(cfg_rst_n),
@@ -75,8 +75,8 @@ module sju_clock_reset #(
   );
 
   // cfg_clk divider
-  // Held at 0 only while both domains are in reset, which gives it a known phase at power-up and lets
-  // either domain be reset alone without stopping cfg_clk.
+  // held at 0 only while both domains are in reset, which gives it a known phase at power-up and lets
+  // either domain be reset alone without stopping cfg_clk
   always_ff @(posedge clk) begin
     if (!core_reset_sync && !cfg_reset_sync) begin
       divider_state <= 1'b0;
@@ -113,7 +113,7 @@ module sju_clock_reset #(
   assign phase_enable[2] = test_sync && (phase_state == 2'b11);
   assign phase_enable[3] = test_sync && (phase_state == 2'b10);
 
-  // The gates' test enable is tied low, since scan_en would otherwise open every phase at once.
+  // the gates' test enable is tied low, since scan_en would otherwise open every phase at once
   for (genvar phase = 0; phase < 4; phase++) begin : g_phase
     sju_clock_gate u_shift_gate (
       .clk(scan_clk),

@@ -40,9 +40,9 @@ module sju_cluster (
 );
 
   // phase of the shared registers
-  // Slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
+  // slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
   // four top chains come out near the same length: the fill unit (about 290 registers) alone on phase 0,
-  // BIST and interlock (150) on phase 1, AXI and one counter (135) on phase 2, three counters (150) on 3.
+  // BIST and interlock (150) on phase 1, AXI and one counter (135) on phase 2, three counters (150) on 3
   localparam int FILL_GROUP = 0;
   localparam int MEMORY_GROUP = 0;
   localparam int CONTROL_GROUP = 1;
@@ -334,7 +334,7 @@ module sju_cluster (
   );
 
   // tiles
-  // Tile t serves slots 2t and 2t+1 and runs on phase t mod 4.
+  // tile t serves slots 2t and 2t+1 and runs on phase t mod 4
   sju_tile u_tile0 (
     .clk(clk_group[0]),
     .rst_n(tile_reset_n[0]),
@@ -567,7 +567,7 @@ module sju_cluster (
     .lane_busy(lane_busy[15:14])
   );
 
-  // The top's own chains are stitched in the layout flow, so their outputs are tied low here.
+  // the top's own chains are stitched in the layout flow, so their outputs are tied low here
   assign scan_out[35:32] = 4'b0000;
 
 endmodule

@@ -45,9 +45,9 @@ module sju_event_counter #(
   end
 
   // count
-  // The low byte adds the sum and the upper bits only choose between themselves and their increment, so
+  // the low byte adds the sum and the upper bits only choose between themselves and their increment, so
   // no carry runs the full 32 bits. A clear is a pulse of one cfg_clk cycle, two core cycles, so only its
-  // rising edge counts.
+  // rising edge counts
   assign low_total = {1'b0, count[7:0]} + 9'(sum);
   assign upper_incremented = count[31:8] + 1'b1;
 

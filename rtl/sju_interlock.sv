@@ -64,7 +64,7 @@ module sju_interlock #(
   end
 
   // requests
-  // The start bit is a pulse of one cfg_clk cycle, two core cycles, so only its rising edge counts.
+  // the start bit is a pulse of one cfg_clk cycle, two core cycles, so only its rising edge counts
   always_comb begin
     bist_request_next = bist_request;
     if (state == CLEAR && state_next == BIST) begin
@@ -77,8 +77,8 @@ module sju_interlock #(
 
   assign requested = fill_seen_reg || bist_request;
 
-  // The slots see refuse one cycle late and report an opened stream one cycle after that, so a stream that
-  // slips in after refuse rises is seen within three cycles, inside the four-cycle quiet window.
+  // the slots see refuse one cycle late and report an opened stream one cycle after that, so a stream that
+  // slips in after refuse rises is seen within three cycles, inside the four-cycle quiet window
   assign quiet = !(|stream_open) && !(|lane_busy_seen) && memory_idle_reg;
 
   // sequence

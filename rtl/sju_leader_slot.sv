@@ -32,12 +32,12 @@ module sju_leader_slot #(
   assign take = leader_valid && leader_ready;
 
   // stream state
-  // A slot is mid-stream from its first leader until leader_last is taken. Each taken leader_last owes one
-  // end record at the tuple port, and the stream stays open until every owed end record has left.
+  // a slot is mid-stream from its first leader until leader_last is taken. Each taken leader_last owes one
+  // end record at the tuple port, and the stream stays open until every owed end record has left
   assign in_stream_next = take ? !leader_last : in_stream;
 
-  // A taken leader_last is counted one cycle later from its own register, which keeps the port inputs off
-  // the owed-count adder. Any taken leader leaves the stream open, so the open flag has no such lag.
+  // a taken leader_last is counted one cycle later from its own register, which keeps the port inputs off
+  // the owed-count adder. Any taken leader leaves the stream open, so the open flag has no such lag
   always_comb begin
     ends_owed_next = ends_owed;
     if (last_taken && !end_sent) begin
@@ -49,7 +49,7 @@ module sju_leader_slot #(
 
   assign stream_open_next = take || in_stream || last_taken || (end_sent ? (ends_owed > 1) : (ends_owed != '0));
 
-  // The owed count lags by up to two streams when it is checked, so new streams stop four short of the top.
+  // the owed count lags by up to two streams when it is checked, so new streams stop four short of the top
   assign ends_full = (ends_owed >= END_LIMIT);
   assign allow = in_stream_next || (!refuse && !ends_full);
 

@@ -47,7 +47,7 @@ module sju_skid_buffer #(
   end
 
   // data
-  // Both data registers load without looking at in_valid, so the input port only reaches the control flops.
+  // both data registers load without looking at in_valid, so the input port only reaches the control flops
   always_ff @(posedge clk) begin
     if (main_free) begin
       out_data <= skid_valid ? skid_data : in_data;

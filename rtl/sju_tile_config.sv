@@ -10,8 +10,8 @@ module sju_tile_config (
 );
 
   // one copy per tile, on its phase
-  // The configuration copies follow the cfg registers every cycle, and lanes latch them at a stream's first
-  // leader, so they need no reset.
+  // the configuration copies follow the cfg registers every cycle, and lanes latch them at a stream's first
+  // leader, so they need no reset
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile
     logic clear_register;
     logic [1:0] enable_register;

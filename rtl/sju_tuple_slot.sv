@@ -19,9 +19,9 @@ module sju_tuple_slot (
   logic take_in;
   logic take_out;
 
-  // Two entries read through a mux behind the registers, so tuple_ready only reaches the pointer and
+  // two entries read through a mux behind the registers, so tuple_ready only reaches the pointer and
   // count flops of each slot and not the 33 data bits. The read pointer has three equal copies, each
-  // selecting 11 bits, to keep the port output within its budget.
+  // selecting 11 bits, to keep the port output within its budget
   assign take_in = tile_valid && tile_ready;
   assign take_out = tuple_valid && tuple_ready;
   assign tuple_data[10:0] = read_select[0] ? entry[1][10:0] : entry[0][10:0];
@@ -30,9 +30,9 @@ module sju_tuple_slot (
   assign tuple_last = read_select[2] ? entry[1][32] : entry[0][32];
 
   // control
-  // The slot holds no count. Both entries are full when tile_ready is low and both are empty when
+  // the slot holds no count. Both entries are full when tile_ready is low and both are empty when
   // tuple_valid is low, so tile_ready resets high. The flags are written so that tuple_ready enters at
-  // the last gate.
+  // the last gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
@@ -56,7 +56,7 @@ module sju_tuple_slot (
   end
 
   // entries
-  // The free entry loads whenever the slot has room, whether or not the tile offers a tuple.
+  // the free entry loads whenever the slot has room, whether or not the tile offers a tuple
   always_ff @(posedge clk) begin
     if (tile_ready) begin
       entry[write_pointer] <= {tile_last, tile_data};
