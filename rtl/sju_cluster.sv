@@ -39,7 +39,7 @@ module sju_cluster (
   output logic [35:0] scan_out
 );
 
-  // phase of the shared registers
+  // phase of the common registers
   // slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
   // four top chains come out near the same length: the fill unit (about 290 registers) alone on phase 0,
   // BIST and interlock (150) on phase 1, AXI and one counter (135) on phase 2, three counters (150) on 3
