@@ -32,7 +32,7 @@ The SRAM timing in every view rests on the macro's single typical view and is an
 Clocks
 ------
 
-``clk`` is the core clock, 714 ps at the SS corner. ``cfg_clk`` is generated inside the block from ``clk`` and leaves on the output port of that name. The AXI4-Lite master must run on that port's clock, or on its phase at the boundary. No other clock of the chip may drive the AXI4-Lite port.
+``clk`` is the core clock, 714 ps at the SS corner. ``cfg_clk`` is generated inside the block from ``clk`` and leaves on the output port of that name. The two are one clock group, and paths between them are timed. The AXI4-Lite master must run on that port's clock, or on its phase at the boundary. No other clock of the chip may drive the AXI4-Lite port.
 
 The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
 
@@ -43,7 +43,7 @@ Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is starte
 Reset sequencing
 ----------------
 
-``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. Each must be held low with ``clk`` running for long enough to pass its synchronizers and reach every register. For ``rst_n`` that is at least five rising edges of ``clk``: two in the synchronizer, one in the group register, one in the tile's own register and the edge at which the registers take the reset. For ``cfg_rst_n`` it is at least eight rising edges of ``clk``, four in its synchronizer on ``clk`` and two edges of ``cfg_clk``. ``cfg_clk`` is held low while both resets are asserted together and runs while either is released, so the AXI4-Lite master sees no clock during a full reset. The two resets may be released in either order, and the configuration logic takes its reset at the first ``cfg_clk`` edges after the divider restarts.
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. ``clk`` must run while a reset is asserted, and a reset must stay low for at least one ``clk`` cycle for ``rst_n`` and one ``cfg_clk`` cycle for ``cfg_rst_n``. A shorter pulse can close the ports without resetting the logic behind them. The synchronized reset reaches the core registers five ``clk`` edges after ``rst_n`` falls, and the configuration registers about four ``cfg_clk`` edges after ``cfg_rst_n`` falls. ``cfg_clk`` is held low while both resets are asserted together and runs while either is released, so the AXI4-Lite master sees no clock during a full reset. The two resets may be released in either order, and the configuration logic takes its reset at the first ``cfg_clk`` edges after the divider restarts.
 
 A typical start-up is:
 

@@ -289,7 +289,7 @@ Every tile port is on the tile's spine edge and every one except the scan ports 
    * - ``ret_valid``
      - in
      - 1
-     - a line returns. The tile never refuses it
+     - a line returns. The tile never refuses it, and ``ret_tag`` and ``ret_data`` are 0 while it is low
    * - ``ret_tag``
      - in
      - 5
@@ -341,12 +341,12 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - ``FOLLOWER_COUNT``
      - RW
      - 0
-     - [14:0] follower count. A write above 16,384 sets 16,384
+     - [14:0] follower count. The strobed bytes of the write replace those of the current value, and a result above 16,384 is stored as 16,384 (0x00010005 gives 16,384)
    * - 0x00C
      - ``STATUS``
      - RO
      - core state
-     - [15:0] lane busy, [16] load pending, [17] fill active, [18] BIST running, [19] a stream is open
+     - [15:0] lane busy, [16] load pending, [17] fill active, [18] BIST waiting or running, [19] a stream is open
    * - 0x010
      - ``BIST_CONTROL``
      - W1S
@@ -356,7 +356,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - ``BIST_STATUS``
      - RO
      - 0
-     - [0] done, [1] fail, [2] running, [31:16] fail flag of bank *b* in bit 16+\ *b*
+     - [0] done (the last run has ended and none is waiting), [1] fail, [2] a run is waiting or running, [31:16] fail flag of bank *b* in bit 16+\ *b*
    * - 0x018
      - ``BIST_FAIL``
      - RO
@@ -383,9 +383,9 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - 0
      - line requests from all tiles
 
-A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted. Reads work alike, one at a time. Reads and writes are independent of each other.
+Address bits 1:0 are ignored. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
 
-``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide, wrap, and count an event two cycles after it happens at its port. ``STATUS`` shows every lane busy while the core is in reset.
+``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count three ``clk`` cycles later, and a clear takes effect at the first ``clk`` edge after the write. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
 
 Meeting requests
 ----------------

@@ -192,9 +192,9 @@ Each tile has a return port in the top with a round-robin arbiter over the sixte
 Miss latency
 ~~~~~~~~~~~~
 
-A line miss that meets no other request at its bank or at its tile's request and return ports is compared seven cycles after the miss. Each stage below takes one cycle, and the stages are fixed, because none can be added within the 7-cycle bound. At the memory's boundary a request seen in cycle *N* returns in cycle *N*\ +3.
+A line request that meets no other request at its bank or at its tile's request and return ports is compared seven cycles after the request is written into the tile's request register. Each stage below takes one cycle, and no stage can be added within the bound. At the memory's boundary a request seen in cycle *N* returns in cycle *N*\ +3.
 
-.. list-table:: Uncontended miss
+.. list-table:: Uncontended line request
    :header-rows: 1
    :widths: 10 70 20
 
@@ -202,19 +202,19 @@ A line miss that meets no other request at its bank or at its tile's request and
      - Stage
      - Level
    * - 0
-     - the compare finds the miss and the request is written into the tile's request port register
+     - the request is written into the tile's request port register
      - tile
    * - 1
      - the request crosses the spine into the bank's slot register
      - top
    * - 2
-     - the bank arbiter grants, and the address and enable are registered into the SRAM
+     - the bank arbiter grants, and the address and enable are driven into the SRAM, which takes them at the end of the cycle
      - top
    * - 3
-     - the SRAM read lands in the read data queue, and the return grant is registered
+     - the SRAM read lands in the read data queue, the credit pulse goes to the tile, and the return arbiter's choice is registered
      - top
    * - 4
-     - the return select crosses the spine into the tile's return port register
+     - the registered select drives the line across the spine into the tile's return port register
      - top
    * - 5
      - the line is written into the reorder buffer
@@ -226,7 +226,7 @@ A line miss that meets no other request at its bank or at its tile's request and
      - the compare uses the new line
      - tile
 
-Contention adds waiting cycles at three places: the tile's request port when both lanes miss in one cycle, a bank's arbiter when several tiles hold requests in its slots, and a tile's return port when several banks hold data for it. The testbench reports the uncontended and the contended latency.
+The lane chooses each request one cycle before cycle 0, from registered state, and presents it from an offer register. An offer that is taken is not followed by another in the next cycle, so a lane issues at most one request every second cycle. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
 
 Fill
 ~~~~
@@ -277,7 +277,7 @@ Clocks
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - phase *k* clocks tiles *k* and *k*\ +4 and the top registers of phase *k*, in shift and capture
 
-``cfg_clk`` is synchronous to ``clk``, so paths between the two domains are timed and carry no synchronizer. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers a named phase in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low, when both inputs of every mux are low, so no switch makes an edge.
+``cfg_clk`` is synchronous to ``clk`` and rises on every second edge of it, so ``clk`` and ``cfg_clk`` form one clock group. Every path between them is a single register-to-register transfer, timed over one ``clk`` period without a synchronizer or timing exception. Start and clear bits written over AXI4-Lite last one ``cfg_clk`` cycle, and the core acts on their rising edge only. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers phase 2 in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low, when both inputs of every mux are low, so no switch makes an edge.
 
 The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, which enable phases 0, 1, 2 and 3, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The test enable of these four gates is tied low, because ``scan_en`` would otherwise open every phase at once. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
 
@@ -286,7 +286,7 @@ Resets
 
 The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously, and each is used in two ways.
 
-* A synchronizer with asynchronous clear gives the domain's ``port_enable``. It falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
+* A synchronizer with asynchronous clear gives the domain's ``port_enable``. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge. It falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
 * A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
 
 The core logic reset passes two registers on ``clk`` and then one register per clock group, which drives the tiles, the leader and tuple slots, the memory, the interlock, the BIST controller and the counters. Each tile registers its reset once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
@@ -359,7 +359,7 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
    * - 32 + *k* (32 to 35)
      - the top's chain on phase *k*
 
-A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill unit and the memory's reset register are on phase 0, the AXI registers on phase 1, the counters on phase 2, and the interlock and BIST controller on phase 3. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill unit and the memory's reset register are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the other three counters on phase 3. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
 
 In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
 
