@@ -407,7 +407,9 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - two tiles request one bank
      - each request waits in its own slot, and the bank's round-robin arbiter takes one slot per cycle. Which tile is served first is free. Every request is served within eight grants of the bank, not counting cycles in which the bank's queue is full
    * - two banks return to one tile in one cycle
-     - the tile's return arbiter takes one, and the other line waits in its bank's read data queue. The order in which lines reach a lane is free, and the reorder buffer restores request order
+     - the tile's round-robin return arbiter takes one, starting after the bank taken last, and the other line waits in its bank's read data queue. Every line at the head of a queue is taken within 16 cycles. The order in which lines reach a lane is free, and the reorder buffer restores request order
+   * - line request and fill write or BIST at one bank
+     - the write or the BIST operation takes the SRAM and the request waits in its slot. The load interlock keeps the two apart in operation
    * - fill offered during a join
      - the load becomes pending, slots without an open stream refuse new leaders, open streams run to their end records, and the fill is then taken. No leader is taken from the first fill beat until ``fill_last`` has been written
    * - fill offered in the same cycle as a stream's first leader
