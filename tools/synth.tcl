@@ -68,6 +68,19 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # Otherwise every output would lose the estimated tree depth a second time.
 set_clock_latency 0 [all_clocks]
 
+# Case analysis on test_mode cuts data paths here but lets clocks through the test clock muxes, so the
+# shift phases would reach every register. They are kept apart from the functional clocks instead.
+set test_clocks [get_clocks -quiet {scan_clk shift_clk*}]
+if {[llength $test_clocks]} {
+  set_clock_groups -physically_exclusive -group [get_clocks {clk cfg_clk}] -group $test_clocks
+}
+
+# the forwarded cfg_clk is a clock net, which the clock tree builder times
+set forwarded [get_ports -quiet cfg_clk]
+if {[llength $forwarded]} {
+  set_false_path -to $forwarded
+}
+
 # clock cells keep their instance and pin names for the constraints
 set clock_cells [get_cells -quiet -hierarchical {*.u_icg *.u_buffer}]
 if {[llength $clock_cells]} {
