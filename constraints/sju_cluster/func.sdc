@@ -109,3 +109,6 @@ set_max_delay -ignore_clock_latency $cfg_period -from [get_ports cfg_rst_n]
 
 # no hold check on the asynchronous configuration reset
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# test_mode gets no such bound. It is held by case analysis in every mode, so its synchronizer on scan_clk
+# has no timed path, and a bound there would match nothing.

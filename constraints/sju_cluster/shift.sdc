@@ -106,6 +106,9 @@ set_max_delay -ignore_clock_latency $shift_period -from [get_ports cfg_rst_n]
 # no hold check on the asynchronous configuration reset
 set_false_path -hold -from [get_ports cfg_rst_n]
 
+# test_mode gets no such bound. It is held by case analysis in every mode, so its synchronizer on scan_clk
+# has no timed path, and a bound there would match nothing.
+
 # The reset synchronizers and the divider stay on clk, which is asynchronous to the shift phases and held
 # still while they run. Their paths into phase registers and port gates are bounded by one phase.
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks clk] \
