@@ -16,84 +16,84 @@ The architecture plan was reviewed before any design work, from the requirements
      - Banks 1 and 2 each read a line for tile 0 in one cycle. Tile 0's return arbiter takes bank 1, while bank 2 has already granted tile 5. Bank 2's single read register is overwritten, so tile 0's reorder entry never fills and its lane hangs, or the line goes to tile 5 under tile 0's tag. Stalling the bank in the same cycle would need about 680 ps across the spine.
      - high
      - Two-entry read data queue per bank. The bank grants only when registered state shows a free entry, and the return arbiter's registered grant pops the queue.
-     - ``+test=return_contention``, request and return model (data, deadlock)
+     - ``+test=gallop`` (two banks for one tile while a third waits), request and return model (data error, deadlock)
    * - R2
      - A fill is taken while idle lanes still hold prefetched lines of the old array. Old line 0 is {2, 5, 9, 12} and new line 0 is {3, 4, 9, 20}, and leader 5 gives a false hit. A leader taken during a fill sees a half-written array, and a BIST start in mid-stream overwrites every bank.
      - high
      - Load interlock. Fill and BIST start only with every lane idle, every reorder entry returned and every credit home, all leader slots closed from the first fill beat to ``fill_last`` and during BIST, and every window, reorder buffer and prefetched line cleared.
-     - ``+test=refill``, ``+test=fill_during_join``, ``+test=bist_during_join``
+     - ``+test=interlock`` (refill between streams, fill and BIST start during a join)
    * - R3
      - The phase ring counter and the divider were scan registers, so the phases followed chain data in shift. The ring had no reset on its own clock, so from 0000 no phase pulses and from 0110 two columns shift on one edge. Two ring outputs rested high when ``scan_clk`` stopped, so a ``test_mode`` change gave a column an extra edge. ``cfg_clk`` had no test mux, so the AXI registers' chain could not shift.
      - high
      - Two-bit Johnson counter held at 00 while ``test_mode`` is low, four clock-gated phases that rest low, counter and divider kept out of scan, and a test mux after the divider.
-     - scan shift simulation through every chain on the final netlists, phase offset script at every corner, four-state reset simulation
+     - scan shift simulation through every chain on the final netlists, phase offset check at every corner on the routed top, four-state simulation after reset
    * - R4
      - ``rst_n`` falls between edges while ``leader_valid`` and a registered ``leader_ready`` are both high. The sender counts a transfer that the cleared register has lost, and the fill and AXI ports behave alike. ``cfg_rst_n`` alone in mid-stream resets the follower count under a running lane.
      - medium
      - Port ready and valid outputs are forced low by the asynchronously asserted reset of their domain. Lanes latch the count and enable at a stream's first leader and hold them to its end record.
-     - ``+test=reset_core``, ``+test=reset_cfg``
+     - ``+test=reset`` (each reset alone in mid-traffic, and a fill and leaders offered in the first cycle after it)
    * - R5
      - With 16,384 followers, line 4,096 has no row in an 8-bit ``req_row``. A leader above the last follower gallops, its requests alias to rows 0 and 1, and their small coordinates load the window at the wrong line.
      - medium
      - 13-bit line index in the lane. A line with no valid entry, or at 4,096 and above, is formed locally without a request (as refined by S4).
-     - ``+test=full_array``
+     - ``+test=limits`` (full array with leaders past the last follower)
    * - R6
      - At a stream end or a gallop decision, an entry whose line is still in flight is freed and given to a new request. The late line fills it, and the next stream's first leaders give wrong tuples.
      - medium
      - An entry is freed only after its line returns. Entries no longer needed are marked to be dropped on return.
-     - request and return model (entry ownership), ``+test=gallop_stream_end``
+     - request and return model (``ownership`` and ``order`` invariants), ``+test=gallop``, ``+test=random``
    * - R7
      - Every stream restarted with a full miss on line 0. With all sixteen lanes ending together the first compares come 7 to 22 cycles later, so 256-leader streams give 14.8 to 15.6 leaders per cycle.
      - medium
      - Lines 0 to 3 of the next stream are fetched ahead of its first leader into entries of their own (see S1).
-     - workload figure ``leaders_per_cycle``, ``+test=back_to_back``
+     - ``+test=workload`` (``FIGURE leaders_per_cycle`` over long streams, and short back-to-back streams)
    * - R8
      - Both lanes of tile 2 miss in one cycle, on banks 5 and 9 with no other requester. The tile's single request port sends the second request a cycle later, and its line is compared in cycle 8.
      - medium
      - None to the port count, which the 8-by-16 crossbar fixes. The 7-cycle bound is stated for a miss that meets no other request at its bank or its tile's ports, and the tile alternates its lanes.
-     - ``+test=latency`` (assertion on every uncontended miss, report of contended latency)
+     - ``+test=gallop`` (every lane checked against the 7-cycle bound, ``FIGURE miss_latency_cycles`` and ``FIGURE contended_miss_latency_cycles``)
    * - R9
      - About 2,200 wires cross the spine's middle. M6 over the macros less straps and M4 in 23 um bands, after the router's 25% reduction, give about 1,980 tracks. A single 16:1 return select per tile would need about 3,200.
      - medium
      - Return select split into west and east halves, bands of at least 30 um derived from the middle cut, spine about 150 um, die about 490 by 326 um.
-     - global-route congestion of the top at first placement, floorplan check script
+     - ``scripts/check_spine.py`` (global routes across the middle cut against its tracks), ``scripts/check_floorplan.py``
    * - R10
      - Assigning top registers to phases by column gives about 1,850, 1,030, 1,030 and 1,575 registers, and the AXI registers none, so one chain per phase spreads 1.8 to 1 against the 5% limit.
      - medium
      - Leader and tuple slot registers take their lane's tile phase and banks their column's, and the fill and AXI registers are split so the four groups match.
-     - chain balance script at each level
+     - ``scripts/check_floorplan.py`` (chain lengths within 5% at each level)
    * - R11
      - A 250 MHz clock at the test bump cannot give phases 1.0 ns apart within 100 ps at every corner without a delay line, whose delay changes by about two between SS and FF.
      - medium
      - The test bump carries a 1 GHz reference, and each phase is a 250 MHz clock offset by one reference period. The test clock requirement is stated for integration.
-     - phase offset script at every corner on the routed top
+     - phase offset check at every corner on the routed top
    * - S1
      - ``leader_last`` enters the leader FIFO while the stream still needs a gallop. The four lines fetched for the next stream hold reorder entries that are freed only when the next stream starts, the gallop cannot get its entries, and the current stream never reaches its end record.
      - high
      - Entries 8 to 11 are reserved for lines 0 to 3 of the next stream, and entries 0 to 7 serve the current stream alone. The reserved entries are requested as soon as they are free, and the current stream's requests go first while its queue holds fewer than six lines.
-     - request and return model (deadlock), ``+test=gallop_stream_end``
+     - request and return model (``next stream region`` invariant, deadlock), ``+test=workload``, ``+test=gallop``
    * - S2
      - The cluster is idle. ``fill_valid`` and a stream's first leader arrive in one cycle. The interlock sees every lane idle and grants the fill, the leader slot sees no load and takes the leader, and the stream compares against a half-written array.
      - high
      - Streams are counted as open from the handshake of their first leader at the top's leader port. A pending load refuses new streams, and a fill and a leader are never taken on one edge.
-     - ``+test=fill_with_leader``
+     - ``+test=interlock`` (fill offered in the same cycle as a first leader)
    * - S3
      - Stream A runs with a count of 8. Its ``leader_last`` enters the FIFO and lines 0 to 3 are built for stream B with that count, so lines 2 and 3 are formed locally as invalid. The count is then written to 16, and stream B misses followers 8 to 15.
      - high
      - Lines 0 to 3 are always requested, and their validity is applied at compare time from the count latched at stream B's first leader.
-     - ``+test=count_change``
+     - ``+test=limits`` (count changed between streams without a refill)
    * - S4
      - Padding beyond the count with 0xFFFFFFFF gives a false hit for a leader of 0xFFFFFFFF. With a count of 6, the rule that forms the count's last line locally drops followers 4 and 5.
      - high
      - A valid bit per entry, and a request for every line that has a valid entry.
-     - ``+test=max_coordinate``, ``+test=full_array``
+     - ``+test=limits`` (all-ones leader against a count of 5, last follower made invalid by the count)
    * - S5
      - ``rst_n`` falls 100 ps after an edge of ``clk``. The synchronizer output, asserted asynchronously, reaches the synchronous reset inputs of running lanes within the cycle, so their registers take the reset in different cycles or go metastable, on a path that timing does not check.
      - medium
      - Both edges of the logic reset are synchronized in each domain. The asynchronously asserted reset is used only to force port ready and valid low.
-     - ``+test=reset_core``, ``+test=reset_cfg``, clock-domain crossing check
+     - ``+test=reset``, the clock-domain crossing check of sign-off
    * - S6
      - A stream arrives on a lane whose enable is 0. The plan does not say whether its slot refuses the leaders and hangs the sender, or takes them, nor whether lines, hits or an end record follow.
      - low
      - A disabled lane takes and discards the stream's leaders, requests no line for it, sends no hit and still sends the end record.
-     - ``+test=lane_disable``
+     - ``+test=limits`` (disabled lanes take and discard their streams)

@@ -411,7 +411,7 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - line request and fill write or BIST at one bank
      - the write or the BIST operation takes the SRAM and the request waits in its slot. The load interlock keeps the two apart in operation
    * - fill offered during a join
-     - the load becomes pending, slots without an open stream refuse new leaders, open streams run to their end records, and the fill is then taken. No leader is taken from the first fill beat until ``fill_last`` has been written
+     - the load becomes pending. A first leader taken up to the fourth rising edge of ``clk`` after ``fill_valid`` rises still opens its stream, and from the fifth edge no new stream is taken. Open streams run to their end records, and the fill is then taken. No leader is taken from the first fill beat until ``fill_last`` has been written
    * - fill offered in the same cycle as a stream's first leader
      - the leader is taken and opens its stream, because the fill is seen only one cycle later. The stream runs to its end against the old array, and the fill is taken afterwards
    * - BIST start during a join

@@ -534,23 +534,31 @@ The core clock closes at SS, 0.63 V, 100 C with 5% OCV and a setup uncertainty o
 
 .. list-table:: Boundary budgets
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 28 27 45
 
    * - Budget
      - Figure
      - Use
    * - tile outputs
      - leave within 120 ps of the tile's clock arrival
-     - output delay of 594 ps on every tile output in ``func``
+     - output delay of 574 ps on every tile output in ``func``
    * - tile inputs
      - arrive at least 150 ps before the next edge
-     - input delay of 564 ps on every tile input in ``func``
+     - input delay of 544 ps on every tile input in ``func``
    * - spine crossing
      - at most 450 ps
      - wire, repeaters and setup of the capturing register, in a register-to-register crossing
    * - crossing margin
      - 124 ps
-     - 714 ps less 120 ps, 450 ps and 20 ps, left for clock skew between the tile and top trees
+     - 714 ps less 120 ps, 450 ps and the 20 ps uncertainty, left for clock skew between the tile and top trees
+   * - tile ports in ``shift`` and ``capture``
+     - 120 ps out, 150 ps in
+     - output delay of 3,860 ps and input delay of 3,830 ps on the 4.0 ns phase
+   * - tile chain ports in ``shift`` and ``capture``
+     - 30% of the phase
+     - delay of 2,800 ps, the top keeping 40% at its own ports and 30% for the wires from its north edge
+
+The tile's clock arrival is the mean arrival at its registers. The setup uncertainty is charged once, to the whole path between a tile register and a top register, which the top times, so it is taken out of the tile's outside delays.
 
 .. list-table:: Top port delays
    :header-rows: 1
