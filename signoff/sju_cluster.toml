@@ -38,3 +38,74 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ports that the specification's limits leave to the implementation
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "leader_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "tuple_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_clk"
+modes = ["func", "mbist"]
+output_ns = [0.2, 1.228]
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_clk"
+modes = ["shift", "capture"]
+output_pct = [0.0, 10.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -27,3 +27,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# tile budgets, derived from the top's in the specification, section Budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.544]
+output_ns = [0.0, 0.574]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.83]
+output_ns = [0.0, 3.86]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/synth.mk
+include tools/pnr.mk
+-include tools/sim.mk
+-include model/protocol/model.mk
+
+RTL_TOP := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIGNOFF_JOBS ?= 4
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster $(RTL_TOP)
+
+# function checks of both levels
+.PHONY: check-function
+check-function:
+	signoff run signoff/sju_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_tile
+	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_cluster
+
+# constraints and taps on the placed levels
+.PHONY: check-early
+check-early: pnr
+	signoff run signoff/sju_tile.toml -j $(SIGNOFF_JOBS) --early build/sju_tile/pnr/place.def
+	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --early build/sju_cluster/pnr/place.def
+
+.PHONY: ci
+ci: lint check-function pnr check-early pnr-check
