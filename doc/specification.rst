@@ -63,7 +63,7 @@ Bit *i* of ``LANE_ENABLE`` enables lane *i*. A lane latches the follower count a
 Units and levels
 ----------------
 
-The design has two levels. The tile ``sju_tile`` is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Tiles 0 to 3 form the upper row from west to east and tiles 4 to 7 the lower row, mirrored about the X axis, so tiles *k* and *k*\ +4 share column *k*. The top ``sju_cluster`` holds the tiles, the sixteen SRAM macros and the shared logic. The cell figures are the plan's estimates, to be replaced by the first synthesis.
+The design has two levels. The tile ``sju_tile`` is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Tiles 0 to 3 form the upper row from west to east and tiles 4 to 7 the lower row, mirrored about the X axis, so tiles *k* and *k*\ +4 share column *k*. The top ``sju_cluster`` holds the tiles, the sixteen SRAM macros and the shared logic. The cell figures in the table are the plan's estimates. The synthesized counts are given under Sizes and margins.
 
 .. list-table:: Units
    :header-rows: 1
@@ -401,9 +401,22 @@ Floorplan
 
 The outline is a rectangle of about 3:2. The two tile rows lie on either side of a spine that runs from west to east, with the lower row mirrored, and every tile has all of its pins on the edge that faces the spine. The sixteen SRAMs stand upright in the middle of the spine in eight mirrored pairs. The pins of each pair face a shared channel that holds those two banks' logic. Two pairs lie in each tile column, so banks 4\ *k* to 4\ *k*\ +3 sit between tiles *k* and *k*\ +4. The bands above and below the SRAM row carry the return, request, leader, tuple and fill buses, on M4 and M6 beside the macros and on M6 over them, since the macros block M1 to M4.
 
-The west end holds the leader and fill registers and the distributor, facing memory. The east end holds the tuple collector, facing the MAC array. The north centre, between tile columns 1 and 2, holds the clock and reset unit, the test control and the AXI registers. The leader and fill ports are on the west edge, the tuple port on the east edge, and the configuration, clock, reset and test ports on the north edge.
+The west end holds the leader and fill registers and the distributor, facing memory. The east end holds the tuple collector, facing the MAC array. A band of 12 um above the upper tile row holds the clock and reset unit, the test control and the AXI registers at its centre, between tile columns 1 and 2. The ports are placed by function.
 
-The tiles use M1 to M6 and the top M1 to M7. The sizes are derived under Sizes and margins, and are recomputed from the first synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
+.. list-table:: Port placement
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports
+   * - west
+     - leader slots 0 to 7 beside the upper tile row, leader slots 8 to 15 beside the lower row, and the fill port beside the spine
+   * - east
+     - the tuple port
+   * - north
+     - the configuration, clock, reset and test ports, within 120 um of the centre
+
+The return select cells of each half stay in that half of the spine, so each tile's return bus crosses the middle once. The tiles use M1 to M6 and the top M1 to M7. The die height is the two tile rows, the spine and the north band, and the width follows from the 3:2 aspect. The sizes are derived under Sizes and margins, and are recomputed from each synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
 
 Power
 -----
@@ -434,7 +447,7 @@ The SRAMs are taken at 3 mW each when read every cycle, 48 mW for the sixteen. T
 Sizes and margins
 -----------------
 
-The figures in this section are derived from the plan's estimates and the kit's views. Each is replaced by the figure of a run once one exists.
+The figures in this section are derived from the plan's estimates and the kit's views, except where a run is named.
 
 Tile
 ~~~~
@@ -458,6 +471,8 @@ Tile
    * - tile pins
      - 340
      - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
+
+The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%, so the tile and the outline shrink below the plan's figures. Channels stay at 10 um at most.
 
 Spine and die
 ~~~~~~~~~~~~~
@@ -496,7 +511,26 @@ About 2,200 wires cross the spine's middle, the vertical cut between tile column
      - about 2,200
      -
 
-The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal layers that cross the cut are M4 (48 nm pitch) in the two bands and M6 (64 nm pitch) over the whole spine, less its straps. With the router's 25% track reduction, the spine holds the cut when each band is at least 30 um, with 3 um of keep-out at each macro edge. The M6 straps are taken to use a fifth of the M6 tracks until the power grid is drawn.
+The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal layers that cross the cut are M4 (48 nm pitch) in the two bands and M6 (64 nm pitch) over the whole spine, less its straps. The router's track reduction of 25% applies to both. The plan allows a fifth of the M6 tracks for straps. The grid as drawn places a VDD and a VSS strap of 0.288 um every 10.8 um on M6, which takes about 7%.
+
+.. list-table:: Spine at the middle cut
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Quantity
+     - Plan allowance
+     - Grid as drawn
+     - Derivation
+   * - tracks with 30 um bands
+     - about 2,340
+     - about 2,580
+     - 0.75 x (M6 share x 150 um / 64 nm + 60 um / 48 nm)
+   * - least band for 2,200 wires
+     - 27.1 um
+     - 22.8 um
+     - the same with the band height unknown
+
+Each band is kept at 30 um. With 3 um of keep-out at each end of the macros, the spine is 150 um tall.
 
 .. list-table:: Outline (plan estimate)
    :header-rows: 1
@@ -508,9 +542,6 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
    * - spine height
      - 150 um
      - 84 um macros, two 30 um bands, 6 um of keep-out
-   * - spine tracks at the cut
-     - about 2,340
-     - 0.75 x (0.8 x 150 um / 64 nm + 60 um / 48 nm)
    * - column pitch
      - 98 um
      - 88 um tile and a 10 um channel
@@ -526,6 +557,8 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
    * - aspect
      - 1.50
      -
+
+The floorplan adds the 12 um north band to the height and takes the width from the 3:2 aspect, and it sizes the tile from synthesis, so its outline differs from the plan's by those terms.
 
 Timing across boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~
