@@ -59,7 +59,7 @@ Either reset may be applied alone at any later time. The outcome at the ports is
 Power
 -----
 
-The block has one supply, VDD and VSS, with no power switch and no retention. Supply enters from bumps at 50 um pitch that alternate VDD and VSS along each row, through straps on M9 and M8. The block's supply pins are its M9 straps under the bumps. M7 straps carry the supply over the tiles to the tiles' M6 supply pins, and the SRAM macros take theirs on M4. The static IR budget of the block is 1.6% in the top and 0.8% in the tile at the peak workload, measured from the bumps. The chip's own drop to the bumps is outside these figures.
+The block has one supply, VDD and VSS, with no power switch and no retention. Supply enters from bumps on a square grid of 50 um pitch, centred on the die, with VDD and VSS alternating as a checkerboard (VDD where the column and row numbers add to an even number). Every bump row carries a VDD and a VSS strap on M8, and every bump column a pair on M9, each 1.6 um wide and 6.4 um apart, and each bump lands on the strap of its own net. The block's supply pins are these M9 straps. M7 straps carry the supply over the tiles to the tiles' M6 supply pins, and the SRAM macros take theirs on M4. The static IR budget of the block is 1.6% in the top and 0.8% in the tile at the peak workload, measured from the bumps. The chip's own drop to the bumps is outside these figures.
 
 Port edges
 ----------

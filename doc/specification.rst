@@ -421,7 +421,7 @@ The return select cells of each half stay in that half of the spine, so each til
 Power
 -----
 
-Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins.
+Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins, and M5 straps over the SRAMs reach the macros' M4 supply pins.
 
 Static IR drop is held to 3% per rail at 1.25 times the peak functional workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. The tile's drop adds to the top's drop at the tile's pins, so the budget is shared between the levels.
 
