@@ -81,11 +81,18 @@ if {[llength $forwarded]} {
   set_false_path -to $forwarded
 }
 
-# clock cells keep their instance and pin names for the constraints
-set clock_cells [get_cells -quiet -hierarchical {*.u_icg *.u_buffer}]
+# Kit cells inside the clock wrappers keep their instance and pin names for the constraints. Module
+# instances that share these names are left out, since dont_touch would freeze their logic.
+set clock_cells {}
+foreach cell [get_cells -quiet -hierarchical {*.u_icg *.u_buffer *.u_mux *.u_select_inverter}] {
+  if {![get_property $cell is_hierarchical]} {
+    lappend clock_cells $cell
+  }
+}
 if {[llength $clock_cells]} {
   set_dont_touch $clock_cells
 }
+puts "clock cells kept: [llength $clock_cells]"
 
 synthesize -effort high -stages $output/stages
 
