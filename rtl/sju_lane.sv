@@ -513,12 +513,18 @@ module sju_lane
 
   // gallop control
   logic probes_pending;
+  logic [LINE_COORDS-1:0] probe_order;
   logic [LINE_COORDS-1:0] probe_ge;
+  logic [LINE_INDEX_BITS-1:0] last_probe;
+  logic [LINE_INDEX_BITS-1:0] gallop_rest;
   logic [LINE_INDEX_BITS-1:0] gallop_span;
-  logic [LINE_INDEX_BITS-3:0] span_fifth;
-  logic [STEP_BITS-1:0] narrow_step;
+  logic [STEP_BITS-1:0] gallop_narrow;
+  logic [STEP_BITS-1:0] narrow_rest;
+  logic [STEP_BITS-1:0] narrow_found;
   logic keep_growing;
   logic [STEP_BITS-1:0] round_step;
+  logic [STEP_BITS-1:0] grow_probe;
+  logic [STEP_BITS-1:0] narrow_probe;
 
   always_comb begin
     probes_pending = 1'b0;
@@ -526,19 +532,24 @@ module sju_lane
       probes_pending = probes_pending || (rob_state[entry] == ENTRY_PENDING);
     end
     for (int probe = 0; probe < LINE_COORDS; probe++) begin
-      probe_ge[probe] = (3'(probe) < probes_issued) && entry_ge[round_base + QUEUE_BITS'(probe)];
+      probe_order[probe] = (3'(probe) < probes_issued) && entry_ge[round_base + QUEUE_BITS'(probe)];
     end
   end
 
   assign decide = mode == MODE_DECIDE;
-  assign gallop_span = gallop_high - gallop_low;
   assign gallop_finish = (mode == MODE_STEP) && (gallop_span <= GALLOP_SPAN);
 
   // about a fifth of the span, odd so that the four probes fall in four banks
-  assign span_fifth = (LINE_INDEX_BITS-2)'(({gallop_span, 3'b000} + {1'b0, gallop_span, 2'b00} + {4'b0000, gallop_span}) >> 6);
-  assign narrow_step = STEP_BITS'(span_fifth) | STEP_BITS'(1);
+  function automatic logic [STEP_BITS-1:0] narrow_step(input logic [LINE_INDEX_BITS-1:0] span);
+    logic [LINE_INDEX_BITS-3:0] fifth;
+    fifth = (LINE_INDEX_BITS-2)'(({span, 3'b000} + {1'b0, span, 2'b00} + {4'b0000, span}) >> 6);
+    return STEP_BITS'(fifth) | STEP_BITS'(1);
+  endfunction
+
   assign keep_growing = gallop_grow && (gallop_step < STEP_BITS'(gallop_span));
-  assign round_step = keep_growing ? gallop_step : narrow_step;
+  assign round_step = keep_growing ? gallop_step : gallop_narrow;
+  assign grow_probe = STEP_BITS'(gallop_low) + gallop_step;
+  assign narrow_probe = STEP_BITS'(gallop_low) + gallop_narrow;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -550,9 +561,18 @@ module sju_lane
       probe_next <= '0;
       probes_issued <= '0;
       round_base <= '0;
+      probe_ge <= '0;
+      last_probe <= '0;
+      gallop_rest <= '0;
+      gallop_span <= '0;
+      gallop_narrow <= '0;
+      narrow_rest <= '0;
+      narrow_found <= '0;
     end else begin
       case (mode)
         MODE_SCAN: begin
+          // the first round always grows (span above 8, step 5), so gallop_narrow waits for a decision
+          gallop_span <= gallop_room - 13'd3;
           if (gallop_start) begin
             mode <= MODE_STEP;
             gallop_low <= base + 13'd3;
@@ -568,7 +588,7 @@ module sju_lane
             mode <= MODE_ISSUE;
             gallop_grow <= keep_growing;
             gallop_step <= round_step;
-            probe_next <= STEP_BITS'(gallop_low) + round_step;
+            probe_next <= keep_growing ? grow_probe : narrow_probe;
             probes_issued <= '0;
             round_base <= queue_tail;
           end
@@ -577,17 +597,25 @@ module sju_lane
           if (grant_current) begin
             probe_next <= probe_next + gallop_step;
             probes_issued <= probes_issued + 1'b1;
+            last_probe <= {1'b0, offer_line};
+            gallop_rest <= gallop_high - {1'b0, offer_line};
           end else if ((probes_issued == 3'd4) || (probe_next >= STEP_BITS'(gallop_high))) begin
             mode <= MODE_WAIT;
           end
         end
         MODE_WAIT: begin
+          probe_ge <= probe_order;
+          narrow_rest <= narrow_step(gallop_rest);
+          narrow_found <= narrow_step(gallop_step[LINE_INDEX_BITS-1:0]);
           if (!probes_pending) begin
             mode <= MODE_DECIDE;
           end
         end
         default: begin
           mode <= MODE_STEP;
+          // a probe at or past the leader leaves a span of one step
+          gallop_span <= (|probe_ge) ? gallop_step[LINE_INDEX_BITS-1:0] : gallop_rest;
+          gallop_narrow <= (|probe_ge) ? narrow_found : narrow_rest;
           if (probe_ge[0]) begin
             gallop_high <= probe_line[0];
             gallop_grow <= 1'b0;
@@ -604,7 +632,7 @@ module sju_lane
             gallop_high <= probe_line[3];
             gallop_grow <= 1'b0;
           end else begin
-            gallop_low <= probe_line[probes_issued[1:0] - 2'd1];
+            gallop_low <= last_probe;
             if (probes_issued == 3'd4) begin
               gallop_step <= {gallop_step[STEP_BITS-3:0], 2'b01};
             end else begin
