@@ -23,8 +23,7 @@ module sju_lane
   output logic [ENTRY_BITS-1:0] request_entry,
   input  logic request_grant,
 
-  input  logic return_valid,
-  input  logic [ENTRY_BITS-1:0] return_entry,
+  input  logic [ROB_ENTRIES-1:0] return_write,
   input  logic [LINE_BITS-1:0] return_data,
 
   input  logic [COUNT_BITS-1:0] follower_count,
@@ -441,7 +440,7 @@ module sju_lane
 
   always_comb begin
     for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
-      entry_returning[entry] = return_valid && (return_entry == ENTRY_BITS'(entry));
+      entry_returning[entry] = return_write[entry];
       if (entry < QUEUE_ENTRIES) begin
         entry_allocated[entry] = grant_current && (offer_entry == ENTRY_BITS'(entry));
         entry_freed[entry] = slide_from_queue && (queue_head == QUEUE_BITS'(entry));

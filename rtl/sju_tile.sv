@@ -69,20 +69,24 @@ module sju_tile
   end
 
   // return register
-  logic return_valid;
-  logic [TAG_BITS-1:0] return_tag;
+  // The tag is decoded ahead of the register into one write enable per entry, because a decode behind it
+  // fans out to every bit of the reorder buffer. The line still reaches the buffer one cycle after the port.
+  logic [SLOTS-1:0][ROB_ENTRIES-1:0] return_write;
   logic [LINE_BITS-1:0] return_data;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      return_valid <= 1'b0;
-    end else begin
-      return_valid <= ret_valid;
+    for (int lane = 0; lane < SLOTS; lane++) begin
+      for (int entry = 0; entry < ROB_ENTRIES; entry++) begin
+        if (!reset_n) begin
+          return_write[lane][entry] <= 1'b0;
+        end else begin
+          return_write[lane][entry] <= ret_valid && (ret_tag == TAG_BITS'(lane * 16 + entry));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    return_tag <= ret_tag;
     return_data <= ret_data;
   end
 
@@ -210,8 +214,7 @@ module sju_tile
         .request_line(request_line[lane]),
         .request_entry(request_entry[lane]),
         .request_grant(request_grant[lane]),
-        .return_valid(return_valid && (return_tag[TAG_BITS-1] == 1'(lane))),
-        .return_entry(return_tag[ENTRY_BITS-1:0]),
+        .return_write(return_write[lane]),
         .return_data(return_data),
         .follower_count(follower_count),
         .lane_enable(lane_enable[lane]),
