@@ -57,9 +57,9 @@ set_load 10 [all_outputs]
 # budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# The tester drives every functional input once a cycle, after phase 0, and samples every functional output,
-# the forwarded AXI phase on cfg_clk too, before phase 3. A port serves registers of several phases, so it
-# gets a tenth of the phase and the rest of the 1 ns between phases is left to the logic.
+# The tester drives every functional input once a cycle, after phase 0, and samples every functional output
+# before phase 3. A port serves registers of several phases, so it gets a tenth of the phase and the rest of
+# the 1 ns between phases is left to the logic.
 set tester_budget [expr {0.1 * $shift_period}]
 set drive_clock [at_mean_arrival shift_clk0]
 set sample_clock [at_mean_arrival shift_clk3]
@@ -67,11 +67,16 @@ set functional_inputs [get_ports {leader_valid[*] leader_data[*] leader_last[*] 
   tuple_ready axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid
   axi_rready}]
 set functional_outputs [get_ports {leader_ready[*] fill_ready tuple_valid[*] tuple_data[*] tuple_last[*]
-  axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid cfg_clk}]
+  axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
 set_input_delay {*}$drive_clock -max $tester_budget $functional_inputs
 set_input_delay {*}$drive_clock -min 0 $functional_inputs
 set_output_delay {*}$sample_clock -max $tester_budget $functional_outputs
 set_output_delay {*}$sample_clock -min 0 $functional_outputs
+
+# The forwarded AXI phase on cfg_clk is sampled in the same way. Only its rising edge is held, since the
+# pulse falls half a scan_clk period later, whichever phase it is.
+set_output_delay {*}$sample_clock -rise -max $tester_budget [get_ports cfg_clk]
+set_output_delay {*}$sample_clock -rise -min 0 [get_ports cfg_clk]
 
 # chains: bits 4t+c belong to tile t on phase t mod 4, bits 32+k to the top's chain on phase k
 set scan_budget [expr {0.4 * $shift_period}]
