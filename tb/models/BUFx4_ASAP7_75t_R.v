@@ -1,0 +1,8 @@
+module BUFx4_ASAP7_75t_R (
+  output Y,
+  input A
+);
+
+  assign Y = A;
+
+endmodule

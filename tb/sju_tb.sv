@@ -1,0 +1,1732 @@
+`timescale 1ns / 1ps
+
+module sju_tb;
+
+  localparam int LANES = 16;
+  localparam int LINES = 4096;
+  localparam int ENTRIES = 16384;
+  localparam int BEAT_LIMIT = 2048;
+
+  // a first leader must wait this long after a register write, so the lane latches the new value
+  localparam int GUARD_CYCLES = 16;
+
+  // a fill or BIST start must refuse new streams within this many cycles of its request
+  localparam int PENDING_CYCLES = 8;
+
+  // March C- makes ten accesses per row, so no BIST run is shorter
+  localparam int BIST_CYCLES = 2560;
+
+  localparam int STALL_LIMIT = 8000;
+  localparam int MISS_CYCLES = 7;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_LANE_ENABLE = 12'h004;
+  localparam logic [11:0] ADDR_FOLLOWER_COUNT = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_BIST_CONTROL = 12'h010;
+  localparam logic [11:0] ADDR_BIST_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_BIST_FAIL = 12'h018;
+  localparam logic [11:0] ADDR_LEADER_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_TUPLE_COUNT = 12'h024;
+  localparam logic [11:0] ADDR_END_COUNT = 12'h028;
+  localparam logic [11:0] ADDR_REQUEST_COUNT = 12'h02C;
+  localparam logic [31:0] ID_VALUE = 32'h534A5501;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+  logic [15:0] leader_valid;
+  logic [15:0] leader_ready;
+  logic [511:0] leader_data;
+  logic [15:0] leader_last;
+  logic fill_valid;
+  logic fill_ready;
+  logic [255:0] fill_data;
+  logic fill_last;
+  logic [15:0] tuple_valid;
+  logic tuple_ready;
+  logic [511:0] tuple_data;
+  logic [15:0] tuple_last;
+  logic [11:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [11:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic cfg_clk;
+
+  sju_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .leader_valid(leader_valid),
+    .leader_ready(leader_ready),
+    .leader_data(leader_data),
+    .leader_last(leader_last),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_data(fill_data),
+    .fill_last(fill_last),
+    .tuple_valid(tuple_valid),
+    .tuple_ready(tuple_ready),
+    .tuple_data(tuple_data),
+    .tuple_last(tuple_last),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  // run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  real scan_period_ns;
+  real sample_lead_ns;
+  longint timeout_cycles;
+
+  // bench state
+  longint cycle;
+  int errors;
+  bit finishing;
+  logic [31:0] random_state;
+  bit core_clock_running;
+  bit ports_checked;
+
+  // follower array as the bench knows it
+  logic [31:0] shadow [ENTRIES];
+  bit shadow_written [ENTRIES];
+
+  // configuration as last written
+  int count_now;
+  logic [15:0] enable_now;
+  int config_busy;
+  longint config_guard_until;
+  longint last_first_leader_cycle;
+
+  // leader sources
+  logic [32:0] source_queue [LANES][$];
+  bit presenting_leader [LANES];
+  bit lane_hold [LANES];
+  bit starts_allowed;
+  int leader_gap_percent;
+
+  // per-lane prediction
+  bit next_is_first [LANES];
+  int leader_index [LANES];
+  int position [LANES];
+  int latched_count [LANES];
+  bit latched_enable [LANES];
+  int open_streams [LANES];
+  int stream_hits [LANES];
+  logic [31:0] stream_checksum [LANES];
+  logic [32:0] expected_queue [LANES][$];
+  logic [32:0] file_queue [LANES][$];
+  logic [63:0] summary_queue [LANES][$];
+  bit use_file_expected;
+
+  // timing of records
+  longint stream_start_cycle [LANES];
+  longint last_hit_cycle [LANES];
+  longint last_end_cycle [LANES];
+  longint leaders_by_lane [LANES];
+
+  // totals since the counters were last cleared
+  longint leaders_total;
+  longint hits_total;
+  longint ends_total;
+  longint last_progress_cycle;
+
+  // fill source
+  logic [256:0] fill_queue [$];
+  bit presenting_fill;
+  int fill_beat;
+  bit fill_active;
+  longint fill_beats_total;
+  longint fill_start_cycle;
+
+  // tuple sink
+  int tuple_stall_percent;
+  int tuple_stall_left;
+
+  // loads: fill or BIST
+  bit load_requested;
+  bit load_is_bist;
+  bit load_blocked;
+  longint load_request_cycle;
+  longint load_blocked_cycle;
+
+  // resets
+  int core_reset_tail;
+  int cfg_reset_tail;
+
+  // AXI snapshot taken just before each clk edge
+  logic snap_awvalid;
+  logic snap_awready;
+  logic snap_wvalid;
+  logic snap_wready;
+  logic snap_bvalid;
+  logic snap_bready;
+  logic [1:0] snap_bresp;
+  logic snap_arvalid;
+  logic snap_arready;
+  logic snap_rvalid;
+  logic snap_rready;
+  logic [31:0] snap_rdata;
+  logic [1:0] snap_rresp;
+  logic snap_cfg_rst_n;
+  int axi_back_pressure_percent;
+  longint axi_write_accept_cycle;
+  longint axi_read_accept_cycle;
+  int writes_outstanding;
+  int reads_outstanding;
+  logic held_bvalid;
+  logic [1:0] held_bresp;
+  logic held_rvalid;
+  logic [31:0] held_rdata;
+  logic [1:0] held_rresp;
+  longint cfg_edges;
+
+  // reporting
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 41) $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic void note(input string message);
+    $display("NOTE %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (expected_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d expected records never sent", lane, expected_queue[lane].size()));
+      if (use_file_expected && file_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d records of the case file never seen", lane, file_queue[lane].size()));
+      if (source_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d leaders never taken", lane, source_queue[lane].size()));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // random numbers of the bench, the same in every simulator
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    random_state = xorshift(random_state);
+    return int'(random_state % limit);
+  endfunction
+
+  function automatic logic [31:0] stream_seed(input int phase, input int lane, input int stream);
+    logic [31:0] key;
+    key = (phase << 16) + (lane << 8) + stream;
+    return (key * 32'h9E3779B1 + 32'h7F4A7C15) | 32'h1;
+  endfunction
+
+  function automatic void generated_sequence(input logic [31:0] seed, input int length, input logic [31:0] gap_mask,
+                                             input logic [31:0] base, ref logic [31:0] values [$]);
+    logic [31:0] state;
+    logic [31:0] value;
+    state = (seed == 0) ? 32'h1 : seed;
+    values.delete();
+    state = xorshift(state);
+    value = base + (state & gap_mask);
+    values.push_back(value);
+    for (int i = 1; i < length; i++) begin
+      state = xorshift(state);
+      value = value + 32'h1 + (state & gap_mask);
+      values.push_back(value);
+    end
+  endfunction
+
+  // reference search on the shadow array
+
+  function automatic logic [31:0] entry(input int index);
+    if (!shadow_written[index]) fail($sformatf("bench: valid follower %0d was never written", index));
+    return shadow[index];
+  endfunction
+
+  // one step of the forward-only search: moves the line and gives the hit index, or -1
+  function automatic int search(ref int line, input int count, input logic [31:0] leader);
+    while (line < LINES - 1) begin
+      if (4 * line + 3 >= count) break;
+      if (entry(4 * line + 3) >= leader) break;
+      line++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (4 * line + k < count && entry(4 * line + k) == leader) return 4 * line + k;
+    end
+    return -1;
+  endfunction
+
+  function automatic void reference_stream(input logic [31:0] leaders [$], input int count, ref logic [32:0] records [$]);
+    int line;
+    int index;
+    line = 0;
+    records.delete();
+    for (int j = 0; j < leaders.size(); j++) begin
+      index = search(line, count, leaders[j]);
+      if (index >= 0) records.push_back({1'b0, 18'(j), 14'(index)});
+    end
+    records.push_back({1'b1, 18'(leaders.size()), 14'd0});
+  endfunction
+
+  function automatic void predict_leader(input int lane, input logic [31:0] leader, input bit last);
+    int line;
+    int index;
+    logic [31:0] record;
+    line = position[lane];
+    index = search(line, latched_count[lane], leader);
+    position[lane] = line;
+    if (latched_enable[lane] && index >= 0) begin
+      record = {leader_index[lane][17:0], 14'(index)};
+      expected_queue[lane].push_back({1'b0, record});
+      stream_hits[lane]++;
+      stream_checksum[lane] = stream_checksum[lane] * 33 + record;
+    end
+    leader_index[lane]++;
+    if (last) begin
+      expected_queue[lane].push_back({1'b1, 18'(leader_index[lane]), 14'd0});
+      summary_queue[lane].push_back({16'(stream_hits[lane]), 16'd0, stream_checksum[lane]});
+    end
+  endfunction
+
+  function automatic int open_total();
+    int total;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) total += open_streams[lane];
+    return total;
+  endfunction
+
+  function automatic bit work_outstanding();
+    if (fill_queue.size() != 0) return 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (source_queue[lane].size() != 0 && !lane_hold[lane]) return 1'b1;
+      if (expected_queue[lane].size() != 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // handshakes, seen just before each rising edge of clk
+
+  function automatic void take_leader(input int lane);
+    logic [32:0] item;
+    logic [31:0] leader;
+    leader = leader_data[32 * lane +: 32];
+    if (source_queue[lane].size() == 0) begin
+      fail($sformatf("lane %0d: leader taken while none was offered", lane));
+      return;
+    end
+    item = source_queue[lane].pop_front();
+    presenting_leader[lane] = 1'b0;
+    if (leader !== item[31:0] || leader_last[lane] !== item[32]) fail($sformatf("bench: lane %0d drove %h, queue held %h", lane, leader, item));
+    if (fill_active) fail($sformatf("lane %0d: leader taken during a fill", lane));
+    if (load_blocked) begin
+      if (load_is_bist && cycle + 1 - load_blocked_cycle >= BIST_CYCLES) begin
+        load_requested = 1'b0;
+        load_blocked = 1'b0;
+      end else begin
+        fail($sformatf("lane %0d: leader taken while a %s was pending with no stream open", lane, load_is_bist ? "BIST run" : "fill"));
+      end
+    end
+    if (next_is_first[lane]) begin
+      if (load_requested && cycle + 1 > load_request_cycle + PENDING_CYCLES) begin
+        fail($sformatf("lane %0d: stream opened %0d cycles after a %s request", lane, cycle + 1 - load_request_cycle, load_is_bist ? "BIST" : "fill"));
+      end
+      if (cycle + 1 < config_guard_until || config_busy != 0) fail($sformatf("bench: lane %0d started a stream inside a register guard", lane));
+      next_is_first[lane] = 1'b0;
+      leader_index[lane] = 0;
+      position[lane] = 0;
+      latched_count[lane] = count_now;
+      latched_enable[lane] = enable_now[lane];
+      stream_hits[lane] = 0;
+      stream_checksum[lane] = 32'd0;
+      open_streams[lane]++;
+      stream_start_cycle[lane] = cycle + 1;
+      last_first_leader_cycle = cycle + 1;
+    end
+    predict_leader(lane, leader, item[32]);
+    if (item[32]) next_is_first[lane] = 1'b1;
+    leaders_total++;
+    leaders_by_lane[lane]++;
+    last_progress_cycle = cycle;
+  endfunction
+
+  function automatic void take_fill_beat();
+    logic [256:0] item;
+    int base;
+    item = fill_queue.pop_front();
+    presenting_fill = 1'b0;
+    if (fill_data !== item[255:0] || fill_last !== item[256]) fail("bench: fill beat differs from its queue");
+    if (open_total() != 0) fail($sformatf("fill beat taken with %0d streams open", open_total()));
+    if (fill_beat == 0) fill_start_cycle = cycle + 1;
+    fill_active = 1'b1;
+    base = (8 * fill_beat) % ENTRIES;
+    for (int m = 0; m < 8; m++) begin
+      shadow[base + m] = item[32 * m +: 32];
+      shadow_written[base + m] = 1'b1;
+    end
+    fill_beat++;
+    fill_beats_total++;
+    if (item[256]) begin
+      fill_active = 1'b0;
+      fill_beat = 0;
+      load_requested = 1'b0;
+      load_blocked = 1'b0;
+    end
+    last_progress_cycle = cycle;
+  endfunction
+
+  function automatic void take_record(input int lane, input bit last, input logic [31:0] data);
+    logic [32:0] seen;
+    logic [32:0] wanted;
+    logic [32:0] from_file;
+    seen = {last, data};
+    last_progress_cycle = cycle;
+    if (expected_queue[lane].size() == 0) begin
+      fail($sformatf("lane %0d: record %s %h with nothing expected", lane, last ? "end" : "hit", data));
+      return;
+    end
+    wanted = expected_queue[lane].pop_front();
+    if (seen !== wanted) begin
+      fail($sformatf("lane %0d: record %s {%0d, %0d}, expected %s {%0d, %0d}", lane,
+                     last ? "end" : "hit", data[31:14], data[13:0],
+                     wanted[32] ? "end" : "hit", wanted[31:14], wanted[13:0]));
+    end
+    if (use_file_expected) begin
+      if (file_queue[lane].size() == 0) begin
+        fail($sformatf("lane %0d: case file has no record left", lane));
+      end else begin
+        from_file = file_queue[lane].pop_front();
+        if (from_file !== wanted) fail($sformatf("bench: lane %0d reference %h differs from the case file %h", lane, wanted, from_file));
+      end
+    end
+    if (last) begin
+      ends_total++;
+      last_end_cycle[lane] = cycle + 1;
+      if (open_streams[lane] == 0) fail($sformatf("lane %0d: end record with no stream open", lane));
+      else open_streams[lane]--;
+    end else begin
+      hits_total++;
+      last_hit_cycle[lane] = cycle + 1;
+    end
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown(leader_ready) || $isunknown(tuple_valid) || $isunknown(fill_ready)) fail("unknown value on leader_ready, tuple_valid or fill_ready");
+    if ($isunknown(cfg_clk)) fail("cfg_clk unknown");
+    if ($isunknown(scan_out)) fail("scan_out unknown");
+    if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid})) fail("unknown value on an AXI ready or valid");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tuple_valid[lane] === 1'b1 && $isunknown({tuple_last[lane], tuple_data[32 * lane +: 32]})) fail($sformatf("lane %0d: unknown tuple", lane));
+    end
+  endfunction
+
+  function automatic void sample_core();
+    bit leader_taken;
+    bit fill_taken;
+
+    // reset: no port may take a transfer
+    if (cycle == 0) begin
+      // nothing is judged before the reset has met a clock edge
+    end else if (rst_n !== 1'b1 || core_reset_tail > 0) begin
+      if (leader_ready !== 16'h0) fail($sformatf("leader_ready %h while the core is in reset", leader_ready));
+      if (fill_ready !== 1'b0) fail("fill_ready high while the core is in reset");
+      if (tuple_valid !== 16'h0) fail($sformatf("tuple_valid %h while the core is in reset", tuple_valid));
+      if (rst_n === 1'b1) core_reset_tail--;
+    end else if (ports_checked) begin
+      check_known();
+    end
+
+    // leaders
+    leader_taken = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (leader_valid[lane] === 1'b1 && leader_ready[lane] === 1'b1) begin
+        leader_taken = 1'b1;
+        take_leader(lane);
+      end
+    end
+
+    // fill
+    fill_taken = (fill_valid === 1'b1 && fill_ready === 1'b1);
+    if (fill_taken && leader_taken) fail("a fill beat and a leader taken on one edge");
+    if (fill_taken) take_fill_beat();
+
+    // tuples
+    if (tuple_ready === 1'b1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tuple_valid[lane] === 1'b1) take_record(lane, tuple_last[lane], tuple_data[32 * lane +: 32]);
+      end
+    end
+
+    // loads
+    if (fill_queue.size() != 0 && !load_requested && presenting_fill) begin
+      load_requested = 1'b1;
+      load_is_bist = 1'b0;
+      load_request_cycle = cycle;
+    end
+    if (load_requested && !load_blocked && open_total() == 0 && cycle >= load_request_cycle + PENDING_CYCLES) begin
+      load_blocked = 1'b1;
+      load_blocked_cycle = cycle + 1;
+      if (load_is_bist) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          shadow[i] = 32'd0;
+          shadow_written[i] = 1'b1;
+        end
+      end
+    end
+
+    // AXI snapshot
+    snap_awvalid = axi_awvalid;
+    snap_awready = axi_awready;
+    snap_wvalid = axi_wvalid;
+    snap_wready = axi_wready;
+    snap_bvalid = axi_bvalid;
+    snap_bready = axi_bready;
+    snap_bresp = axi_bresp;
+    snap_arvalid = axi_arvalid;
+    snap_arready = axi_arready;
+    snap_rvalid = axi_rvalid;
+    snap_rready = axi_rready;
+    snap_rdata = axi_rdata;
+    snap_rresp = axi_rresp;
+    snap_cfg_rst_n = cfg_rst_n;
+
+    // watchdogs
+    if (!work_outstanding() || rst_n !== 1'b1) last_progress_cycle = cycle;
+    if (cycle - last_progress_cycle > STALL_LIMIT && !finishing) begin
+      fail($sformatf("no progress for %0d cycles (open streams %0d, fill beats waiting %0d)", STALL_LIMIT, open_total(), fill_queue.size()));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (source_queue[lane].size() != 0 || expected_queue[lane].size() != 0) begin
+          $display("  lane %0d: %0d leaders waiting, %0d records expected, leader_valid %b leader_ready %b tuple_valid %b",
+                   lane, source_queue[lane].size(), expected_queue[lane].size(), leader_valid[lane], leader_ready[lane], tuple_valid[lane]);
+        end
+      end
+      finishing = 1'b1;
+    end
+    if (cycle > timeout_cycles && !finishing) begin
+      fail($sformatf("run longer than %0d cycles", timeout_cycles));
+      finishing = 1'b1;
+    end
+  endfunction
+
+  // inputs, driven at the falling edge of clk
+
+  function automatic bit may_offer(input int lane);
+    if (presenting_leader[lane]) return 1'b1;
+    if (source_queue[lane].size() == 0 || lane_hold[lane]) return 1'b0;
+    if (next_is_first[lane] && (!starts_allowed || config_busy != 0 || cycle < config_guard_until)) return 1'b0;
+    if (leader_gap_percent != 0 && random_below(100) < leader_gap_percent) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_core();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (may_offer(lane)) begin
+        leader_valid[lane] = 1'b1;
+        leader_data[32 * lane +: 32] = source_queue[lane][0][31:0];
+        leader_last[lane] = source_queue[lane][0][32];
+        presenting_leader[lane] = 1'b1;
+      end else begin
+        leader_valid[lane] = 1'b0;
+        leader_data[32 * lane +: 32] = 32'hDEAD0000 | lane;
+        leader_last[lane] = 1'b1;
+      end
+    end
+    if (fill_queue.size() != 0) begin
+      fill_valid = 1'b1;
+      fill_data = fill_queue[0][255:0];
+      fill_last = fill_queue[0][256];
+      presenting_fill = 1'b1;
+    end else begin
+      fill_valid = 1'b0;
+      fill_data = {8{32'hFEED0000}};
+      fill_last = 1'b1;
+    end
+    if (tuple_stall_left > 0) begin
+      tuple_stall_left--;
+      tuple_ready = 1'b0;
+    end else if (tuple_stall_percent != 0 && random_below(100) < tuple_stall_percent) begin
+      tuple_stall_left = random_below(30);
+      tuple_ready = 1'b0;
+    end else begin
+      tuple_ready = 1'b1;
+    end
+    if (axi_back_pressure_percent != 0) begin
+      axi_bready = (random_below(100) >= axi_back_pressure_percent);
+      axi_rready = (random_below(100) >= axi_back_pressure_percent);
+    end
+  endfunction
+
+  // clocks
+
+  task automatic core_clock();
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0 - sample_lead_ns);
+      if (core_clock_running) sample_core();
+      #(sample_lead_ns);
+      clk = 1'b1;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      if (core_clock_running) drive_core();
+    end
+  endtask
+
+  task automatic scan_clock();
+    scan_clk = 1'b0;
+    forever begin
+      #(scan_period_ns / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  endtask
+
+  // AXI4-Lite, on the forwarded cfg_clk
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+    if (cycle < 2) begin
+      // nothing is judged before the reset has met a clock edge
+    end else if (snap_cfg_rst_n !== 1'b1 || cfg_reset_tail > 0) begin
+      if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
+        fail($sformatf("AXI ready or valid high while the configuration domain is in reset (aw %b w %b ar %b b %b r %b)",
+                       snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
+      end
+      if (snap_cfg_rst_n === 1'b1) cfg_reset_tail--;
+    end
+    if (snap_awvalid === 1'b1 && snap_awready === 1'b1) writes_outstanding++;
+    if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
+    if (held_bvalid === 1'b1 && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
+    if (held_rvalid === 1'b1 && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp)) fail("rvalid, rdata or rresp changed before rready");
+    if (snap_bvalid === 1'b1) begin
+      if (writes_outstanding == 0 && held_bvalid !== 1'b1) fail("write response with no write outstanding");
+      if (snap_bready === 1'b1) writes_outstanding--;
+    end
+    if (snap_rvalid === 1'b1) begin
+      if (reads_outstanding == 0 && held_rvalid !== 1'b1) fail("read data with no read outstanding");
+      if (snap_rready === 1'b1) reads_outstanding--;
+    end
+    held_bvalid = snap_bvalid && !snap_bready;
+    held_bresp = snap_bresp;
+    held_rvalid = snap_rvalid && !snap_rready;
+    held_rdata = snap_rdata;
+    held_rresp = snap_rresp;
+    if (snap_cfg_rst_n !== 1'b1) begin
+      writes_outstanding = 0;
+      reads_outstanding = 0;
+      held_bvalid = 1'b0;
+      held_rvalid = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    @(posedge cfg_clk);
+    @(negedge clk);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = 1'b1;
+    if (axi_back_pressure_percent == 0) axi_bready = 1'b1;
+    while (!(address_done && data_done)) begin
+      @(posedge cfg_clk);
+      if (snap_awvalid === 1'b1 && snap_awready === 1'b1) begin
+        address_done = 1'b1;
+        axi_write_accept_cycle = cycle;
+        if (address == ADDR_BIST_CONTROL && data[0] && strobe[0] && snap_cfg_rst_n === 1'b1) begin
+          load_requested = 1'b1;
+          load_is_bist = 1'b1;
+          load_blocked = 1'b0;
+          load_request_cycle = cycle;
+        end
+      end
+      if (snap_wvalid === 1'b1 && snap_wready === 1'b1) data_done = 1'b1;
+      @(negedge clk);
+      if (address_done) axi_awvalid = 1'b0;
+      if (data_done) axi_wvalid = 1'b0;
+    end
+    forever begin
+      @(posedge cfg_clk);
+      if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
+        response = snap_bresp;
+        break;
+      end
+    end
+    @(negedge clk);
+    if (axi_back_pressure_percent == 0) axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(posedge cfg_clk);
+    @(negedge clk);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    if (axi_back_pressure_percent == 0) axi_rready = 1'b1;
+    forever begin
+      @(posedge cfg_clk);
+      if (snap_arvalid === 1'b1 && snap_arready === 1'b1) begin
+        axi_read_accept_cycle = cycle;
+        break;
+      end
+    end
+    @(negedge clk);
+    axi_arvalid = 1'b0;
+    forever begin
+      if (snap_rvalid === 1'b1 && snap_rready === 1'b1 && cycle > axi_read_accept_cycle) begin
+        data = snap_rdata;
+        response = snap_rresp;
+        break;
+      end
+      @(posedge cfg_clk);
+    end
+    @(negedge clk);
+    if (axi_back_pressure_percent == 0) axi_rready = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("write of %h to %h: response %b", data, address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) fail($sformatf("read of %h: response %b", address, response));
+    if ((data & mask) !== (value & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== OKAY) fail($sformatf("read of %h: response %b", address, response));
+  endtask
+
+  // configuration
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic config_begin();
+    config_busy++;
+    while (cycle < last_first_leader_cycle + GUARD_CYCLES) @(posedge clk);
+  endtask
+
+  task automatic config_end();
+    config_guard_until = cycle + GUARD_CYCLES;
+    config_busy--;
+  endtask
+
+  task automatic set_count(input int value);
+    config_begin();
+    write_register(ADDR_FOLLOWER_COUNT, value);
+    count_now = (value > ENTRIES) ? ENTRIES : value;
+    config_end();
+    expect_register(ADDR_FOLLOWER_COUNT, count_now);
+  endtask
+
+  task automatic set_enable(input logic [15:0] value);
+    config_begin();
+    write_register(ADDR_LANE_ENABLE, {16'd0, value});
+    enable_now = value;
+    config_end();
+    expect_register(ADDR_LANE_ENABLE, {16'd0, value});
+  endtask
+
+  // streams and fills
+
+  task automatic offer_stream(input int lane, input logic [31:0] leaders [$]);
+    for (int i = 0; i < leaders.size(); i++) source_queue[lane].push_back({i == leaders.size() - 1, leaders[i]});
+  endtask
+
+  task automatic offer_stream_all(input logic [31:0] leaders [$]);
+    for (int lane = 0; lane < LANES; lane++) offer_stream(lane, leaders);
+  endtask
+
+  task automatic offer_fill_coordinates(input logic [31:0] coordinates [$]);
+    logic [255:0] beat;
+    int beats;
+    beats = (coordinates.size() + 7) / 8;
+    for (int k = 0; k < beats; k++) begin
+      for (int m = 0; m < 8; m++) begin
+        beat[32 * m +: 32] = (8 * k + m < coordinates.size()) ? coordinates[8 * k + m] : 32'hFFFFFFFF;
+      end
+      fill_queue.push_back({k == beats - 1, beat});
+    end
+  endtask
+
+  task automatic wait_idle(input string what, input int settle = 24);
+    longint start;
+    start = cycle;
+    while (work_outstanding() || open_total() != 0 || fill_active) begin
+      @(posedge clk);
+      if (finishing) return;
+    end
+    wait_cycles(settle);
+  endtask
+
+  task automatic fill_and_wait(input logic [31:0] coordinates [$]);
+    offer_fill_coordinates(coordinates);
+    wait_idle("fill", 40);
+  endtask
+
+  task automatic fill_generated(input logic [31:0] seed, input int length, input logic [31:0] gap_mask, input logic [31:0] base,
+                                input logic [31:0] last_expected);
+    logic [31:0] values [$];
+    generated_sequence(seed, length, gap_mask, base, values);
+    if (values[values.size() - 1] !== last_expected) fail($sformatf("bench: generated followers end at %h, case file says %h", values[values.size() - 1], last_expected));
+    fill_and_wait(values);
+  endtask
+
+  // a hand-worked case: the reference must agree with it before the lanes run it
+  task automatic run_directed(input string what, input logic [31:0] leaders [$], input logic [32:0] wanted [$]);
+    logic [32:0] records [$];
+    reference_stream(leaders, count_now, records);
+    if (records.size() != wanted.size()) begin
+      fail($sformatf("bench: %s: reference gives %0d records, hand-worked %0d", what, records.size(), wanted.size()));
+    end else begin
+      for (int i = 0; i < wanted.size(); i++) begin
+        if (records[i] !== wanted[i]) fail($sformatf("bench: %s record %0d: reference %h, hand-worked %h", what, i, records[i], wanted[i]));
+      end
+    end
+    offer_stream_all(leaders);
+    wait_idle(what);
+  endtask
+
+  // case files
+
+  logic [31:0] case_config [16];
+  logic [255:0] case_fill [BEAT_LIMIT];
+  logic [39:0] case_leaders [16384];
+  logic [39:0] case_expected [16384];
+  logic [63:0] case_summary [1024];
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = "tests/cases/";
+    for (int i = 0; i < 16; i++) case_config[i] = 32'hx;
+    $readmemh({folder, name, "_config.hex"}, case_config);
+    if ($isunknown(case_config[0])) begin
+      fail($sformatf("case %s: no configuration read from %s%s_config.hex", name, folder, name));
+      finish_run();
+    end
+    if (case_config[2] == 0) $readmemh({folder, name, "_fill.hex"}, case_fill);
+    if (name == "workload") begin
+      $readmemh({folder, name, "_summary.hex"}, case_summary);
+    end else begin
+      $readmemh({folder, name, "_leaders.hex"}, case_leaders);
+      $readmemh({folder, name, "_expected.hex"}, case_expected);
+    end
+  endtask
+
+  task automatic run_case_fill();
+    if (case_config[2] == 0) begin
+      for (int k = 0; k < case_config[3]; k++) fill_queue.push_back({k == case_config[3] - 1, case_fill[k]});
+      wait_idle("case fill", 40);
+    end else begin
+      fill_generated(case_config[4], case_config[3], case_config[5], case_config[6], case_config[9]);
+    end
+  endtask
+
+  task automatic offer_case_streams(input bit with_file);
+    for (int i = 0; i < case_config[7]; i++) begin
+      source_queue[case_leaders[i][39:36]].push_back(case_leaders[i][32:0]);
+    end
+    if (with_file) begin
+      use_file_expected = 1'b1;
+      for (int i = 0; i < case_config[8]; i++) begin
+        file_queue[case_expected[i][39:36]].push_back(case_expected[i][32:0]);
+      end
+    end
+  endtask
+
+  // counters
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    expect_register(ADDR_LEADER_COUNT, 32'(leaders_total));
+    expect_register(ADDR_TUPLE_COUNT, 32'(hits_total));
+    expect_register(ADDR_END_COUNT, 32'(ends_total));
+    read_register(ADDR_REQUEST_COUNT, value);
+    if (leaders_total != 0 && value == 0) fail($sformatf("%s: REQUEST_COUNT is 0 after %0d leaders", what, leaders_total));
+    note($sformatf("%s: %0d leaders, %0d hits, %0d end records, %0d line requests", what, leaders_total, hits_total, ends_total, value));
+  endtask
+
+  task automatic clear_counters();
+    write_register(ADDR_LEADER_COUNT, 0);
+    write_register(ADDR_TUPLE_COUNT, 0);
+    write_register(ADDR_END_COUNT, 0);
+    write_register(ADDR_REQUEST_COUNT, 0);
+    leaders_total = 0;
+    hits_total = 0;
+    ends_total = 0;
+  endtask
+
+  // resets
+
+  task automatic apply_core_reset(input int cycles);
+    // asserted and released between edges, as an asynchronous reset arrives
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_queue[lane].delete();
+      file_queue[lane].delete();
+      summary_queue[lane].delete();
+      next_is_first[lane] = 1'b1;
+      open_streams[lane] = 0;
+    end
+    load_requested = 1'b0;
+    load_blocked = 1'b0;
+    fill_beat = 0;
+    fill_active = 1'b0;
+    leaders_total = 0;
+    hits_total = 0;
+    ends_total = 0;
+    wait_cycles(cycles);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_reset_tail = 2;
+  endtask
+
+  task automatic apply_cfg_reset(input int cycles);
+    config_busy++;
+    @(posedge cfg_clk);
+    #(period_ns * 0.6);
+    cfg_rst_n = 1'b0;
+    count_now = 0;
+    enable_now = 16'hFFFF;
+    repeat (cycles) @(posedge cfg_clk);
+    #(period_ns * 0.7);
+    cfg_rst_n = 1'b1;
+    cfg_reset_tail = 2;
+    config_end();
+  endtask
+
+  task automatic start_up();
+    core_clock_running = 1'b1;
+    wait_cycles(10);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_reset_tail = 2;
+    cfg_reset_tail = 2;
+    wait_cycles(12);
+    ports_checked = 1'b1;
+    wait_cycles(20);
+    expect_register(ADDR_ID, ID_VALUE);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    logic [31:0] leaders [$];
+    longint window_start;
+    longint window_end;
+    longint window_leaders;
+    longint lane_start [LANES];
+    int streams;
+    int length;
+    int phase_streams;
+    longint phase_first;
+    longint phase_last;
+    longint phase_leaders;
+    real rate;
+    longint start_mark [LANES];
+
+    load_case("workload");
+    start_up();
+    set_count(case_config[0]);
+    set_enable(case_config[1][15:0]);
+    run_case_fill();
+    clear_counters();
+
+    // long streams: the measured window
+    streams = case_config[10];
+    length = case_config[11];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stream = 0; stream < streams; stream++) begin
+        generated_sequence(stream_seed(0, lane, stream), length, case_config[14], 0, leaders);
+        offer_stream(lane, leaders);
+      end
+      leaders_by_lane[lane] = 0;
+    end
+    starts_allowed = 1'b1;
+
+    // the window opens when every lane has finished its first stream and closes when the first lane runs dry
+    window_start = -1;
+    window_end = -1;
+    window_leaders = 0;
+    while (window_end < 0 && !finishing) begin
+      @(posedge clk);
+      if (window_start < 0) begin
+        bit all_started;
+        all_started = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) if (leaders_by_lane[lane] < length) all_started = 1'b0;
+        if (all_started) begin
+          window_start = cycle;
+          window_leaders = leaders_total;
+          $display("FIGURE workload_start_ns %0.1f", $realtime);
+        end
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (source_queue[lane].size() == 0 && window_end < 0) begin
+            window_end = cycle;
+            window_leaders = leaders_total - window_leaders;
+            $display("FIGURE workload_end_ns %0.1f", $realtime);
+          end
+        end
+      end
+    end
+    if (window_end > window_start && window_start >= 0) begin
+      rate = real'(window_leaders) / real'(window_end - window_start);
+      $display("FIGURE leaders_per_cycle %0.3f", rate);
+      note($sformatf("workload window: %0d leaders in %0d cycles", window_leaders, window_end - window_start));
+      if (rate < 15.6) note("leaders_per_cycle is below the goal of 15.6");
+    end else begin
+      fail("workload window never opened");
+    end
+    wait_idle("workload long streams");
+
+    // short back-to-back streams
+    phase_streams = case_config[12];
+    length = case_config[13];
+    starts_allowed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stream = 0; stream < phase_streams; stream++) begin
+        generated_sequence(stream_seed(1, lane, stream), length, case_config[14], 0, leaders);
+        offer_stream(lane, leaders);
+      end
+    end
+    phase_leaders = leaders_total;
+    @(negedge clk);
+    starts_allowed = 1'b1;
+    phase_first = cycle;
+    while (work_outstanding() && !finishing) begin
+      bit empty;
+      @(posedge clk);
+      empty = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) if (source_queue[lane].size() != 0) empty = 1'b0;
+      if (empty) break;
+    end
+    phase_last = cycle;
+    rate = real'(leaders_total - phase_leaders) / real'(phase_last - phase_first);
+    $display("FIGURE short_stream_leaders_per_cycle %0.3f", rate);
+    wait_idle("workload short streams");
+
+    // the reference agrees with the model's summaries
+    for (int i = 0; i < LANES * (streams + phase_streams); i++) begin
+      int lane;
+      logic [63:0] wanted;
+      logic [63:0] seen;
+      lane = case_summary[i][63:60];
+      wanted = case_summary[i];
+      if (summary_queue[lane].size() == 0) begin
+        fail($sformatf("bench: lane %0d has fewer stream summaries than the case file", lane));
+        continue;
+      end
+      seen = summary_queue[lane].pop_front();
+      if (seen[63:48] !== wanted[47:32] || seen[31:0] !== wanted[31:0]) begin
+        fail($sformatf("bench: lane %0d stream %0d: reference %0d hits checksum %h, model %0d hits checksum %h",
+                       lane, wanted[55:48], seen[63:48], seen[31:0], wanted[47:32], wanted[31:0]));
+      end
+    end
+    if (leaders_total != case_config[7]) fail($sformatf("workload took %0d leaders, the case has %0d", leaders_total, case_config[7]));
+    if (hits_total != case_config[8]) fail($sformatf("workload gave %0d hits, the model %0d", hits_total, case_config[8]));
+    check_counters("workload");
+  endtask
+
+  task automatic test_random();
+    load_case(case_name);
+    start_up();
+    set_count(case_config[0]);
+    set_enable(case_config[1][15:0]);
+    run_case_fill();
+    clear_counters();
+    leader_gap_percent = 20;
+    tuple_stall_percent = 4;
+    offer_case_streams(1'b1);
+    starts_allowed = 1'b1;
+    wait_idle("random streams");
+    check_counters(case_name);
+  endtask
+
+  task automatic measure_first_leader(input int lane_mask, input logic [31:0] leader, ref longint latency [LANES]);
+    logic [31:0] leaders [$];
+    leaders.push_back(leader);
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_hit_cycle[lane] = -1;
+      if (lane_mask[lane]) offer_stream(lane, leaders);
+    end
+    wait_idle("latency probe", 40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_mask[lane]) latency[lane] = (last_hit_cycle[lane] < 0) ? -1 : last_hit_cycle[lane] - stream_start_cycle[lane];
+    end
+  endtask
+
+  task automatic test_gallop();
+    longint hit_latency [LANES];
+    longint miss_latency [LANES];
+    longint contended [LANES];
+    longint penalty;
+    longint worst;
+    longint total;
+    logic [31:0] line_leader [8];
+
+    load_case("gallop");
+    start_up();
+    set_count(case_config[0]);
+    set_enable(case_config[1][15:0]);
+    run_case_fill();
+    clear_counters();
+    starts_allowed = 1'b1;
+    for (int line = 0; line < 8; line++) line_leader[line] = shadow[4 * line + 1];
+
+    // uncontended: one lane at a time, a hit in line 0 and then a first leader in line 4
+    worst = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      measure_first_leader(1 << lane, line_leader[0], hit_latency);
+      measure_first_leader(1 << lane, line_leader[4], miss_latency);
+      penalty = miss_latency[lane] - hit_latency[lane];
+      if (hit_latency[lane] < 0 || miss_latency[lane] < 0) fail($sformatf("lane %0d: latency probe gave no hit", lane));
+      if (penalty > MISS_CYCLES) fail($sformatf("lane %0d: uncontended miss adds %0d cycles, more than %0d", lane, penalty, MISS_CYCLES));
+      if (penalty > worst) worst = penalty;
+    end
+    $display("FIGURE miss_latency_cycles %0d", worst);
+    note($sformatf("lane 0: hit %0d cycles from leader to tuple, miss %0d", hit_latency[0], miss_latency[0]));
+
+    // contended: every lane misses into bank 4 in one cycle
+    measure_first_leader(16'hFFFF, line_leader[4], contended);
+    worst = 0;
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      penalty = contended[lane] - hit_latency[lane];
+      total += penalty;
+      if (penalty > worst) worst = penalty;
+    end
+    $display("FIGURE contended_miss_latency_cycles %0d", worst);
+    note($sformatf("sixteen lanes into one bank: mean miss %0.1f cycles, worst %0d", real'(total) / LANES, worst));
+
+    // two banks for one tile while others wait at one of them
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] leaders [$];
+      leaders.delete();
+      leaders.push_back(line_leader[(lane % 2 == 0) ? 5 : 6]);
+      leaders.push_back(line_leader[7]);
+      offer_stream(lane, leaders);
+    end
+    wait_idle("return contention");
+
+    // file streams, lanes 8 to 15 repeating lanes 0 to 7, first free-running and then stalled
+    offer_case_streams(1'b1);
+    wait_idle("gallop streams");
+    leader_gap_percent = 25;
+    tuple_stall_percent = 5;
+    offer_case_streams(1'b1);
+    wait_idle("gallop streams with stalls");
+    check_counters("gallop");
+  endtask
+
+  task automatic fill_pattern(input logic [31:0] first [$], input int length, input logic [31:0] step);
+    logic [31:0] values [$];
+    logic [31:0] value;
+    values = first;
+    value = values[values.size() - 1];
+    while (values.size() < length) begin
+      value = value + step;
+      values.push_back(value);
+    end
+    fill_and_wait(values);
+  endtask
+
+  task automatic long_streams(input int length, input int streams, input logic [31:0] seed_base);
+    logic [31:0] leaders [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stream = 0; stream < streams; stream++) begin
+        generated_sequence(seed_base + lane * 16 + stream, length, 3, 0, leaders);
+        offer_stream(lane, leaders);
+      end
+    end
+  endtask
+
+  task automatic test_interlock();
+    logic [31:0] old_line [$];
+    logic [31:0] new_line [$];
+    logic [31:0] leaders [$];
+    logic [32:0] wanted [$];
+    logic [1:0] response;
+    logic [31:0] status;
+    logic [31:0] values [$];
+    longint fill_first;
+    int leader_first_lane;
+
+    start_up();
+    set_count(64);
+    starts_allowed = 1'b1;
+
+    // refill between streams: line 0 {2, 5, 9, 12} becomes {3, 4, 9, 20}
+    old_line = '{32'd2, 32'd5, 32'd9, 32'd12};
+    fill_pattern(old_line, 64, 3);
+    leaders = '{32'd2, 32'd5, 32'd9};
+    wanted = '{{1'b0, 18'd0, 14'd0}, {1'b0, 18'd1, 14'd1}, {1'b0, 18'd2, 14'd2}, {1'b1, 18'd3, 14'd0}};
+    run_directed("old array", leaders, wanted);
+    wait_cycles(40);
+    new_line = '{32'd3, 32'd4, 32'd9, 32'd20};
+    fill_pattern(new_line, 64, 5);
+    leaders = '{32'd5, 32'd9, 32'd20};
+    wanted = '{{1'b0, 18'd1, 14'd2}, {1'b0, 18'd2, 14'd3}, {1'b1, 18'd3, 14'd0}};
+    run_directed("refilled array", leaders, wanted);
+
+    // fill offered during a join: streams finish on the old array, the next ones see the new one
+    leader_gap_percent = 30;
+    long_streams(150, 3, 32'h1000);
+    wait_cycles(60);
+    generated_sequence(32'h2222, 64, 3, 0, values);
+    offer_fill_coordinates(values);
+    wait_idle("fill during a join");
+    leader_gap_percent = 0;
+
+    // BIST start during a join
+    long_streams(150, 2, 32'h3000);
+    wait_cycles(60);
+    axi_write(ADDR_BIST_CONTROL, 32'h1, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("BIST start: response %b", response));
+    do begin
+      wait_cycles(200);
+      read_register(ADDR_BIST_STATUS, status);
+    end while (status[0] !== 1'b1 && !finishing);
+    if (status[1] !== 1'b0) fail($sformatf("BIST during a join failed: status %h", status));
+    if (load_blocked && cycle - load_blocked_cycle < BIST_CYCLES) fail($sformatf("BIST reported done %0d cycles after the streams ended", cycle - load_blocked_cycle));
+    load_requested = 1'b0;
+    load_blocked = 1'b0;
+    wait_idle("BIST during a join");
+
+    // fill offered in the same cycle as a first leader
+    generated_sequence(32'h4444, 64, 3, 0, values);
+    fill_and_wait(values);
+    for (int trial = 0; trial < 3; trial++) begin
+      generated_sequence(32'h5550 + trial, 64, 3, 0, values);
+      generated_sequence(32'h6660 + trial, 20, 3, 0, leaders);
+      starts_allowed = 1'b0;
+      @(posedge clk);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (trial == 0 ? lane == 3 : 1) offer_stream(lane, leaders);
+      end
+      offer_fill_coordinates(values);
+      starts_allowed = 1'b1;
+      fill_first = cycle;
+      wait_idle("fill with a first leader");
+      note($sformatf("fill and lane 3's first leader offered in cycle %0d: leader taken in %0d, first fill beat in %0d",
+                     fill_first + 1, stream_start_cycle[3], fill_start_cycle));
+    end
+    check_counters("interlock");
+  endtask
+
+  task automatic test_limits();
+    logic [31:0] values [$];
+    logic [31:0] leaders [$];
+    logic [32:0] wanted [$];
+    logic [31:0] last_follower;
+
+    start_up();
+    starts_allowed = 1'b1;
+
+    // count changed between streams without a refill: 10, 20, .. 160
+    values.delete();
+    for (int i = 1; i <= 16; i++) values.push_back(10 * i);
+    fill_and_wait(values);
+    set_count(4);
+    leaders = '{32'd50};
+    wanted = '{{1'b1, 18'd1, 14'd0}};
+    run_directed("count 4", leaders, wanted);
+    set_count(16);
+    wanted = '{{1'b0, 18'd0, 14'd4}, {1'b1, 18'd1, 14'd0}};
+    run_directed("count 16", leaders, wanted);
+
+    // all-ones leader against a count of 5, then hits in followers 4 to 7 with a count of 8
+    values = '{32'd10, 32'd20, 32'd30, 32'd40, 32'd50, 32'd60, 32'd70, 32'hFFFFFFFF};
+    fill_and_wait(values);
+    set_count(5);
+    leaders = '{32'd50, 32'hFFFFFFFF};
+    wanted = '{{1'b0, 18'd0, 14'd4}, {1'b1, 18'd2, 14'd0}};
+    run_directed("all ones, count 5", leaders, wanted);
+    set_count(8);
+    leaders = '{32'd50, 32'd60, 32'd70, 32'hFFFFFFFF};
+    wanted = '{{1'b0, 18'd0, 14'd4}, {1'b0, 18'd1, 14'd5}, {1'b0, 18'd2, 14'd6}, {1'b0, 18'd3, 14'd7}, {1'b1, 18'd4, 14'd0}};
+    run_directed("all ones, count 8", leaders, wanted);
+
+    // disabled lanes take and discard their streams
+    set_enable(16'hFBDF);
+    leaders = '{32'd10, 32'd30, 32'd35, 32'd70};
+    wanted = '{{1'b0, 18'd0, 14'd0}, {1'b0, 18'd1, 14'd2}, {1'b0, 18'd3, 14'd6}, {1'b1, 18'd4, 14'd0}};
+    run_directed("lanes 5 and 10 disabled", leaders, wanted);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == 5 || lane == 10) begin
+        if (last_hit_cycle[lane] > stream_start_cycle[lane]) fail($sformatf("disabled lane %0d sent a hit", lane));
+        if (last_end_cycle[lane] < stream_start_cycle[lane]) fail($sformatf("disabled lane %0d sent no end record", lane));
+      end
+    end
+
+    // an enable written during open streams changes only the streams after it
+    generated_sequence(32'h7777, 100, 0, 10, leaders);
+    offer_stream_all(leaders);
+    offer_stream_all(leaders);
+    wait_cycles(30);
+    set_enable(16'h00FF);
+    wait_idle("enable during streams");
+    set_enable(16'hFFFF);
+
+    // the full array, with leaders past the last follower
+    load_case("full");
+    set_count(case_config[0]);
+    run_case_fill();
+    last_follower = shadow[ENTRIES - 1];
+    offer_case_streams(1'b1);
+    wait_idle("full array");
+    use_file_expected = 1'b0;
+
+    // the last follower made invalid by the count
+    set_count(ENTRIES - 1);
+    leaders = '{shadow[ENTRIES - 3], last_follower, 32'hFFFFFFFF};
+    wanted = '{{1'b0, 18'd0, 14'(ENTRIES - 3)}, {1'b1, 18'd3, 14'd0}};
+    run_directed("count 16383", leaders, wanted);
+    set_count(ENTRIES);
+    leaders = '{last_follower, 32'hFFFFFFFF, shadow[0]};
+    wanted = '{{1'b0, 18'd0, 14'(ENTRIES - 1)}, {1'b1, 18'd3, 14'd0}};
+    run_directed("count 16384", leaders, wanted);
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint write_cycle;
+    longint read_cycle;
+    logic [31:0] values [$];
+    logic [31:0] leaders [$];
+    bit together;
+    logic [11:0] unmapped [6];
+
+    start_up();
+    axi_back_pressure_percent = 30;
+
+    // reset values
+    expect_register(ADDR_ID, ID_VALUE);
+    expect_register(ADDR_LANE_ENABLE, 32'h0000FFFF);
+    expect_register(ADDR_FOLLOWER_COUNT, 32'h0);
+    expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
+    expect_register(ADDR_BIST_CONTROL, 32'h0);
+    expect_register(ADDR_BIST_STATUS, 32'h0);
+    expect_register(ADDR_BIST_FAIL, 32'h0);
+    expect_register(ADDR_LEADER_COUNT, 32'h0);
+    expect_register(ADDR_TUPLE_COUNT, 32'h0);
+    expect_register(ADDR_END_COUNT, 32'h0);
+
+    // lane enable: 16 bits and byte strobes
+    write_register(ADDR_LANE_ENABLE, 32'h1234ABCD);
+    expect_register(ADDR_LANE_ENABLE, 32'h0000ABCD);
+    axi_write(ADDR_LANE_ENABLE, 32'h00005500, 4'b0010, response);
+    expect_register(ADDR_LANE_ENABLE, 32'h000055CD);
+    axi_write(ADDR_LANE_ENABLE, 32'h0000FFFF, 4'b0000, response);
+    expect_register(ADDR_LANE_ENABLE, 32'h000055CD);
+    axi_write(ADDR_LANE_ENABLE, 32'h000000EE, 4'b0001, response);
+    expect_register(ADDR_LANE_ENABLE, 32'h000055EE);
+
+    // follower count: saturation and byte strobes
+    write_register(ADDR_FOLLOWER_COUNT, 100);
+    expect_register(ADDR_FOLLOWER_COUNT, 100);
+    write_register(ADDR_FOLLOWER_COUNT, 20000);
+    expect_register(ADDR_FOLLOWER_COUNT, 16384);
+    write_register(ADDR_FOLLOWER_COUNT, 16385);
+    expect_register(ADDR_FOLLOWER_COUNT, 16384);
+    write_register(ADDR_FOLLOWER_COUNT, 16384);
+    expect_register(ADDR_FOLLOWER_COUNT, 16384);
+    write_register(ADDR_FOLLOWER_COUNT, 32'h0123);
+    axi_write(ADDR_FOLLOWER_COUNT, 32'h00003FAB, 4'b0001, response);
+    expect_register(ADDR_FOLLOWER_COUNT, 32'h01AB);
+    axi_write(ADDR_FOLLOWER_COUNT, 32'h00002500, 4'b0010, response);
+    expect_register(ADDR_FOLLOWER_COUNT, 32'h25AB);
+
+    // read-only registers ignore writes
+    axi_write(ADDR_ID, 32'h0, 4'hF, response);
+    expect_register(ADDR_ID, ID_VALUE);
+    axi_write(ADDR_BIST_STATUS, 32'hFFFFFFFF, 4'hF, response);
+    expect_register(ADDR_BIST_STATUS, 32'h0);
+    axi_write(ADDR_BIST_FAIL, 32'hFFFFFFFF, 4'hF, response);
+    expect_register(ADDR_BIST_FAIL, 32'h0);
+
+    // unmapped addresses, including aliases of LANE_ENABLE
+    unmapped = '{12'h01C, 12'h030, 12'h104, 12'h404, 12'h804, 12'hFFC};
+    write_register(ADDR_LANE_ENABLE, 32'h0000A5A5);
+    for (int i = 0; i < 6; i++) begin
+      axi_read(unmapped[i], data, response);
+      if (response !== SLVERR || data !== 32'h0) fail($sformatf("read of unmapped %h gave %h response %b", unmapped[i], data, response));
+      axi_write(unmapped[i], 32'h0, 4'hF, response);
+      if (response !== SLVERR) fail($sformatf("write to unmapped %h: response %b", unmapped[i], response));
+    end
+    expect_register(ADDR_LANE_ENABLE, 32'h0000A5A5);
+    expect_register(ADDR_FOLLOWER_COUNT, 32'h25AB);
+
+    // a read and a write to one register in one cycle: the read returns the old value
+    axi_back_pressure_percent = 0;
+    together = 1'b0;
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [11:0] address;
+      address = (trial % 2 == 0) ? ADDR_LANE_ENABLE : ADDR_FOLLOWER_COUNT;
+      old_value = (trial % 2 == 0) ? 32'h0000A5A5 + trial : 32'h25AB + trial;
+      new_value = (trial % 2 == 0) ? 32'h00005A5A + trial : 32'h0777 + trial;
+      write_register(address, old_value);
+      fork
+        axi_write(address, new_value, 4'hF, response);
+        axi_read(address, read_data, read_response);
+      join
+      write_cycle = axi_write_accept_cycle;
+      read_cycle = axi_read_accept_cycle;
+      if (response !== OKAY || read_response !== OKAY) fail("read and write together: error response");
+      if (write_cycle == read_cycle) begin
+        together = 1'b1;
+        if (read_data !== old_value) fail($sformatf("read with a write to %h in one cycle returned %h, old value %h", address, read_data, old_value));
+      end else if (read_cycle < write_cycle && read_data !== old_value) begin
+        fail($sformatf("read before a write to %h returned %h", address, read_data));
+      end else if (read_cycle > write_cycle && read_data !== new_value) begin
+        fail($sformatf("read after a write to %h returned %h", address, read_data));
+      end
+      expect_register(address, new_value);
+    end
+    if (!together) fail("a read and a write were never taken in one cycle, so the case went unchecked");
+    axi_back_pressure_percent = 30;
+
+    // counters, status and the BIST start bit around a little traffic
+    write_register(ADDR_LANE_ENABLE, 32'h0000FFFF);
+    enable_now = 16'hFFFF;
+    set_count(64);
+    generated_sequence(32'h8888, 64, 3, 0, values);
+    fill_and_wait(values);
+    clear_counters();
+    starts_allowed = 1'b1;
+    generated_sequence(32'h9999, 40, 3, 0, leaders);
+    offer_stream_all(leaders);
+    wait_idle("counter traffic");
+    check_counters("axi");
+    write_register(ADDR_TUPLE_COUNT, 32'h12345678);
+    expect_register(ADDR_TUPLE_COUNT, 0);
+    expect_register(ADDR_LEADER_COUNT, 32'(leaders_total));
+    write_register(ADDR_LEADER_COUNT, 0);
+    expect_register(ADDR_LEADER_COUNT, 0);
+    expect_register(ADDR_END_COUNT, 32'(ends_total));
+    expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
+
+    // a stream held open shows in STATUS
+    generated_sequence(32'hAAAA, 8, 3, 0, leaders);
+    offer_stream(7, leaders);
+    while (source_queue[7].size() > 5 && !finishing) @(posedge clk);
+    lane_hold[7] = 1'b1;
+    wait_cycles(30);
+    read_register(ADDR_STATUS, data);
+    if (open_streams[7] != 0 && (data[19] !== 1'b1 || data[7] !== 1'b1)) fail($sformatf("STATUS %h with lane 7's stream open", data));
+    lane_hold[7] = 1'b0;
+    wait_idle("held stream");
+    expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
+    expect_register(ADDR_BIST_CONTROL, 32'h0);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] values [$];
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] leaders [$];
+    longint cfg_before;
+
+    start_up();
+    set_count(1024);
+    generated_sequence(32'hBEEF, 1024, 3, 0, values);
+    fill_and_wait(values);
+    clear_counters();
+    starts_allowed = 1'b1;
+
+    // core reset in mid-traffic, leaders and tuples still offered across it
+    leader_gap_percent = 10;
+    long_streams(300, 1, 32'h5000);
+    wait_cycles(120);
+    cfg_before = cfg_edges;
+    fork
+      apply_core_reset(12);
+      begin
+        wait_cycles(4);
+        expect_register(ADDR_FOLLOWER_COUNT, 1024);
+      end
+    join
+    if (cfg_edges - cfg_before < 6) fail("cfg_clk stopped during the core reset");
+    wait_idle("after core reset");
+    check_counters("after core reset");
+
+    // a fill offered from the first cycle after a core reset
+    long_streams(80, 1, 32'h6000);
+    wait_cycles(40);
+    generated_sequence(32'hCAFE, 512, 3, 0, values);
+    fork
+      apply_core_reset(6);
+      begin
+        wait (rst_n === 1'b0);
+        offer_fill_coordinates(values);
+      end
+    join
+    wait_idle("fill after core reset");
+    long_streams(60, 1, 32'h7000);
+    wait_idle("streams after refill");
+
+    // configuration reset in mid-traffic: open streams keep their count
+    long_streams(200, 1, 32'h8000);
+    wait_cycles(60);
+    fork
+      apply_cfg_reset(6);
+      begin
+        wait (cfg_rst_n === 1'b0);
+        axi_read(ADDR_FOLLOWER_COUNT, data, response);
+        if (response !== OKAY || data !== 32'h0) fail($sformatf("FOLLOWER_COUNT after configuration reset: %h response %b", data, response));
+      end
+    join
+    expect_register(ADDR_LANE_ENABLE, 32'h0000FFFF);
+    expect_register(ADDR_ID, ID_VALUE);
+    wait_idle("configuration reset");
+
+    // streams after the configuration reset see a count of 0
+    long_streams(30, 1, 32'h9000);
+    wait_idle("count 0");
+    set_count(512);
+    long_streams(30, 1, 32'hA000);
+    wait_idle("count restored");
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] fail_word;
+    logic [31:0] values [$];
+    logic [31:0] leaders [$];
+    logic [32:0] wanted [$];
+    int fault_bank [2];
+    int fault_row [2];
+    int fault_value [2];
+    int faults;
+    int first;
+    int key [2];
+    logic [15:0] flags;
+    bit running_seen;
+    logic [1:0] response;
+
+    faults = 0;
+    if ($value$plusargs("fault_bank=%d", fault_bank[0])) begin
+      if (!$value$plusargs("fault_row=%d", fault_row[0])) fault_row[0] = 0;
+      if (!$value$plusargs("fault_value=%d", fault_value[0])) fault_value[0] = 1;
+      faults = 1;
+      if ($value$plusargs("fault2_bank=%d", fault_bank[1])) begin
+        if (!$value$plusargs("fault2_row=%d", fault_row[1])) fault_row[1] = 0;
+        if (!$value$plusargs("fault2_value=%d", fault_value[1])) fault_value[1] = 1;
+        faults = 2;
+      end
+    end
+
+    start_up();
+    set_count(64);
+    generated_sequence(32'hD00D, 64, 3, 0, values);
+    fill_and_wait(values);
+
+    axi_write(ADDR_BIST_CONTROL, 32'h1, 4'hF, response);
+    if (response !== OKAY) fail($sformatf("BIST start: response %b", response));
+    running_seen = 1'b0;
+    do begin
+      wait_cycles(100);
+      read_register(ADDR_BIST_STATUS, status);
+      if (status[2] === 1'b1) running_seen = 1'b1;
+    end while (status[0] !== 1'b1 && !finishing);
+    if (!running_seen) fail("BIST_STATUS never showed the run");
+    if (!load_blocked || cycle - load_blocked_cycle < BIST_CYCLES) fail("BIST reported done sooner than March C- can run");
+    load_requested = 1'b0;
+    load_blocked = 1'b0;
+    read_register(ADDR_BIST_FAIL, fail_word);
+    note($sformatf("BIST_STATUS %h BIST_FAIL %h", status, fail_word));
+
+    if (faults == 0) begin
+      if (status !== 32'h00000001) fail($sformatf("clean BIST: BIST_STATUS %h, expected 00000001", status));
+      if (fail_word[15] !== 1'b0) fail($sformatf("clean BIST: BIST_FAIL %h", fail_word));
+
+      // March C- leaves every word at 0, and the array works again after a fill
+      starts_allowed = 1'b1;
+      set_count(8);
+      leaders = '{32'd0, 32'd1};
+      wanted = '{{1'b0, 18'd0, 14'd0}, {1'b1, 18'd2, 14'd0}};
+      run_directed("after BIST", leaders, wanted);
+      set_count(64);
+      fill_and_wait(values);
+      long_streams(40, 1, 32'hB000);
+      wait_idle("after BIST and a fill");
+    end else begin
+      // a stuck-at-1 fails element 1 (r0), a stuck-at-0 element 2 (r1), both ascending
+      flags = 16'h0;
+      for (int i = 0; i < faults; i++) begin
+        flags[fault_bank[i]] = 1'b1;
+        key[i] = ((fault_value[i] != 0) ? 1 : 2) * 256 + fault_row[i];
+      end
+      first = 0;
+      if (faults == 2 && (key[1] < key[0] || (key[1] == key[0] && fault_bank[1] < fault_bank[0]))) first = 1;
+      if (status[1:0] !== 2'b11 || status[31:16] !== flags) fail($sformatf("BIST_STATUS %h, expected done, fail and flags %h", status, flags));
+      if (fail_word[15] !== 1'b1 || fail_word[3:0] !== 4'(fault_bank[first]) || fail_word[11:4] !== 8'(fault_row[first])
+          || fail_word[14:12] !== 3'(key[first] / 256)) begin
+        fail($sformatf("BIST_FAIL %h: expected bank %0d address %0d element %0d", fail_word, fault_bank[first], fault_row[first], key[first] / 256));
+      end
+    end
+  endtask
+
+  // run
+
+  initial begin
+    string period_text;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "random_a";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    period_ns = 0.714;
+    if ($value$plusargs("period_ns=%s", period_text)) period_ns = period_text.atoreal();
+    scan_period_ns = 1.0;
+    sample_lead_ns = period_ns / 10.0;
+    if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 200000;
+    random_state = 32'h2545F491 ^ seed;
+    if (random_state == 0) random_state = 1;
+
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    leader_valid = '0;
+    leader_data = '0;
+    leader_last = '0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    fill_last = 1'b0;
+    tuple_ready = 1'b1;
+    axi_awaddr = '0;
+    axi_awvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_araddr = '0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    count_now = 0;
+    enable_now = 16'hFFFF;
+    config_guard_until = 0;
+    last_first_leader_cycle = -GUARD_CYCLES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      next_is_first[lane] = 1'b1;
+      stream_start_cycle[lane] = -1;
+      last_hit_cycle[lane] = -1;
+      last_end_cycle[lane] = -1;
+    end
+    for (int i = 0; i < ENTRIES; i++) shadow_written[i] = 1'b0;
+
+    held_bvalid = 1'b0;
+    held_rvalid = 1'b0;
+    $display("sju_tb: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
+
+    // both resets asserted with a falling edge
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      core_clock();
+      scan_clock();
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "gallop": test_gallop();
+      "interlock": test_interlock();
+      "limits": test_limits();
+      "axi": test_axi();
+      "reset": test_reset();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // a hung handshake ends the run here
+  always @(posedge clk) begin
+    if (finishing && errors != 0) begin
+      wait_cycles(2);
+      $display("FIGURE cycles %0d", cycle);
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule
