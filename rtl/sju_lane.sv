@@ -670,14 +670,13 @@ module sju_lane
     end
   end
 
+  // loaded every cycle and read only behind stage_valid, which keeps the hit off 50 enables
   always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage_end <= end_advance;
-      stage_index <= end_advance ? end_count : leader_index;
-      stage_base <= base[LINE_INDEX_BITS-2:0];
-      stage_line <= found_line;
-      stage_entry <= hit_entry;
-    end
+    stage_end <= end_advance;
+    stage_index <= end_advance ? end_count : leader_index;
+    stage_base <= base[LINE_INDEX_BITS-2:0];
+    stage_line <= found_line;
+    stage_entry <= hit_entry;
   end
 
   assign stage_follower_line = stage_base + (LINE_INDEX_BITS-1)'(stage_line);
@@ -705,11 +704,17 @@ module sju_lane
   assign tuple_last = tuple_word[COORD_BITS];
   assign tuple_data = tuple_word[COORD_BITS-1:0];
 
+  logic [HELD_BITS-1:0] held_keep;
+  logic [HELD_BITS-1:0] held_more;
+
+  assign held_keep = tuple_held - HELD_BITS'(tuple_valid && tuple_ready);
+  assign held_more = held_keep + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tuple_held <= '0;
     end else begin
-      tuple_held <= tuple_held + HELD_BITS'(stage_load) - HELD_BITS'(tuple_valid && tuple_ready);
+      tuple_held <= stage_load ? held_more : held_keep;
     end
   end
 
