@@ -121,10 +121,12 @@ module sju_tile
 
       // leader port register and space count
       assign transfer = leader_valid[lane] && ready;
-      // pops are counted a cycle late to keep the compare off leader_ready, so the count never runs low
+      // Pops are counted a cycle late to keep the compare off leader_ready, and transfers are counted from
+      // in_valid to keep leader_valid off the count. The count can then miss the leader in the port
+      // register, so ready falls one entry early.
       logic pop_q;
 
-      assign held_next = held + HELD_BITS'(transfer) - HELD_BITS'(pop_q);
+      assign held_next = held + HELD_BITS'(in_valid) - HELD_BITS'(pop_q);
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -135,7 +137,7 @@ module sju_tile
         end else begin
           in_valid <= transfer;
           pop_q <= pop;
-          ready <= held_next < HELD_BITS'(LEADER_DEPTH);
+          ready <= held_next < HELD_BITS'(LEADER_DEPTH - 1);
           held <= held_next;
         end
       end
@@ -151,27 +153,32 @@ module sju_tile
       logic spare_valid;
       logic [COORD_BITS-1:0] spare_data;
       logic spare_last;
-      logic tuple_sent;
-      logic out_free;
+      logic next_valid;
+      logic [COORD_BITS:0] next_word;
+      logic hold_valid;
+      logic [COORD_BITS:0] hold_word;
 
       // the lane is read only while the spare register is empty, so tuple_ready stays out of the lane
       assign take = lane_tuple_valid && !spare_valid;
-      assign tuple_sent = out_valid && tuple_ready[lane];
-      assign out_free = !out_valid || tuple_sent;
+
+      // Both choices of the port register are formed from registers and tuple_ready selects between them,
+      // because the port leaves the tile only 150 ps. The data has no reset, to keep it off that select.
+      assign next_valid = spare_valid || take;
+      assign next_word = spare_valid ? {spare_last, spare_data} : {lane_tuple_last, lane_tuple_data};
+      assign hold_valid = out_valid || next_valid;
+      assign hold_word = out_valid ? {out_last, out_data} : next_word;
+
+      always_ff @(posedge clk) begin
+        {out_last, out_data} <= tuple_ready[lane] ? next_word : hold_word;
+      end
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           out_valid <= 1'b0;
-          out_data <= '0;
-          out_last <= 1'b0;
           spare_valid <= 1'b0;
         end else begin
-          if (out_free) begin
-            out_valid <= spare_valid || take;
-            out_data <= spare_valid ? spare_data : lane_tuple_data;
-            out_last <= spare_valid ? spare_last : lane_tuple_last;
-          end
-          spare_valid <= (spare_valid || take) && !out_free;
+          out_valid <= tuple_ready[lane] ? next_valid : hold_valid;
+          spare_valid <= next_valid && out_valid && !tuple_ready[lane];
         end
       end
 
