@@ -208,7 +208,7 @@ The AXI4-Lite master must be clocked by the cluster's ``cfg_clk`` output, which 
 Tile ports
 ----------
 
-Every tile port is on the tile's spine edge and every one except the scan ports is registered inside the tile. Lane *l* of the tile (0 or 1) uses bit *l* of the per-lane signals and bits [32\ *l*\ +31:32\ *l*] of the data. In the tile, ``clk`` is the clock of every port.
+Every tile port is on the tile's spine edge. Every output except ``scan_out`` is driven from a register, and every input except ``scan_in`` is captured in a register. ``tuple_ready`` passes a few gates first, since it selects whether the tuple port register holds or loads. Lane *l* of the tile (0 or 1) uses bit *l* of the per-lane signals and bits [32\ *l*\ +31:32\ *l*] of the data. In the tile, ``clk`` is the clock of every port.
 
 .. list-table:: ``sju_tile`` ports
    :header-rows: 1

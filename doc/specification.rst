@@ -472,7 +472,7 @@ Tile
      - 340
      - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
 
-The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%, so the tile and the outline shrink below the plan's figures. Channels stay at 10 um at most.
+The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the Tile placement run record, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows, with four chains of 1,487 to 1,488 registers. The tile and the outline are therefore smaller than the plan's figures. Channels stay at 10 um at most.
 
 Spine and die
 ~~~~~~~~~~~~~
