@@ -73,10 +73,12 @@ set_input_delay {*}$drive_clock -min 0 $functional_inputs
 set_output_delay {*}$sample_clock -max $tester_budget $functional_outputs
 set_output_delay {*}$sample_clock -min 0 $functional_outputs
 
-# The forwarded AXI phase on cfg_clk is sampled in the same way. Only its rising edge is held, since the
-# pulse falls half a scan_clk period later, whichever phase it is.
+# The forwarded AXI phase on cfg_clk is sampled in the same way, each edge against the same edge of phase 3,
+# because the pulse falls half a scan_clk period after it rises.
 set_output_delay {*}$sample_clock -rise -max $tester_budget [get_ports cfg_clk]
 set_output_delay {*}$sample_clock -rise -min 0 [get_ports cfg_clk]
+set_output_delay {*}$sample_clock -fall -clock_fall -max $tester_budget -add_delay [get_ports cfg_clk]
+set_output_delay {*}$sample_clock -fall -clock_fall -min 0 -add_delay [get_ports cfg_clk]
 
 # chains: bits 4t+c belong to tile t on phase t mod 4, bits 32+k to the top's chain on phase k
 set scan_budget [expr {0.4 * $shift_period}]

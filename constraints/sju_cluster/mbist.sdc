@@ -86,11 +86,13 @@ set_input_delay {*}$cfg_clock -min 0 $axi_inputs
 set_output_delay {*}$cfg_clock -max 640 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
-# The forwarded cfg_clk is timed as data against the AXI registers' clock. Its rising edge, the one that
-# AXI logic uses, must leave within 200 ps of their mean arrival, early or late, so that logic clocked from
-# the port sees the AXI budgets. The falling edge comes half a period later and is not held.
+# The forwarded cfg_clk is timed as data against the AXI registers' clock, each edge against the same edge.
+# It must leave within 200 ps of their mean arrival, early or late, so that logic clocked from the port sees
+# the AXI budgets.
 set_output_delay {*}$cfg_clock -rise -max [expr {$cfg_period - 200}] [get_ports cfg_clk]
 set_output_delay {*}$cfg_clock -rise -min 200 [get_ports cfg_clk]
+set_output_delay {*}$cfg_clock -fall -clock_fall -max [expr {$cfg_period - 200}] -add_delay [get_ports cfg_clk]
+set_output_delay {*}$cfg_clock -fall -clock_fall -min 200 -add_delay [get_ports cfg_clk]
 
 # chains, at the 40% of the cycle that the test modes give them
 set scan_budget [expr {0.4 * $period}]
