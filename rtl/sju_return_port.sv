@@ -13,15 +13,21 @@ module sju_return_port (
   output logic [127:0] ret_data
 );
 
+  logic reset_n;
   logic [15:0] ready;
   logic [4:0] west_tag;
   logic [4:0] east_tag;
   logic [127:0] west_line;
   logic [127:0] east_line;
 
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   sju_return_arbiter u_arbiter (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .bank_pop(bank_pop),
     .ready_after_pop(ready_after_pop),
     .ready_without_pop(ready_without_pop),
@@ -31,7 +37,7 @@ module sju_return_port (
 
   // the arbiter's own copy of the select, so that the pop loop stays beside it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       taken <= '0;
       ret_valid <= 1'b0;
     end else begin
@@ -43,7 +49,7 @@ module sju_return_port (
   // west banks 0 to 7, east banks 8 to 15
   sju_return_half u_west (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .select_next(take[7:0]),
     .head_tag(head_tag[39:0]),
     .head_line(head_line[1023:0]),
@@ -53,7 +59,7 @@ module sju_return_port (
 
   sju_return_half u_east (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .select_next(take[15:8]),
     .head_tag(head_tag[79:40]),
     .head_line(head_line[2047:1024]),
