@@ -19,6 +19,7 @@ module sju_leader_slot #(
 
   localparam logic [END_BITS-1:0] END_LIMIT = {{(END_BITS-2){1'b1}}, 2'b00};
 
+  logic reset_n;
   logic take;
   logic allow;
   logic in_stream;
@@ -28,6 +29,11 @@ module sju_leader_slot #(
   logic ends_full;
   logic last_taken;
   logic stream_open_next;
+
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   assign take = leader_valid && leader_ready;
 
@@ -54,7 +60,7 @@ module sju_leader_slot #(
   assign allow = in_stream_next || (!refuse && !ends_full);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       in_stream <= 1'b0;
       ends_owed <= '0;
       last_taken <= 1'b0;
@@ -74,7 +80,7 @@ module sju_leader_slot #(
     .WIDTH(33)
   ) u_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .allow(allow),
     .in_valid(leader_valid),
     .in_ready(leader_ready),

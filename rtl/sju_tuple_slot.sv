@@ -13,42 +13,43 @@ module sju_tuple_slot (
   output logic end_sent
 );
 
-  logic [32:0] entry [2];
-  logic write_pointer;
-  logic [2:0] read_select;
+  localparam int COPIES = 3;
+  localparam int COPY_BITS = 11;
+
+  logic reset_n;
+  logic [32:0] skid_entry;
+  logic [COPIES-1:0] skid_full;
+  logic tile_ready_next;
   logic take_in;
   logic take_out;
+  logic out_free;
 
-  // two entries read through a mux behind the registers, so tuple_ready only reaches the pointer and
-  // count flops of each slot and not the 33 data bits. The read pointer has three equal copies, each
-  // selecting 11 bits, to keep the port output within its budget
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // the port is driven straight from the output entry, and a skid entry takes the tile's tuple while the
+  // output is held. tuple_ready reaches the 33 data bits only as their load enable, at the last gate
   assign take_in = tile_valid && tile_ready;
   assign take_out = tuple_valid && tuple_ready;
-  assign tuple_data[10:0] = read_select[0] ? entry[1][10:0] : entry[0][10:0];
-  assign tuple_data[21:11] = read_select[1] ? entry[1][21:11] : entry[0][21:11];
-  assign tuple_data[31:22] = read_select[2] ? entry[1][31:22] : entry[0][31:22];
-  assign tuple_last = read_select[2] ? entry[1][32] : entry[0][32];
+  assign out_free = !tuple_valid || tuple_ready;
 
   // control
-  // the slot holds no count. Both entries are full when tile_ready is low and both are empty when
-  // tuple_valid is low, so tile_ready resets high. The flags are written so that tuple_ready enters at
-  // the last gate
+  // the slot holds no count. The skid entry is full exactly when tile_ready is low, and both entries are
+  // empty when tuple_valid is low, so tile_ready resets high
+  assign tile_ready_next = tuple_ready || (tile_ready && !(tuple_valid && tile_valid));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_select <= '0;
+    if (!reset_n) begin
+      skid_full <= '0;
       tile_ready <= 1'b1;
       tuple_valid <= 1'b0;
       hit_sent <= 1'b0;
       end_sent <= 1'b0;
     end else begin
-      if (take_in) begin
-        write_pointer <= !write_pointer;
-      end
-      if (take_out) begin
-        read_select <= ~read_select;
-      end
-      tile_ready <= tuple_ready || (tile_ready && !(tuple_valid && tile_valid));
+      skid_full <= {COPIES{!tile_ready_next}};
+      tile_ready <= tile_ready_next;
       tuple_valid <= take_in || !tile_ready || (tuple_valid && !tuple_ready);
       hit_sent <= take_out && !tuple_last;
       end_sent <= take_out && tuple_last;
@@ -56,10 +57,21 @@ module sju_tuple_slot (
   end
 
   // entries
-  // the free entry loads whenever the slot has room, whether or not the tile offers a tuple
+  // the skid flag has a copy per 11 bits to keep its fanout low
   always_ff @(posedge clk) begin
-    if (tile_ready) begin
-      entry[write_pointer] <= {tile_last, tile_data};
+    for (int index = 0; index < 32; index++) begin
+      if (out_free) begin
+        tuple_data[index] <= skid_full[index / COPY_BITS] ? skid_entry[index] : tile_data[index];
+      end
+      if (!skid_full[index / COPY_BITS]) begin
+        skid_entry[index] <= tile_data[index];
+      end
+    end
+    if (out_free) begin
+      tuple_last <= skid_full[COPIES-1] ? skid_entry[32] : tile_last;
+    end
+    if (!skid_full[COPIES-1]) begin
+      skid_entry[32] <= tile_last;
     end
   end
 
