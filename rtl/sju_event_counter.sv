@@ -10,16 +10,30 @@ module sju_event_counter #(
 
   localparam int SUM_BITS = $clog2(EVENTS + 1);
 
+  logic reset_n;
   logic [EVENTS-1:0] event_register;
   logic [SUM_BITS-1:0] total;
   logic [SUM_BITS-1:0] sum;
   logic clear_register;
   logic [8:0] low_total;
-  logic [23:0] upper_incremented;
+  logic [7:0] low;
+  logic low_carry;
+  logic [7:0] low_seen;
+  logic [12:0] middle_total;
+  logic [11:0] middle;
+  logic middle_carry;
+  logic [11:0] middle_seen;
+  logic [7:0] low_delayed;
+  logic [11:0] high;
+
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // event register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       event_register <= '0;
       clear_register <= 1'b0;
     end else begin
@@ -37,7 +51,7 @@ module sju_event_counter #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       sum <= '0;
     end else begin
       sum <= total;
@@ -45,23 +59,35 @@ module sju_event_counter #(
   end
 
   // count
-  // the low byte adds the sum and the upper bits only choose between themselves and their increment, so
-  // no carry runs the full 32 bits. A clear is a pulse of one cfg_clk cycle, two core cycles, so only its
-  // rising edge counts
-  assign low_total = {1'b0, count[7:0]} + 9'(sum);
-  assign upper_incremented = count[31:8] + 1'b1;
+  // three stages: the low byte adds the sum, and the middle and high 12 bits each add the carry registered
+  // by the stage below a cycle later. The lower parts are delayed to match, so the count shows the total of
+  // two cycles earlier. A clear is a pulse of one cfg_clk cycle, two core cycles, so only its rising edge
+  // counts
+  assign low_total = {1'b0, low} + 9'(sum);
+  assign middle_total = {1'b0, middle} + 13'(low_carry);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (clear && !clear_register) begin
-      count <= '0;
+    if (!reset_n || (clear && !clear_register)) begin
+      low <= '0;
+      low_carry <= 1'b0;
+      low_seen <= '0;
+      middle <= '0;
+      middle_carry <= 1'b0;
+      middle_seen <= '0;
+      low_delayed <= '0;
+      high <= '0;
     end else begin
-      count[7:0] <= low_total[7:0];
-      if (low_total[8]) begin
-        count[31:8] <= upper_incremented;
-      end
+      low <= low_total[7:0];
+      low_carry <= low_total[8];
+      low_seen <= low;
+      middle <= middle_total[11:0];
+      middle_carry <= middle_total[12];
+      middle_seen <= middle;
+      low_delayed <= low_seen;
+      high <= high + 12'(middle_carry);
     end
   end
+
+  assign count = {high, middle_seen, low_delayed};
 
 endmodule
