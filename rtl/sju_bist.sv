@@ -28,6 +28,7 @@ module sju_bist (
   } state_t;
 
   state_t state;
+  logic reset_n;
   logic [2:0] element;
   logic [7:0] address;
   logic second;
@@ -47,6 +48,11 @@ module sju_bist (
   logic [15:0] fail_seen;
   logic [15:0] fail_flags;
   logic [3:0] fail_bank;
+
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // march C- elements
   // 0: w0 up, 1: r0 w1 up, 2: r1 w0 up, 3: r0 w1 down, 4: r1 w0 down, 5: r0 up
@@ -77,7 +83,7 @@ module sju_bist (
   // the controls are registers that match the operation state, so the bank inputs see no decode. The end of
   // an element is flagged one step ahead, which keeps the address compare off the sequencer path
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
       element <= '0;
       address <= '0;
@@ -149,7 +155,7 @@ module sju_bist (
   // a compare result arrives two cycles after the read leaves these registers and is registered once here,
   // so each read's element and address are delayed three cycles to meet it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_pending <= '0;
     end else begin
       read_pending <= {read_pending[1:0], bist_read};
@@ -166,7 +172,7 @@ module sju_bist (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fail_seen <= '0;
     end else begin
       fail_seen <= bist_fail;
@@ -187,7 +193,7 @@ module sju_bist (
 
   // results
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       running <= 1'b0;
       done <= 1'b0;
       fail_any <= 1'b0;

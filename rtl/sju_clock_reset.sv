@@ -1,6 +1,5 @@
 module sju_clock_reset #(
-  parameter int AXI_GROUP = 1,
-  parameter int MEMORY_GROUP = 0
+  parameter int AXI_GROUP = 1
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -12,9 +11,8 @@ module sju_clock_reset #(
   output logic west_port_enable,
   output logic east_port_enable,
   output logic cfg_port_enable,
-  output logic [3:0] group_reset_n,
+  output logic core_reset_n,
   output logic [7:0] tile_reset_n,
-  output logic memory_reset_n,
   output logic cfg_reset_n
 );
 
@@ -140,17 +138,10 @@ module sju_clock_reset #(
     .clk_out(cfg_clock)
   );
 
-  // reset registers on each phase
-  for (genvar group = 0; group < 4; group++) begin : g_group_reset
-    logic reset_register;
+  // every unit registers the synchronized reset again on its own phase, so no reset net spans the die
+  assign core_reset_n = core_reset_sync;
 
-    always_ff @(posedge clk_group[group]) begin
-      reset_register <= core_reset_sync;
-    end
-
-    assign group_reset_n[group] = reset_register;
-  end
-
+  // tile resets
   for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
     logic reset_register;
 
@@ -159,10 +150,6 @@ module sju_clock_reset #(
     end
 
     assign tile_reset_n[tile] = reset_register;
-  end
-
-  always_ff @(posedge clk_group[MEMORY_GROUP]) begin
-    memory_reset_n <= core_reset_sync;
   end
 
   always_ff @(posedge cfg_clock) begin

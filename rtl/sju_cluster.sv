@@ -41,10 +41,11 @@ module sju_cluster (
 
   // phase of the common registers
   // slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
-  // four top chains come out near the same length: the fill unit (about 290 registers) alone on phase 0,
-  // BIST and interlock (150) on phase 1, AXI and one counter (135) on phase 2, three counters (150) on 3
+  // four top chains come out within 1% of each other: the fill control and the tuple counter on phase 0,
+  // BIST and interlock on phase 1, AXI and the leader counter on phase 2, the end and request counters on
+  // phase 3, and the eight 32-bit chunks of fill data three on phase 0, two on 1, one on 2 and two on 3
   localparam int FILL_GROUP = 0;
-  localparam int MEMORY_GROUP = 0;
+  localparam logic [15:0] FILL_DATA_GROUPS = {2'd3, 2'd3, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
   localparam int CONTROL_GROUP = 1;
   localparam int AXI_GROUP = 2;
 
@@ -53,9 +54,8 @@ module sju_cluster (
   logic west_port_enable;
   logic east_port_enable;
   logic cfg_port_enable;
-  logic [3:0] group_reset_n;
+  logic core_reset_n;
   logic [7:0] tile_reset_n;
-  logic memory_reset_n;
   logic cfg_reset_n;
 
   logic [15:0] slot_leader_valid;
@@ -124,8 +124,7 @@ module sju_cluster (
 
   // clocks and resets
   sju_clock_reset #(
-    .AXI_GROUP(AXI_GROUP),
-    .MEMORY_GROUP(MEMORY_GROUP)
+    .AXI_GROUP(AXI_GROUP)
   ) u_clock_reset (
     .clk(clk),
     .rst_n(rst_n),
@@ -137,9 +136,8 @@ module sju_cluster (
     .west_port_enable(west_port_enable),
     .east_port_enable(east_port_enable),
     .cfg_port_enable(cfg_port_enable),
-    .group_reset_n(group_reset_n),
+    .core_reset_n(core_reset_n),
     .tile_reset_n(tile_reset_n),
-    .memory_reset_n(memory_reset_n),
     .cfg_reset_n(cfg_reset_n)
   );
 
@@ -148,7 +146,7 @@ module sju_cluster (
   // leader port
   sju_leader_dist u_leader_dist (
     .clk_group(clk_group),
-    .group_reset_n(group_reset_n),
+    .rst_n(core_reset_n),
     .port_enable(west_port_enable),
     .refuse(refuse),
     .leader_valid(leader_valid),
@@ -167,7 +165,7 @@ module sju_cluster (
   // tuple port
   sju_tuple_collect u_tuple_collect (
     .clk_group(clk_group),
-    .group_reset_n(group_reset_n),
+    .rst_n(core_reset_n),
     .port_enable(east_port_enable),
     .tile_tuple_valid(slot_tuple_valid),
     .tile_tuple_ready(slot_tuple_ready),
@@ -184,7 +182,7 @@ module sju_cluster (
   // load interlock
   sju_interlock u_interlock (
     .clk(clk_group[CONTROL_GROUP]),
-    .rst_n(group_reset_n[CONTROL_GROUP]),
+    .rst_n(core_reset_n),
     .fill_seen(fill_seen),
     .bist_start(bist_start),
     .stream_open(stream_open),
@@ -206,7 +204,7 @@ module sju_cluster (
   // memory BIST
   sju_bist u_bist (
     .clk(clk_group[CONTROL_GROUP]),
-    .rst_n(group_reset_n[CONTROL_GROUP]),
+    .rst_n(core_reset_n),
     .start(bist_run),
     .bist_active(bist_active),
     .bist_write(bist_write),
@@ -228,12 +226,12 @@ module sju_cluster (
   // event counters
   sju_counters #(
     .LEADER_GROUP(2),
-    .TUPLE_GROUP(3),
+    .TUPLE_GROUP(0),
     .END_GROUP(3),
     .REQUEST_GROUP(3)
   ) u_counters (
     .clk_group(clk_group),
-    .group_reset_n(group_reset_n),
+    .rst_n(core_reset_n),
     .leader_taken(leader_taken),
     .hit_sent(hit_sent),
     .end_sent(end_sent),
@@ -304,10 +302,11 @@ module sju_cluster (
 
   // banks, return crossbar and fill
   sju_memory #(
-    .FILL_GROUP(FILL_GROUP)
+    .FILL_GROUP(FILL_GROUP),
+    .FILL_DATA_GROUPS(FILL_DATA_GROUPS)
   ) u_memory (
     .clk_group(clk_group),
-    .rst_n(memory_reset_n),
+    .rst_n(core_reset_n),
     .req_valid(req_valid),
     .req_bank(req_bank),
     .req_row(req_row),

@@ -5,7 +5,7 @@ module sju_counters #(
   parameter int REQUEST_GROUP = 0
 ) (
   input  logic [3:0] clk_group,
-  input  logic [3:0] group_reset_n,
+  input  logic rst_n,
   input  logic [15:0] leader_taken,
   input  logic [15:0] hit_sent,
   input  logic [15:0] end_sent,
@@ -22,7 +22,7 @@ module sju_counters #(
     .EVENTS(16)
   ) u_leader (
     .clk(clk_group[LEADER_GROUP]),
-    .rst_n(group_reset_n[LEADER_GROUP]),
+    .rst_n(rst_n),
     .events(leader_taken),
     .clear(clear[0]),
     .count(leader_count)
@@ -32,7 +32,7 @@ module sju_counters #(
     .EVENTS(16)
   ) u_tuple (
     .clk(clk_group[TUPLE_GROUP]),
-    .rst_n(group_reset_n[TUPLE_GROUP]),
+    .rst_n(rst_n),
     .events(hit_sent),
     .clear(clear[1]),
     .count(tuple_count)
@@ -42,7 +42,7 @@ module sju_counters #(
     .EVENTS(16)
   ) u_end (
     .clk(clk_group[END_GROUP]),
-    .rst_n(group_reset_n[END_GROUP]),
+    .rst_n(rst_n),
     .events(end_sent),
     .clear(clear[2]),
     .count(end_count)
@@ -52,7 +52,7 @@ module sju_counters #(
     .EVENTS(8)
   ) u_request (
     .clk(clk_group[REQUEST_GROUP]),
-    .rst_n(group_reset_n[REQUEST_GROUP]),
+    .rst_n(rst_n),
     .events(request_valid),
     .clear(clear[3]),
     .count(request_count)

@@ -1,5 +1,6 @@
 module sju_fill (
   input  logic clk,
+  input  logic [7:0] data_clk,
   input  logic rst_n,
   input  logic port_enable,
   input  logic fill_enable,
@@ -15,10 +16,16 @@ module sju_fill (
   output logic busy
 );
 
+  logic reset_n;
   logic finished;
   logic accept;
   logic [10:0] beat_index;
   logic write_last;
+
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // after the last beat the port stays closed until fill_enable falls
   assign fill_ready = fill_enable && !finished && port_enable;
@@ -26,7 +33,7 @@ module sju_fill (
 
   // beat count and end of fill
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_index <= '0;
       finished <= 1'b0;
     end else if (!fill_enable) begin
@@ -40,7 +47,7 @@ module sju_fill (
 
   // beat register: one pair of banks per beat
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pair <= '0;
       write_last <= 1'b0;
     end else begin
@@ -54,12 +61,22 @@ module sju_fill (
   // loaded every cycle, since write_pair alone marks a beat
   always_ff @(posedge clk) begin
     write_row <= beat_index[10:3];
-    write_data <= fill_data;
+  end
+
+  // the data chunks are spread over the scan phases to even out the top chains
+  for (genvar chunk = 0; chunk < 8; chunk++) begin : g_data
+    logic [31:0] data_register;
+
+    always_ff @(posedge data_clk[chunk]) begin
+      data_register <= fill_data[32*chunk +: 32];
+    end
+
+    assign write_data[32*chunk +: 32] = data_register;
   end
 
   // status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_done <= 1'b0;
       fill_seen <= 1'b0;
     end else begin

@@ -34,6 +34,7 @@ module sju_interlock #(
 
   state_t state;
   state_t state_next;
+  logic reset_n;
   logic [2:0] count;
   logic [2:0] count_next;
   logic fill_seen_reg;
@@ -46,9 +47,14 @@ module sju_interlock #(
   logic requested;
   logic quiet;
 
+  // local reset copy
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // inputs from across the spine
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_seen_reg <= 1'b0;
       fill_done_reg <= 1'b0;
       memory_idle_reg <= 1'b0;
@@ -139,7 +145,7 @@ module sju_interlock #(
 
   // state and outputs
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       state <= IDLE;
       count <= '0;
       bist_request <= 1'b0;

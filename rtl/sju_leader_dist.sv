@@ -1,6 +1,6 @@
 module sju_leader_dist (
   input  logic [3:0] clk_group,
-  input  logic [3:0] group_reset_n,
+  input  logic rst_n,
   input  logic port_enable,
   input  logic refuse,
   input  logic [15:0] leader_valid,
@@ -24,7 +24,7 @@ module sju_leader_dist (
 
     sju_leader_slot u_slot (
       .clk(clk_group[GROUP]),
-      .rst_n(group_reset_n[GROUP]),
+      .rst_n(rst_n),
       .refuse(refuse),
       .leader_valid(leader_valid[slot]),
       .leader_ready(ready_register[slot]),

@@ -1,5 +1,6 @@
 module sju_memory #(
-  parameter int FILL_GROUP = 0
+  parameter int FILL_GROUP = 0,
+  parameter logic [15:0] FILL_DATA_GROUPS = 16'h0000
 ) (
   input  logic [3:0] clk_group,
   input  logic rst_n,
@@ -46,10 +47,18 @@ module sju_memory #(
   logic [79:0] head_tag;
   logic [2047:0] head_line;
   logic [15:0] bank_busy;
+  logic idle_reset_n;
+  logic [7:0] fill_data_clk;
 
   // fill unit
+  // chunk c of the fill data register runs on the group in FILL_DATA_GROUPS[2c+1:2c]
+  for (genvar chunk = 0; chunk < 8; chunk++) begin : g_fill_clock
+    assign fill_data_clk[chunk] = clk_group[FILL_DATA_GROUPS[2*chunk +: 2]];
+  end
+
   sju_fill u_fill (
     .clk(clk_group[FILL_GROUP]),
+    .data_clk(fill_data_clk),
     .rst_n(rst_n),
     .port_enable(port_enable),
     .fill_enable(fill_enable),
@@ -139,7 +148,11 @@ module sju_memory #(
 
   // idle, one cycle behind the state it reports
   always_ff @(posedge clk_group[0]) begin
-    if (!rst_n) begin
+    idle_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk_group[0]) begin
+    if (!idle_reset_n) begin
       idle <= 1'b0;
     end else begin
       idle <= !(|bank_busy) && !fill_busy;

@@ -1,6 +1,6 @@
 module sju_tuple_collect (
   input  logic [3:0] clk_group,
-  input  logic [3:0] group_reset_n,
+  input  logic rst_n,
   input  logic port_enable,
   input  logic [15:0] tile_tuple_valid,
   output logic [15:0] tile_tuple_ready,
@@ -22,7 +22,7 @@ module sju_tuple_collect (
 
     sju_tuple_slot u_slot (
       .clk(clk_group[GROUP]),
-      .rst_n(group_reset_n[GROUP]),
+      .rst_n(rst_n),
       .tile_valid(tile_tuple_valid[slot]),
       .tile_ready(tile_tuple_ready[slot]),
       .tile_data(tile_tuple_data[32*slot +: 32]),
