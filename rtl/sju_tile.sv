@@ -150,6 +150,7 @@ module sju_tile
       assign leader_ready[lane] = ready;
 
       // tuple port register and a spare register behind it
+      logic out_full;
       logic spare_valid;
       logic [COORD_BITS-1:0] spare_data;
       logic spare_last;
@@ -165,20 +166,23 @@ module sju_tile
       // because the port leaves the tile only 150 ps. The data has no reset, to keep it off that select.
       assign next_valid = spare_valid || take;
       assign next_word = spare_valid ? {spare_last, spare_data} : {lane_tuple_last, lane_tuple_data};
-      assign hold_valid = out_valid || next_valid;
-      assign hold_word = out_valid ? {out_last, out_data} : next_word;
+      assign hold_valid = out_full || next_valid;
+      assign hold_word = out_full ? {out_last, out_data} : next_word;
 
       always_ff @(posedge clk) begin
         {out_last, out_data} <= tuple_ready[lane] ? next_word : hold_word;
       end
 
+      // out_full is a copy of out_valid for the selects, so the flop at the pin drives only the pin
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           out_valid <= 1'b0;
+          out_full <= 1'b0;
           spare_valid <= 1'b0;
         end else begin
           out_valid <= tuple_ready[lane] ? next_valid : hold_valid;
-          spare_valid <= next_valid && out_valid && !tuple_ready[lane];
+          out_full <= tuple_ready[lane] ? next_valid : hold_valid;
+          spare_valid <= next_valid && out_full && !tuple_ready[lane];
         end
       end
 
@@ -233,7 +237,7 @@ module sju_tile
         if (!reset_n) begin
           busy_q <= 1'b0;
         end else begin
-          busy_q <= lane_busy_now || in_valid || out_valid || spare_valid;
+          busy_q <= lane_busy_now || in_valid || out_full || spare_valid;
         end
       end
 
