@@ -51,11 +51,30 @@ Runs
      - -131.1
      - -46,644.7
      - 0.9%
+   * - ``sju_tile``
+     - 266fa28
+     - 22,987
+     - 6,254
+     - 3,544.1
+     - +1
+     - -23.3
+     - -179.4
+     - 4.7%
+   * - ``sju_cluster``
+     - 266fa28
+     - 51,629
+     - 11,923
+     - 29,425.2
+     - 0
+     - -92.7
+     - -19,262.9
+     - 1.5%
 
-The tile at 91af520 is the same netlist as at 17268da. The cluster count holds the 16 SRAMs and the eight
-tiles, which are black boxes without a timing view in this run, so 46,932 cells are the top's own logic.
-Of its area, 22,015.1 um2 are SRAMs and 6,841.1 um2 logic. Every register of the RTL has a flop at both
-levels. Hold is not timed in synthesis.
+The tile at 91af520 is the same netlist as at 17268da. The cluster counts hold the 16 SRAMs and the eight
+tiles, which are black boxes without a timing view in these runs, so at 91af520 46,932 cells are the top's
+own logic. Of its area, 22,015.1 um2 are SRAMs and 6,841.1 um2 logic. The runs at 266fa28 follow the RTL's
+own fixes to the tuple port, the return steering and the test clock muxes. Every register of the RTL has a
+flop at both levels. Hold is not timed in synthesis.
 
 First tile synthesis and the lane count
 ---------------------------------------
@@ -144,6 +163,8 @@ forwarded clock to the clock tree. The run at 91af520 then met the estimate.
 Worst paths
 -----------
 
+At 91af520:
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 14 30
@@ -177,16 +198,43 @@ Worst paths
      - -79.3 netlist
      - arbiter grant into an SRAM with 10% derate and 50 ps setup
 
+At 266fa28 the tile's worst paths are ``ret_tag`` into ``return_write`` (0.5 ps by the estimate) and the
+gallop registers into ``u_lane.narrow_found`` (-23.3 ps netlist). The cluster's are the return select into
+``u_tile*/ret_data`` (0.4 ps by the estimate) and ``u_bank.return_grant_part`` into the read data queue
+(-92.7 ps netlist, a select with a high fan-out).
+
+Test clock muxes
+----------------
+
+The behavioural test clock mux was first built with a consensus term, as in
+``(test_mode | clk) & (test_mode' | shift) & (clk | shift)``. Case analysis on ``test_mode`` then left the
+deselected clock live, so the timer saw two clocks at every register behind the muxes in every mode:
+
+.. code-block:: text
+
+   func:  u_axi_regs.axi_rdata[25]/CLK: cfg_clk shift_clk2
+   func:  u_memory.g_bank[0].u_bank.slot_valid[0]/CLK: clk shift_clk0
+
+The wrapper now holds an inverter and an AO22 cell with no consensus term, which synthesis keeps by
+name. At 266fa28 each register has one clock per mode, ``clk`` or ``cfg_clk`` in ``func`` and its phase in
+``shift``.
+
+Sign-off's early checks
+-----------------------
+
+The early run of the sign-off passes its lock, SDC, constrained and exception checks at both levels. Two
+earlier versions failed it. A false path on the tile's scan outputs in ``func`` matched no path while the
+chains are not stitched, so those ports are now timed like the others. At the top, the forwarded
+``cfg_clk`` needs both edges constrained, so its falling edge is now timed against the falling edge of
+the AXI registers' clock. A bound on ``test_mode`` at its synchronizer, tried in a scratch copy, matched no
+path in any mode, since ``test_mode`` is held in all of them, so the constraints carry none.
+
 Not checked
 -----------
 
-* The sign-off's early run passes the constrained and exception checks at both levels. Its SDC check fails
-  wherever a port has a delay, driver or load but no port entry in the sign-off limits: every tile port,
-  and at the top the chain ports in ``func`` and ``mbist``, the functional ports in the test modes, the
-  clock, reset and mode inputs, and ``cfg_clk``.
-* In the netlist of 91af520 each test clock mux is built with a consensus term. Case analysis then leaves
-  the deselected clock live, so the timer sees ``clk`` and a shift phase at every group register in every
-  mode, and ``cfg_clk`` beside its phase at the AXI registers.
 * The cluster was built without the tile's timing view, so paths into and out of the tiles rest on
   placeholder arrival and required times.
+* With ideal clocks the forwarded ``cfg_clk`` leaves 341 ps after its source, against a window that closes
+  180 ps after the AXI registers' clock. It should fit once those registers have a tree and the port its own
+  buffer, which only the routed run can show.
 * Nothing was placed, so the estimate's wires and the slack are unconfirmed.
