@@ -514,8 +514,8 @@ module sju_tb;
       end
     end
 
-    // loads
-    if (fill_queue.size() != 0 && !load_requested && presenting_fill) begin
+    // loads: a fill offered during a reset is seen once the logic is out of it
+    if (fill_queue.size() != 0 && !load_requested && presenting_fill && rst_n === 1'b1 && core_reset_tail == 0) begin
       load_requested = 1'b1;
       load_is_bist = 1'b0;
       load_request_cycle = cycle;
@@ -654,13 +654,13 @@ module sju_tb;
     if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
     if (held_bvalid === 1'b1 && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
     if (held_rvalid === 1'b1 && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp)) fail("rvalid, rdata or rresp changed before rready");
-    if (snap_bvalid === 1'b1) begin
-      if (writes_outstanding == 0 && held_bvalid !== 1'b1) fail("write response with no write outstanding");
-      if (snap_bready === 1'b1) writes_outstanding--;
+    if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
+      if (writes_outstanding == 0) fail("write response with no write outstanding");
+      else writes_outstanding--;
     end
-    if (snap_rvalid === 1'b1) begin
-      if (reads_outstanding == 0 && held_rvalid !== 1'b1) fail("read data with no read outstanding");
-      if (snap_rready === 1'b1) reads_outstanding--;
+    if (snap_rvalid === 1'b1 && snap_rready === 1'b1) begin
+      if (reads_outstanding == 0) fail($sformatf("read data %h with no read outstanding", snap_rdata));
+      else reads_outstanding--;
     end
     held_bvalid = snap_bvalid && !snap_bready;
     held_bresp = snap_bresp;
@@ -1550,6 +1550,12 @@ module sju_tb;
         wait (cfg_rst_n === 1'b0);
         axi_read(ADDR_FOLLOWER_COUNT, data, response);
         if (response !== OKAY || data !== 32'h0) fail($sformatf("FOLLOWER_COUNT after configuration reset: %h response %b", data, response));
+      end
+      begin
+        logic [1:0] write_response;
+        wait (cfg_rst_n === 1'b0);
+        axi_write(ADDR_FOLLOWER_COUNT, 32'h0, 4'hF, write_response);
+        if (write_response !== OKAY) fail($sformatf("write offered during the configuration reset: response %b", write_response));
       end
     join
     expect_register(ADDR_LANE_ENABLE, 32'h0000FFFF);
