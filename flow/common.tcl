@@ -28,12 +28,17 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-  global platform_dir ocv_derate dont_use
+  global platform_dir ocv_derate dont_use upper_layer_rc
   read_sdc $::env(SDC)
   set_timing_derate -late [expr {1.0 + $ocv_derate}]
   set_timing_derate -early [expr {1.0 - $ocv_derate}]
   set_dont_use $dont_use
   source $platform_dir/setRC.tcl
+
+  # the platform gives M8 and M9 no resistance, which stops any drop analysis of the grid there
+  foreach {layer resistance capacitance} $upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
 }
 
 proc load_stage {stage} {
@@ -50,11 +55,19 @@ proc save_stage {stage} {
 }
 
 proc report_stage {stage} {
-  global pnr_dir
+  global pnr_dir functional_clocks
   set report $pnr_dir/$stage.rpt
   report_design_area > $report
   report_worst_slack -max >> $report
   report_tns >> $report
+
+  # paths launched and captured by the functional clocks alone
+  set functional [get_clocks $functional_clocks]
+  set file [open $report a]
+  puts $file "\nworst functional"
+  close $file
+  report_checks -path_delay max -from $functional -to $functional -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $report
 
   # worst paths by kind, since port budgets and register paths are mended apart
   foreach {kind from to} [list \

@@ -47,10 +47,11 @@ set sram_height [microns [$sram_master_object getHeight]]
 # columns on the placement grid, channels no wider than set
 set column_pitch [expr {floor(($tile_side + $tile_channel) / $placement_grid) * $placement_grid}]
 set channel [expr {$column_pitch - $tile_side}]
-set bank_channel [expr {($column_pitch - 4 * $sram_width) / 2}]
+set bank_channel [expr {floor(($column_pitch - 4 * $sram_width) / 2 / 0.054) * 0.054 - 0.108}]
 
-# spine: SRAM row with its keep-outs and a bus band on each side
-set spine_height [snap [expr {$sram_height + 2 * ([lindex $macro_halo 1] + $band_height)}] 0.54]
+# spine: SRAM row with its keep-outs and a bus band on each side, and one step of the SRAM grid on
+# top so that both bands keep their height once the row is snapped
+set spine_height [expr {ceil(($sram_height + 2 * ([lindex $macro_halo 1] + $band_height) + 0.864) / 0.54) * 0.54}]
 set core_height [expr {2 * $tile_height + $spine_height + [snap $north_band 0.54]}]
 set core_width [snap [expr {$aspect_ratio * ($core_height + 2 * $core_margin)} - 2 * $core_margin] $placement_grid]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -79,17 +80,40 @@ dict for {index inst} $tiles {
   }
 }
 
-# SRAMs upright, pairs mirrored about Y so that their pins face a shared channel
-set sram_y [snap [expr {$spine_bottom + $band_height + [lindex $macro_halo 1]}] 0.864]
-dict for {index inst} $srams {
+# SRAMs upright, pairs mirrored about Y so that their pins face a shared channel; each macro starts on
+# the site grid at or after the edge of the one before, so that neighbours never overlap by rounding
+set sram_y [expr {ceil(($spine_bottom + $band_height + [lindex $macro_halo 1]) / 0.864) * 0.864}]
+foreach index [lsort -integer [dict keys $srams]] {
+  set inst [dict get $srams $index]
   set column [expr {$index / 4}]
   set slot [expr {$index % 4}]
-  set column_west [expr {$west + $column * $column_pitch - $channel / 2}]
-  set offset [lindex [list 0 [expr {$sram_width + $bank_channel}] \
-    [expr {2 * $sram_width + $bank_channel}] [expr {3 * $sram_width + 2 * $bank_channel}]] $slot]
-  set x [snap [expr {$column_west + $offset}] 0.054]
+  if {$slot == 0} {
+    set x [expr {ceil(($west + $column * $column_pitch - $channel / 2) / 0.054) * 0.054}]
+  } else {
+    set gap [expr {$slot == 2 ? 0.0 : $bank_channel}]
+    set x [expr {ceil(($x + $sram_width + $gap) / 0.054 - 1e-6) * 0.054}]
+  }
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation
+}
+
+# port reset synchronizers: each is kept beside the ports whose handshakes it forces low, since the
+# forced outputs have only their port budget from its register
+foreach {edge pattern} $port_synchronizers {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend members $inst }
+  }
+  if {[llength $members] == 0} { error "no register matches $pattern" }
+  set middle [expr {$spine_bottom + $spine_height / 2}]
+  set x0 [expr {$edge eq "west" ? $core_margin + 1 : $die_width - $core_margin - 1 - $synchronizer_box}]
+  set region [odb::dbRegion_create $block synchronizer_$edge]
+  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int(($middle - $synchronizer_box / 2) * $dbu)}] \
+    [expr {int(($x0 + $synchronizer_box) * $dbu)}] [expr {int(($middle + $synchronizer_box / 2) * $dbu)}]
+  set group [odb::dbGroup_create $region synchronizer_$edge]
+  foreach inst $members {
+    $group addInst $inst
+  }
 }
 
 # halos, which also cut the rows: keep-outs at the SRAM ends for the bands' wires

@@ -8,9 +8,10 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells and blocks only, wires and grid left out
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
+# the picture shows cells and blocks: the grid's wires would cover them, and this session is not saved
+foreach net [[ord::get_db_block] getNets] {
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)

@@ -5,6 +5,9 @@ load_stage scan
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# long wires on the placed paths get repeaters and sizes here, so that placement is judged on them
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 

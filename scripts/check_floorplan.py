@@ -485,7 +485,7 @@ def check_cluster(report, settings, design, macros):
     band_low = min(box[1] for box in sram_boxes.values()) - halo_y - spine_bottom
     band_high = spine_top - max(box[3] for box in sram_boxes.values()) - halo_y
     band = float(setting(settings, "band_height"))
-    report.item(min(band_low, band_high) >= band - 0.3,
+    report.item(min(band_low, band_high) >= band - 0.01,
                 f"spine: bands of {band_low:.1f} and {band_high:.1f} um beside the SRAM row, at least {band:.0f} um")
 
     macros_without_halo = [name for name, component in design["components"].items()

@@ -22,6 +22,8 @@ set sram_index_pattern {g_bank\[(\d+)\]}
 set band_height 30.0
 set macro_halo {1.5 3.0}
 set placement_grid 0.432
+set port_synchronizers {west *u_clock_reset.u_core_reset.* east *u_clock_reset.u_east_port.*}
+set synchronizer_box 6.0
 
 # pins
 set west_pins {leader_* fill_*}
@@ -44,6 +46,7 @@ set strap_m8 {width 1.6 spacing 6.4}
 set strap_m9 {width 1.6 spacing 6.4}
 set sram_strap_m5 {width 0.12 pitch 3.0 offset 1.0}
 set bump_pitch 50.0
+set upper_layer_rc {M8 0.0084 0.147 M9 0.0089 0.147}
 
 # scan
 set scan_enable_port scan_en
@@ -52,10 +55,11 @@ set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_balance 0.05
 set scan_column 20.0
+
+# synchronizers by the register names of their wrappers, then the divider and the phase counter
 set scan_exclude {
-  *u_clock_reset.u_core_reset.* *u_clock_reset.u_cfg_reset.* *u_clock_reset.u_cfg_reset_delay.*
-  *u_clock_reset.u_cfg_port.* *u_clock_reset.u_test_sync.* *u_clock_reset.divider_state*
-  *u_clock_reset.phase_state*
+  *.reset_stages* *.enable_stages* *.first_stage* *.sync_out*
+  *u_clock_reset.divider_state* *u_clock_reset.phase_state*
 }
 set scan_groups {
   {*u_clock_reset.g_phase\[0\].u_shift_gate.u_icg} {32}
@@ -65,6 +69,8 @@ set scan_groups {
 }
 
 # placement
-set place_density 0.70
+set functional_clocks {clk cfg_clk}
+set setup_margin 0
+set place_density 0.50
 set route_after_place 1
 set routing_adjustment 0.25

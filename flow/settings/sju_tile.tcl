@@ -33,6 +33,7 @@ set supply_pin_layer M6
 set rail_layers {M1 M2}
 set strap_m5 {width 0.12 pitch 5.4 offset 1.35}
 set strap_m6 {width 0.288 pitch 10.8 offset 2.7}
+set upper_layer_rc {}
 
 # scan
 set scan_enable_port scan_en
@@ -47,6 +48,8 @@ set scan_groups {
 }
 
 # placement
+set functional_clocks {clk}
+set setup_margin 0
 set place_density 0.78
 set route_after_place 1
 set routing_adjustment 0.25
