@@ -118,7 +118,7 @@ pnr-images: doc/images/sju_tile.png doc/images/sju_cluster.png
 
 doc/images/sju_tile.png: $(TILE_PNR)/place.odb flow/image.tcl
 	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PNR)/place.def IMAGE_LEFS= \
-	  IMAGE_WIDTH=600 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
+	  IMAGE_WIDTH=400 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
 
 doc/images/sju_cluster.png: $(CLUSTER_PNR)/place.odb flow/image.tcl
 	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CLUSTER_PNR)/place.def \
