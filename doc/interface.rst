@@ -245,7 +245,7 @@ Every tile port is on the tile's spine edge. Every output except ``scan_out`` is
    * - ``leader_valid``, ``leader_ready``
      - in, out
      - 2, 2
-     - leader handshake per lane. ``leader_ready`` is high while the lane's port register and eight-entry leader FIFO have room for every leader taken
+     - leader handshake per lane. ``leader_ready`` is high while fewer than seven leaders are counted in the lane's eight-entry leader FIFO, so a leader in the port register always finds room
    * - ``leader_data``
      - in
      - 64
@@ -385,7 +385,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
 
 Address bits 1:0 are ignored. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
 
-``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count three ``clk`` cycles later, and a clear takes effect at the first ``clk`` edge after the write. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
+``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count five ``clk`` cycles later, and a clear takes effect at the first ``clk`` edge after the write. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
 
 Meeting requests
 ----------------

@@ -99,7 +99,7 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
      - 1,500
    * - ``sju_tuple_collect``, ``sju_tuple_slot``
      - top
-     - a two-entry slot per lane into the tuple port
+     - an output register and a skid entry per lane into the tuple port
      - 5,000
    * - ``sju_axi_regs``, ``sju_counters``
      - top
@@ -289,7 +289,7 @@ The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n
 * A synchronizer with asynchronous clear gives the domain's ``port_enable``. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge. It falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
 * A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
 
-The core logic reset passes two registers on ``clk`` and then one register per clock group, which drives the tiles, the leader and tuple slots, the memory, the interlock, the BIST controller and the counters. Each tile registers its reset once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
+The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -359,7 +359,7 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
    * - 32 + *k* (32 to 35)
      - the top's chain on phase *k*
 
-A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill unit and the memory's reset register are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the other three counters on phase 3. Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32-bit parts over the four phases. The first placement of the top, before that split, gave top chains of 2,768 to 2,917 registers, a spread of 5.1% (Top placement run record). Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
 
 In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
 
@@ -416,7 +416,7 @@ The west end holds the leader and fill registers and the distributor, facing mem
    * - north
      - the configuration, clock, reset and test ports, within 120 um of the centre
 
-The return select cells of each half stay in that half of the spine, so each tile's return bus crosses the middle once. The tiles use M1 to M6 and the top M1 to M7. The die height is the two tile rows, the spine and the north band, and the width follows from the 3:2 aspect. The sizes are derived under Sizes and margins, and are recomputed from each synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
+Each tile's return bus crosses the middle once only if the cells of each half of its return select stay in that half of the spine. The tiles use M1 to M6 and the top M1 to M7. The die height is the two tile rows, the spine and the north band, and the width follows from the 3:2 aspect. The sizes are derived under Sizes and margins, and are recomputed from each synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
 
 Power
 -----
@@ -530,7 +530,9 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
      - 22.8 um
      - the same with the band height unknown
 
-Each band is kept at 30 um. With 3 um of keep-out at each end of the macros, the spine is 150 um tall.
+Each band is kept at 30 um. With 3 um of keep-out at each end of the macros, the spine is 150 um tall, and the floorplan makes it 151.2 um so that the SRAM row sits on its 0.864 um grid with both bands at 30 um.
+
+The first placement of the top, in the Top placement run record, counted 3,165 to 3,514 nets across the middle cut, against the 2,200 derived here, and M4 over its usable tracks there (1,014 routes on 950 tracks in the last run). The placer puts the west half of an east tile's return select beside the tile, so the banks' lines cross the middle instead of one line per tile. A fence for each half kept other cells out of the spine and overflowed the die, and was dropped. The cut and the band height are therefore open, and the outline is not yet fixed.
 
 .. list-table:: Outline (plan estimate)
    :header-rows: 1
@@ -558,7 +560,7 @@ Each band is kept at 30 um. With 3 um of keep-out at each end of the macros, the
      - 1.50
      -
 
-The floorplan adds the 12 um north band to the height and takes the width from the 3:2 aspect, and it sizes the tile from synthesis, so its outline differs from the plan's by those terms.
+The floorplan adds the 12 um north band to the height and takes the width from the 3:2 aspect, and it sizes the tile from synthesis, so its outline differs from the plan's by those terms. The last run of the Top placement run record has a die of 478.7 by 319.1 um with channels of 9.7 to 9.9 um.
 
 Timing across boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~
