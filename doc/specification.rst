@@ -226,7 +226,7 @@ A line request that meets no other request at its bank or at its tile's request 
      - the compare uses the new line
      - tile
 
-The lane chooses each request one cycle before cycle 0, from registered state, and presents it from an offer register. An offer that is taken is not followed by another in the next cycle, so a lane issues at most one request every second cycle. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
+The lane chooses each request one cycle before cycle 0, from registered state, and presents it from an offer register. An offer that is taken is not followed by another in the next cycle, so a lane issues at most one request every second cycle. The offer register was added for timing and puts the compare eight cycles after the lane decides on a line, one more than the bound. The testbench run ``+test=gallop`` measures that eighth cycle on every lane and fails on it, so the bound is not met as built. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
 
 Fill
 ~~~~
