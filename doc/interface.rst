@@ -10,7 +10,7 @@ Every data port is a valid/ready port. A transfer takes place at a rising edge o
 
 * A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken also withdraws the load (see Meeting requests).
 * Valid never waits for ready. Ready may wait for valid.
-* Every ``ready`` and ``valid`` output of the cluster and of the tile is driven from a register, and is forced low by the asynchronously asserted reset of its domain.
+* Every ``ready`` and ``valid`` output of the cluster is driven from a register through one AND with the port enable of its domain, which the asynchronously asserted reset lowers at once. The tile's ``ready`` and ``valid`` outputs come straight from registers.
 * The leader port has one handshake per slot. The tuple port has one ``tuple_ready`` for all sixteen slots, and a beat moves every slot whose ``tuple_valid`` is high at that edge. A slot whose record has not yet moved keeps it, and other slots may become valid meanwhile.
 
 Cluster ports
@@ -383,7 +383,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - 0
      - line requests from all tiles
 
-Address bits 1:0 are ignored. A read of any other address returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
+Address bits 1:0 are ignored. A read of any other word returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
 
 ``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count five ``clk`` cycles later, and a clear takes effect at the first ``clk`` edge after the write. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
 
