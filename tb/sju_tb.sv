@@ -639,39 +639,40 @@ module sju_tb;
 
   // AXI4-Lite, on the forwarded cfg_clk
 
+  // nothing is judged before the reset has met a clock edge
   always @(posedge cfg_clk) begin
-    cfg_edges++;
-    if (cycle < 2) begin
-      // nothing is judged before the reset has met a clock edge
-    end else if (snap_cfg_rst_n !== 1'b1 || cfg_reset_tail > 0) begin
-      if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
-        fail($sformatf("AXI ready or valid high while the configuration domain is in reset (aw %b w %b ar %b b %b r %b)",
-                       snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
+    if (cycle >= 2) begin
+      cfg_edges++;
+      if (snap_cfg_rst_n !== 1'b1 || cfg_reset_tail > 0) begin
+        if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
+          fail($sformatf("AXI ready or valid high while the configuration domain is in reset (aw %b w %b ar %b b %b r %b)",
+                         snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
+        end
+        if (snap_cfg_rst_n === 1'b1) cfg_reset_tail--;
       end
-      if (snap_cfg_rst_n === 1'b1) cfg_reset_tail--;
-    end
-    if (snap_awvalid === 1'b1 && snap_awready === 1'b1) writes_outstanding++;
-    if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
-    if (held_bvalid === 1'b1 && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
-    if (held_rvalid === 1'b1 && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp)) fail("rvalid, rdata or rresp changed before rready");
-    if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
-      if (writes_outstanding == 0) fail("write response with no write outstanding");
-      else writes_outstanding--;
-    end
-    if (snap_rvalid === 1'b1 && snap_rready === 1'b1) begin
-      if (reads_outstanding == 0) fail($sformatf("read data %h with no read outstanding", snap_rdata));
-      else reads_outstanding--;
-    end
-    held_bvalid = snap_bvalid && !snap_bready;
-    held_bresp = snap_bresp;
-    held_rvalid = snap_rvalid && !snap_rready;
-    held_rdata = snap_rdata;
-    held_rresp = snap_rresp;
-    if (snap_cfg_rst_n !== 1'b1) begin
-      writes_outstanding = 0;
-      reads_outstanding = 0;
-      held_bvalid = 1'b0;
-      held_rvalid = 1'b0;
+      if (snap_awvalid === 1'b1 && snap_awready === 1'b1) writes_outstanding++;
+      if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
+      if (held_bvalid === 1'b1 && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
+      if (held_rvalid === 1'b1 && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp)) fail("rvalid, rdata or rresp changed before rready");
+      if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
+        if (writes_outstanding == 0) fail("write response with no write outstanding");
+        else writes_outstanding--;
+      end
+      if (snap_rvalid === 1'b1 && snap_rready === 1'b1) begin
+        if (reads_outstanding == 0) fail($sformatf("read data %h with no read outstanding", snap_rdata));
+        else reads_outstanding--;
+      end
+      held_bvalid = snap_bvalid && !snap_bready;
+      held_bresp = snap_bresp;
+      held_rvalid = snap_rvalid && !snap_rready;
+      held_rdata = snap_rdata;
+      held_rresp = snap_rresp;
+      if (snap_cfg_rst_n !== 1'b1) begin
+        writes_outstanding = 0;
+        reads_outstanding = 0;
+        held_bvalid = 1'b0;
+        held_rvalid = 1'b0;
+      end
     end
   end
 
@@ -1685,20 +1686,83 @@ module sju_tb;
     axi_araddr = '0;
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
+    // every bench variable is set here, because gate-level runs start them from random values
+    cycle = 0;
+    errors = 0;
+    finishing = 1'b0;
+    core_clock_running = 1'b0;
+    ports_checked = 1'b0;
     count_now = 0;
     enable_now = 16'hFFFF;
+    config_busy = 0;
     config_guard_until = 0;
     last_first_leader_cycle = -GUARD_CYCLES;
+    starts_allowed = 1'b0;
+    leader_gap_percent = 0;
+    use_file_expected = 1'b0;
+    leaders_total = 0;
+    hits_total = 0;
+    ends_total = 0;
+    last_progress_cycle = 0;
+    presenting_fill = 1'b0;
+    fill_beat = 0;
+    fill_active = 1'b0;
+    fill_beats_total = 0;
+    fill_start_cycle = -1;
+    tuple_stall_percent = 0;
+    tuple_stall_left = 0;
+    load_requested = 1'b0;
+    load_is_bist = 1'b0;
+    load_blocked = 1'b0;
+    load_request_cycle = 0;
+    load_blocked_cycle = 0;
+    core_reset_tail = 0;
+    cfg_reset_tail = 0;
+    axi_back_pressure_percent = 0;
+    axi_write_accept_cycle = -1;
+    axi_read_accept_cycle = -1;
+    writes_outstanding = 0;
+    reads_outstanding = 0;
+    held_bvalid = 1'b0;
+    held_bresp = 2'b00;
+    held_rvalid = 1'b0;
+    held_rdata = 32'h0;
+    held_rresp = 2'b00;
+    cfg_edges = 0;
+    snap_awvalid = 1'b0;
+    snap_awready = 1'b0;
+    snap_wvalid = 1'b0;
+    snap_wready = 1'b0;
+    snap_bvalid = 1'b0;
+    snap_bready = 1'b0;
+    snap_bresp = 2'b00;
+    snap_arvalid = 1'b0;
+    snap_arready = 1'b0;
+    snap_rvalid = 1'b0;
+    snap_rready = 1'b0;
+    snap_rdata = 32'h0;
+    snap_rresp = 2'b00;
+    snap_cfg_rst_n = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
+      presenting_leader[lane] = 1'b0;
+      lane_hold[lane] = 1'b0;
       next_is_first[lane] = 1'b1;
+      leader_index[lane] = 0;
+      position[lane] = 0;
+      latched_count[lane] = 0;
+      latched_enable[lane] = 1'b0;
+      open_streams[lane] = 0;
+      stream_hits[lane] = 0;
+      stream_checksum[lane] = 32'h0;
       stream_start_cycle[lane] = -1;
       last_hit_cycle[lane] = -1;
       last_end_cycle[lane] = -1;
+      leaders_by_lane[lane] = 0;
     end
-    for (int i = 0; i < ENTRIES; i++) shadow_written[i] = 1'b0;
-
-    held_bvalid = 1'b0;
-    held_rvalid = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      shadow[i] = 32'h0;
+      shadow_written[i] = 1'b0;
+    end
     $display("sju_tb: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
     // both resets asserted with a falling edge
