@@ -26,7 +26,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - The phase ring counter and the divider were scan registers, so the phases followed chain data in shift. The ring had no reset on its own clock, so from 0000 no phase pulses and from 0110 two columns shift on one edge. Two ring outputs rested high when ``scan_clk`` stopped, so a ``test_mode`` change gave a column an extra edge. ``cfg_clk`` had no test mux, so the AXI registers' chain could not shift.
      - high
      - Two-bit Johnson counter held at 00 while ``test_mode`` is low, four clock-gated phases that rest low, counter and divider kept out of scan, and a test mux after the divider.
-     - scan shift simulation through every chain on the final netlists, phase offset check at every corner on the routed top, four-state simulation after reset
+     - ``scripts/check_scan_shift.py`` (a pattern through every chain of a netlist), phase offset check at every corner on the routed top, four-state testbench runs under the simulator
    * - R4
      - ``rst_n`` falls between edges while ``leader_valid`` and a registered ``leader_ready`` are both high. The sender counts a transfer that the cleared register has lost, and the fill and AXI ports behave alike. ``cfg_rst_n`` alone in mid-stream resets the follower count under a running lane.
      - medium
