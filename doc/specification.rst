@@ -122,7 +122,7 @@ Lane operation
 Leaders and records
 ~~~~~~~~~~~~~~~~~~~
 
-A tile registers each lane's leader slot at its port and passes the leader into the lane's leader FIFO of eight entries, which feeds a head register. The tile's ``leader_ready`` is a register that stays high while the FIFO has room for every leader already taken. A lane's records pass through a one-cycle record stage into a tuple FIFO of four entries, and from there into the tile's tuple port register and a spare register behind it. The compare runs only while the record stage and the tuple FIFO together hold fewer than four records, so a receiver that holds ``tuple_ready`` low stalls the lane without losing a record.
+A tile registers each lane's leader slot at its port and passes the leader into the lane's leader FIFO of eight entries, which feeds a head register. The tile's ``leader_ready`` is a register that stays high while fewer than seven leaders are counted in the FIFO. The count sees a taken leader one cycle late, so the FIFO always has room for the leader in the port register. A lane's records pass through a one-cycle record stage into a tuple FIFO of four entries, and from there into the tile's tuple port register and a spare register behind it. The compare runs only while the record stage and the tuple FIFO together hold fewer than four records, so a receiver that holds ``tuple_ready`` low stalls the lane without losing a record.
 
 Stream start
 ~~~~~~~~~~~~
@@ -132,7 +132,7 @@ A stream starts when its first leader reaches the head register, the lane has se
 Window and probes
 ~~~~~~~~~~~~~~~~~
 
-The window holds four lines from a base line index, and an offset from 0 to 4 holds the position *P* relative to the base. Window lines below the offset are masked. Each cycle, four range probes compare the head leader with entry 3 of each unmasked window line, and the first line whose entry 3 is not smaller than the leader, or is invalid, or is the last line that the count allows, is selected. Four equality probes per line compare the leader with every valid entry, and the lowest matching entry of the selected line gives the hit. The leader is resolved in that cycle and the offset moves to the selected line. This compare-and-advance step closes in one cycle and is the tile's critical path. When no line is selected, the leader lies beyond the window, the offset becomes 4 and the leader waits at the head.
+The window holds four lines from a base line index, and an offset from 0 to 4 holds the position *P* relative to the base. Window lines below the offset are masked. Each cycle, four range probes compare the head leader with entry 3 of each unmasked window line, and the first line whose entry 3 is invalid or not smaller than the leader, or that is line 4,095, is selected. Four equality probes per line compare the leader with every valid entry, and the lowest matching entry of the selected line gives the hit. The leader is resolved in that cycle and the offset moves to the selected line. This compare-and-advance step closes in one cycle and is the tile's critical path. When no line is selected, the leader lies beyond the window, the offset becomes 4 and the leader waits at the head.
 
 Slide and prefetch
 ~~~~~~~~~~~~~~~~~~
@@ -286,8 +286,10 @@ Resets
 
 The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously, and each is used in two ways.
 
-* A synchronizer with asynchronous clear gives the domain's ``port_enable``. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge. It falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset.
-* A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
+* A synchronizer with asynchronous clear gives the domain's ``port_enable``, which falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge.
+* A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset or none, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
+
+The logic behind a port must count a transfer only when the port itself shows ``ready`` and ``valid``, that is with the gated signal, so that it never takes a transfer that the port refuses. The testbench run ``+test=reset`` finds the AXI4-Lite registers answering a read and a write in the cycles between the release of their logic reset and the rise of ``port_enable``, when the port still refused them, so this rule is not met as built at the AXI4-Lite port.
 
 The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
