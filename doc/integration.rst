@@ -25,7 +25,7 @@ Hand-off views
    * - SDC
      - one constraint file per mode: ``func``, ``shift``, ``capture`` and ``mbist``
    * - scan
-     - the definition of every chain, with its ports, phase and length
+     - the definition of every chain, with its ports, phase, length and order, written from the placed database
 
 The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
 

@@ -436,7 +436,7 @@ Static IR drop is held to 3% per rail at 1.25 times the peak functional workload
      - Reason for the share
    * - ``sju_tile``
      - 0.8%
-     - current spreads from M6 pins over 88 um
+     - the tile's current spreads from its M6 supply pins, which meet M7 straps every 10 um
    * - ``sju_cluster``
      - 1.6%
      - the cluster's whole current, the SRAMs included, flows from the bumps through M9 to M7
