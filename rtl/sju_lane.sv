@@ -184,10 +184,11 @@ module sju_lane
   logic start;
   logic start_load;
 
+  // a line returning in this cycle counts, and goes straight into the window
   always_comb begin
     next_ready = 1'b1;
     for (int entry = QUEUE_ENTRIES; entry < ROB_ENTRIES; entry++) begin
-      next_ready = next_ready && (rob_state[entry] == ENTRY_RETURNED);
+      next_ready = next_ready && ((rob_state[entry] == ENTRY_RETURNED) || return_write[entry]);
     end
   end
 
@@ -245,6 +246,7 @@ module sju_lane
 
   // window slide
   logic queue_head_ready;
+  logic queue_head_returning;
   logic next_local;
   logic slide_possible;
   logic gallop_start;
@@ -253,10 +255,12 @@ module sju_lane
   logic slide_from_queue;
   logic [LINE_INDEX_BITS-1:0] gallop_room;
 
+  // the head line can slide in from the return register in the cycle it is written into the buffer
   assign queue_head_ready = rob_state[{1'b0, queue_head}] == ENTRY_RETURNED;
+  assign queue_head_returning = return_write[{1'b0, queue_head}];
   assign next_local = (queue_count == '0) && (next_line >= limit_line);
   assign slide_possible = open && enabled && (mode == MODE_SCAN) && (offset != 3'd0)
-                          && (((queue_count != '0) && queue_head_ready) || next_local);
+                          && (((queue_count != '0) && (queue_head_ready || queue_head_returning)) || next_local);
 
   // leader still past the window after a run of slides, and the next line not there
   assign gallop_room = last_line - base;
@@ -266,18 +270,29 @@ module sju_lane
   assign slide = slide_possible;
   assign slide_from_queue = slide && !next_local;
 
+  logic [LINE_COORDS-1:0][LINE_BITS-1:0] start_lines;
+  logic [LINE_BITS-1:0] queue_line;
+
+  always_comb begin
+    for (int line = 0; line < LINE_COORDS; line++) begin
+      start_lines[line] = return_write[QUEUE_ENTRIES + line] ? return_data : rob_data[QUEUE_ENTRIES + line];
+    end
+  end
+
+  assign queue_line = queue_head_returning ? return_data : rob_data[{1'b0, queue_head}];
+
   always_ff @(posedge clk) begin
     for (int line = 0; line < LINE_COORDS - 1; line++) begin
       if (start_load) begin
-        window[line] <= rob_data[QUEUE_ENTRIES + line];
+        window[line] <= start_lines[line];
       end else if (slide) begin
         window[line] <= window[line + 1];
       end
     end
     if (start_load) begin
-      window[LINE_COORDS-1] <= rob_data[ROB_ENTRIES - 1];
+      window[LINE_COORDS-1] <= start_lines[LINE_COORDS-1];
     end else if (slide) begin
-      window[LINE_COORDS-1] <= next_local ? '1 : rob_data[{1'b0, queue_head}];
+      window[LINE_COORDS-1] <= next_local ? '1 : queue_line;
     end
   end
 
@@ -459,10 +474,10 @@ module sju_lane
       end else if (entry >= QUEUE_ENTRIES) begin
         if (entry_allocated[entry]) begin
           rob_state[entry] <= ENTRY_PENDING;
-        end else if (entry_returning[entry]) begin
-          rob_state[entry] <= ENTRY_RETURNED;
         end else if (entry_freed[entry]) begin
           rob_state[entry] <= ENTRY_FREE;
+        end else if (entry_returning[entry]) begin
+          rob_state[entry] <= ENTRY_RETURNED;
         end
       end else begin
         case (rob_state[entry])
@@ -473,7 +488,7 @@ module sju_lane
           end
           ENTRY_PENDING: begin
             if (entry_returning[entry]) begin
-              rob_state[entry] <= queue_reset ? ENTRY_FREE : ENTRY_RETURNED;
+              rob_state[entry] <= (queue_reset || entry_freed[entry]) ? ENTRY_FREE : ENTRY_RETURNED;
             end else if (queue_reset) begin
               rob_state[entry] <= ENTRY_DROPPED;
             end
