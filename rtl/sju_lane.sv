@@ -111,6 +111,8 @@ module sju_lane
   logic [LINE_INDEX_BITS-1:0] first_invalid_line;
   logic [LINE_INDEX_BITS-1:0] last_line;
   logic [LINE_INDEX_BITS-1:0] limit_line;
+  logic [LINE_INDEX_BITS-1:0] room_line;
+  logic room_possible;
   logic [1:0] partial_entries;
   logic [LEADER_INDEX_BITS-1:0] leader_index;
   logic [LEADER_INDEX_BITS-1:0] end_count;
@@ -121,16 +123,20 @@ module sju_lane
   logic [LINE_COORDS-1:0][LINE_BITS-1:0] window;
   logic [LINE_INDEX_BITS-1:0] base;
   logic [2:0] offset;
+  logic [LINE_COORDS-1:0] line_full;
+  logic [LINE_COORDS-1:0] line_partial;
+  logic [LINE_COORDS-1:0] line_last;
   logic [3:0] scan_count;
 
   // reorder buffer
   logic [LINE_BITS-1:0] rob_data [ROB_ENTRIES];
   entry_state_t rob_state [ROB_ENTRIES];
   logic [QUEUE_ENTRIES-1:0] entry_ge;
-  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_ENTRIES-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
   logic [QUEUE_BITS:0] queue_count;
   logic [LINE_INDEX_BITS-1:0] next_line;
+  logic next_past_limit;
 
   // gallop
   mode_t mode;
@@ -151,10 +157,10 @@ module sju_lane
 
   sju_lane_compare u_compare (
     .window(window),
-    .base(base),
     .offset(offset),
-    .first_invalid_line(first_invalid_line),
-    .last_line(last_line),
+    .line_full(line_full),
+    .line_partial(line_partial),
+    .line_last(line_last),
     .partial_entries(partial_entries),
     .leader(head_coord),
     .found(found),
@@ -198,10 +204,14 @@ module sju_lane
 
   // count limits for the new stream
   logic [LINE_INDEX_BITS-1:0] count_lines;
+  logic [LINE_INDEX_BITS-1:0] count_last_line;
+  logic [LINE_INDEX_BITS-1:0] count_limit_line;
   logic count_partial;
 
   assign count_lines = follower_count[COUNT_BITS-1:2];
+  assign count_last_line = count_lines[LINE_INDEX_BITS-1] ? LAST_ARRAY_LINE : count_lines;
   assign count_partial = follower_count[1:0] != 2'd0;
+  assign count_limit_line = count_lines + LINE_INDEX_BITS'(count_partial);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,13 +220,17 @@ module sju_lane
       first_invalid_line <= '0;
       last_line <= '0;
       limit_line <= '0;
+      room_line <= '0;
+      room_possible <= 1'b0;
       partial_entries <= '0;
     end else if (start) begin
       open <= 1'b1;
       enabled <= lane_enable;
       first_invalid_line <= count_lines;
-      last_line <= count_lines[LINE_INDEX_BITS-1] ? LAST_ARRAY_LINE : count_lines;
-      limit_line <= count_lines + LINE_INDEX_BITS'(count_partial);
+      last_line <= count_last_line;
+      limit_line <= count_limit_line;
+      room_line <= count_last_line - GALLOP_ROOM;
+      room_possible <= count_last_line > GALLOP_ROOM;
       partial_entries <= follower_count[1:0];
     end else if (stream_done) begin
       open <= 1'b0;
@@ -245,6 +259,7 @@ module sju_lane
   end
 
   // window slide
+  logic [QUEUE_ENTRIES-1:0] entry_ready;
   logic queue_head_ready;
   logic queue_head_returning;
   logic next_local;
@@ -254,18 +269,28 @@ module sju_lane
   logic slide;
   logic slide_from_queue;
   logic [LINE_INDEX_BITS-1:0] gallop_room;
+  logic gallop_fits;
 
-  // the head line can slide in from the return register in the cycle it is written into the buffer
-  assign queue_head_ready = rob_state[{1'b0, queue_head}] == ENTRY_RETURNED;
-  assign queue_head_returning = return_write[{1'b0, queue_head}];
-  assign next_local = (queue_count == '0) && (next_line >= limit_line);
+  // The head line can slide in from the return register in the cycle it is written into the buffer.
+  // The head is kept one-hot, so that its select reaches the 128 window bits through an AND-OR only.
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      entry_ready[entry] = rob_state[entry] == ENTRY_RETURNED;
+    end
+  end
+
+  assign queue_head_ready = |(queue_head & entry_ready);
+  assign queue_head_returning = |(queue_head & return_write[QUEUE_ENTRIES-1:0]);
+  assign next_local = (queue_count == '0) && next_past_limit;
   assign slide_possible = open && enabled && (mode == MODE_SCAN) && (offset != 3'd0)
                           && (((queue_count != '0) && (queue_head_ready || queue_head_returning)) || next_local);
 
   // leader still past the window after a run of slides, and the next line not there
+  // The room test compares base with a limit latched at the start, since base never passes last_line.
   assign gallop_room = last_line - base;
+  assign gallop_fits = room_possible && (base < room_line);
   assign gallop_start = open && enabled && head_valid && (mode == MODE_SCAN) && (offset == 3'd4) && !slide_possible
-                        && (scan_count == GALLOP_SCANS) && (gallop_room > GALLOP_ROOM);
+                        && (scan_count == GALLOP_SCANS) && gallop_fits;
 
   assign slide = slide_possible;
   assign slide_from_queue = slide && !next_local;
@@ -279,7 +304,14 @@ module sju_lane
     end
   end
 
-  assign queue_line = queue_head_returning ? return_data : rob_data[{1'b0, queue_head}];
+  always_comb begin
+    queue_line = '0;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      if (queue_head[entry]) begin
+        queue_line = queue_line | (return_write[entry] ? return_data : rob_data[entry]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int line = 0; line < LINE_COORDS - 1; line++) begin
@@ -296,22 +328,55 @@ module sju_lane
     end
   end
 
-  logic [2:0] offset_target;
+  // Line flags against the count move with the window, to keep the index arithmetic off the compare loop.
+  // The line that slides in next (base + 4) has its own register. After a gallop the flags are stale until
+  // the lines slide in, which is harmless because the compare ignores every line below the offset.
+  logic [LINE_INDEX_BITS-1:0] incoming_line;
 
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int line = 0; line < LINE_COORDS; line++) begin
+        line_full[line] <= LINE_INDEX_BITS'(line) < count_lines;
+        line_partial[line] <= LINE_INDEX_BITS'(line) == count_lines;
+        line_last[line] <= LINE_INDEX_BITS'(line) >= count_last_line;
+      end
+    end else if (slide) begin
+      line_full <= {incoming_line < first_invalid_line, line_full[LINE_COORDS-1:1]};
+      line_partial <= {incoming_line == first_invalid_line, line_partial[LINE_COORDS-1:1]};
+      line_last <= {incoming_line >= last_line, line_last[LINE_COORDS-1:1]};
+    end
+  end
+
+  logic [2:0] offset_target;
+  logic [LINE_INDEX_BITS-1:0] base_step;
+  logic [LINE_INDEX_BITS-1:0] gallop_base;
+
+  assign base_step = base + 1'b1;
+  assign gallop_base = gallop_low - 13'd3;
+
+  // an AND-OR of the candidates, so that the two sums are not folded into one adder behind the mode decode
+  logic [LINE_INDEX_BITS-1:0] base_next;
+
+  assign base_next = ({LINE_INDEX_BITS{!start_load && gallop_finish}} & gallop_base)
+                     | ({LINE_INDEX_BITS{!start_load && !gallop_finish && slide}} & base_step)
+                     | ({LINE_INDEX_BITS{!start_load && !gallop_finish && !slide}} & base);
   assign offset_target = resolved ? {1'b0, found_line} : passed ? 3'd4 : offset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
+      incoming_line <= 13'd4;
       offset <= '0;
       scan_count <= '0;
     end else begin
+      base <= base_next;
+
       if (start_load) begin
-        base <= '0;
+        incoming_line <= 13'd4;
       end else if (gallop_finish) begin
-        base <= gallop_low - 13'd3;
+        incoming_line <= gallop_next_line;
       end else if (slide) begin
-        base <= base + 1'b1;
+        incoming_line <= incoming_line + 1'b1;
       end
 
       if (start_load) begin
@@ -346,7 +411,7 @@ module sju_lane
   logic decide;
 
   assign tail_free = rob_state[{1'b0, queue_tail}] == ENTRY_FREE;
-  assign prefetch_want = open && enabled && (mode == MODE_SCAN) && tail_free && (next_line < limit_line);
+  assign prefetch_want = open && enabled && (mode == MODE_SCAN) && tail_free && !next_past_limit;
   assign gallop_want = (mode == MODE_ISSUE) && tail_free && (probes_issued != 3'd4)
                        && (probe_next < STEP_BITS'(gallop_high));
   assign current_want = prefetch_want || gallop_want;
@@ -418,33 +483,51 @@ module sju_lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= '0;
+      queue_head <= QUEUE_ENTRIES'(1);
       queue_tail <= '0;
       queue_count <= '0;
-      next_line <= '0;
     end else begin
       if (grant_current) begin
         queue_tail <= queue_tail + 1'b1;
       end
 
       if (queue_reset) begin
-        queue_head <= queue_tail + QUEUE_BITS'(grant_current);
+        queue_head <= QUEUE_ENTRIES'(1) << (queue_tail + QUEUE_BITS'(grant_current));
         queue_count <= '0;
       end else begin
         if (slide_from_queue) begin
-          queue_head <= queue_head + 1'b1;
+          queue_head <= {queue_head[QUEUE_ENTRIES-2:0], queue_head[QUEUE_ENTRIES-1]};
         end
         queue_count <= queue_count + (QUEUE_BITS+1)'(grant_current && (mode == MODE_SCAN))
                        - (QUEUE_BITS+1)'(slide_from_queue);
       end
+    end
+  end
 
-      if (start) begin
-        next_line <= 13'd4;
-      end else if (gallop_finish) begin
-        next_line <= gallop_low + 1'b1;
-      end else if ((grant_current && (mode == MODE_SCAN)) || (slide && next_local)) begin
-        next_line <= next_line + 1'b1;
-      end
+  // next line to fetch
+  // Its test against the limit is registered, because the test otherwise leads the slide and the window load.
+  // Each candidate is tested on its own, to keep the grant off the comparator.
+  logic [LINE_INDEX_BITS-1:0] next_line_step;
+  logic [LINE_INDEX_BITS-1:0] gallop_next_line;
+  logic next_advance;
+
+  assign next_line_step = next_line + 1'b1;
+  assign gallop_next_line = gallop_low + 1'b1;
+  assign next_advance = (grant_current && (mode == MODE_SCAN)) || (slide && next_local);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_line <= '0;
+      next_past_limit <= 1'b1;
+    end else if (start) begin
+      next_line <= 13'd4;
+      next_past_limit <= 13'd4 >= count_limit_line;
+    end else if (gallop_finish) begin
+      next_line <= gallop_next_line;
+      next_past_limit <= gallop_next_line >= limit_line;
+    end else if (next_advance) begin
+      next_line <= next_line_step;
+      next_past_limit <= next_line_step >= limit_line;
     end
   end
 
@@ -458,7 +541,7 @@ module sju_lane
       entry_returning[entry] = return_write[entry];
       if (entry < QUEUE_ENTRIES) begin
         entry_allocated[entry] = grant_current && (offer_entry == ENTRY_BITS'(entry));
-        entry_freed[entry] = slide_from_queue && (queue_head == QUEUE_BITS'(entry));
+        entry_freed[entry] = slide_from_queue && queue_head[entry];
       end else begin
         entry_allocated[entry] = grant_next && (offer_entry == ENTRY_BITS'(entry));
         entry_freed[entry] = start_load;

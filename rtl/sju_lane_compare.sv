@@ -2,10 +2,10 @@ module sju_lane_compare
   import sju_pkg::*;
 (
   input  logic [LINE_COORDS-1:0][LINE_BITS-1:0] window,
-  input  logic [LINE_INDEX_BITS-1:0] base,
   input  logic [2:0] offset,
-  input  logic [LINE_INDEX_BITS-1:0] first_invalid_line,
-  input  logic [LINE_INDEX_BITS-1:0] last_line,
+  input  logic [LINE_COORDS-1:0] line_full,
+  input  logic [LINE_COORDS-1:0] line_partial,
+  input  logic [LINE_COORDS-1:0] line_last,
   input  logic [1:0] partial_entries,
   input  logic [COORD_BITS-1:0] leader,
   output logic found,
@@ -25,25 +25,19 @@ module sju_lane_compare
 
   // ordering and equality probes on every line
   for (genvar line = 0; line < LINE_COORDS; line++) begin : g_line
-    logic [LINE_INDEX_BITS-1:0] index;
-    logic full;
-    logic partial;
     logic reached;
     logic [LINE_COORDS-1:0] valid;
     logic [LINE_COORDS-1:0] equal;
 
-    assign index = base + LINE_INDEX_BITS'(line);
-    assign full = index < first_invalid_line;
-    assign partial = index == first_invalid_line;
     assign reached = offset <= 3'(line);
 
     for (genvar entry = 0; entry < LINE_COORDS; entry++) begin : g_entry
-      assign valid[entry] = full || (partial && partial_valid[entry]);
+      assign valid[entry] = line_full[line] || (line_partial[line] && partial_valid[entry]);
       assign equal[entry] = valid[entry] && (window[line][COORD_BITS*entry +: COORD_BITS] == leader);
     end
 
     // the last line of the array and lines past the count always stop the search
-    assign order[line] = reached && ((index >= last_line) || (window[line][LINE_BITS-1 -: COORD_BITS] >= leader));
+    assign order[line] = reached && (line_last[line] || (window[line][LINE_BITS-1 -: COORD_BITS] >= leader));
 
     assign line_hit[line] = |equal;
     assign line_entry[line] = equal[0] ? 2'd0 : equal[1] ? 2'd1 : equal[2] ? 2'd2 : 2'd3;
