@@ -76,9 +76,9 @@ module sju_axi_regs (
   logic bist_busy;
   logic bist_finished;
 
-  assign write_take = axi_awvalid && axi_wvalid && write_ready;
+  assign write_take = axi_awvalid && axi_wvalid && axi_awready;
   assign write_index = axi_awaddr[11:2];
-  assign read_take = axi_arvalid && read_ready;
+  assign read_take = axi_arvalid && axi_arready;
   assign read_index = axi_araddr[11:2];
 
   // address decode
@@ -107,6 +107,7 @@ module sju_axi_regs (
   end
 
   // write channel
+  // handshakes use the gated port signals, so nothing is taken while the port gate is still low
   // AW and W are taken together and the next pair only after the response has gone
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +119,7 @@ module sju_axi_regs (
       write_valid <= 1'b1;
       axi_bresp <= write_mapped ? OKAY : SLVERR;
     end else if (write_valid) begin
-      if (axi_bready) begin
+      if (axi_bready && axi_bvalid) begin
         write_valid <= 1'b0;
         write_ready <= 1'b1;
       end
@@ -190,7 +191,7 @@ module sju_axi_regs (
       axi_rresp <= read_mapped ? OKAY : SLVERR;
       axi_rdata <= read_value;
     end else if (read_valid) begin
-      if (axi_rready) begin
+      if (axi_rready && axi_rvalid) begin
         read_valid <= 1'b0;
         read_ready <= 1'b1;
       end
