@@ -15,6 +15,9 @@ const
   WORK : 2;
   PLAIN_LINES : 1;
 
+  -- request the next stream's lines as soon as their entries are free, not only after leader_last
+  EARLY_NEXT : false;
+
   -- broken variants, selected by the makefile
   VARIANT : 0;
   FREE_EARLY : 1;
@@ -246,7 +249,7 @@ end;
 ruleset l : lane_t do
   rule "prefetch next stream"
     !plain(l)
-    & lanes[l].phase != open
+    & (EARLY_NEXT | lanes[l].phase != open)
     & lanes[l].next_issued < NEXT
     & (!clear_high | VARIANT = EARLY_REFETCH)
     & (VARIANT != SHARED_NEXT | lanes[l].count < RING)
