@@ -1,7 +1,8 @@
 # layout stages, floorplan to placement, run with laypnr
 #
 #   make -f tools/pnr.mk pnr            both levels, the tile first
-#   make -f tools/pnr.mk pnr-tile       floorplan, power grid, scan, placement, views
+#   make -f tools/pnr.mk pnr-tile       floorplan, power grid, scan, placement, tree, routing, GDS, views
+#   make -f tools/pnr.mk handoff-tile   netlist, SPEF, SDC, LEF, Liberty and GDS of the tile in one folder
 #   make -f tools/pnr.mk pnr-cluster    the same for the top, on the tile's views
 #   make -f tools/pnr.mk pnr-check      floorplan and scan targets on both placed levels
 #   make -f tools/pnr.mk pnr-images     layout pictures in doc/images
@@ -58,24 +59,67 @@ $(TILE_PNR)/scan.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/scan.tcl $(TILE_PNR)/
 $(TILE_PNR)/place.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/place.tcl $(TILE_PNR)/scan.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),place)
 
-# one session a corner, so that each view keeps its own clock-to-output
-TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract_tile.tcl $(TILE_PNR)/place.odb)
+$(TILE_PNR)/cts.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/cts.tcl $(TILE_PNR)/place.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),cts)
 
-$(TILE_VIEWS)/sju_tile_slow.lib: $(TILE_VIEW_INPUTS)
+$(TILE_PNR)/route.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/route.tcl $(TILE_PNR)/cts.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),route)
+
+# repair on the routed layout, only when asked for:
+#   make -f tools/pnr.mk TILE_ROUTED=eco [ECO_PARASITICS=build/signoff/sju_tile/parasitics] pnr-tile
+TILE_ROUTED ?= route
+export ECO_PARASITICS
+
+$(TILE_PNR)/eco.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/eco.tcl $(TILE_PNR)/route.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),eco)
+
+$(TILE_PNR)/final.odb: export ROUTED_STAGE = $(TILE_ROUTED)
+$(TILE_PNR)/final.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/finish.tcl $(TILE_PNR)/$(TILE_ROUTED).odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),finish)
+
+$(TILE_PNR)/final.def $(TILE_PNR)/final.v $(addprefix $(TILE_PNR)/final_,slow.spef typical.spef fast.spef): \
+  $(TILE_PNR)/final.odb
+
+TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TILE_GDS_ARGS = --tech $(TILE_PLATFORM)/KLayout/asap7.lyt --lef $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,--lef $(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
+  --gds $(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(TILE_PNR)/final.gds: $(call pnr_stamp,$(TILE_PNR)/final.def scripts/gds_merge.py)
+	cd $(PNR_ROOT) && $(PYTHON_EXE) scripts/gds_merge.py --def $(TILE_PNR)/final.def $(TILE_GDS_ARGS) \
+	  --out $@ > $(TILE_PNR)/gds.log 2>&1 || { cat $(TILE_PNR)/gds.log; exit 1; }
+
+# one session a corner, so that each view keeps its own clock-to-output
+TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract_tile.tcl $(TILE_PNR)/final.odb)
+
+$(TILE_VIEWS)/sju_tile_slow.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_slow.spef)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,slow)
 
 $(TILE_VIEWS)/sju_tile.lef: $(TILE_VIEWS)/sju_tile_slow.lib
 
-$(TILE_VIEWS)/sju_tile_typical.lib: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/sju_tile_typical.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_typical.spef)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,typical)
 
-$(TILE_VIEWS)/sju_tile_fast.lib: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/sju_tile_fast.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_fast.spef)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,fast)
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/sju_tile.lef $(addprefix $(TILE_VIEWS)/sju_tile_,slow.lib typical.lib fast.lib)
 
 .PHONY: pnr-tile
-pnr-tile: $(TILE_PNR)/place.odb $(TILE_VIEW_FILES)
+pnr-tile: $(TILE_PNR)/final.gds $(TILE_VIEW_FILES)
+
+# everything the top and its checks take from the tile
+TILE_HANDOFF ?= build/sju_tile/handoff
+TILE_MODES = func shift capture
+
+.PHONY: handoff-tile
+handoff-tile: pnr-tile
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(TILE_HANDOFF)/
+	cp $(TILE_PNR)/final.v $(TILE_HANDOFF)/sju_tile.v
+	$(foreach corner,slow typical fast,cp $(TILE_PNR)/final_$(corner).spef $(TILE_HANDOFF)/sju_tile_$(corner).spef;)
+	$(foreach mode,$(TILE_MODES),cp constraints/sju_tile/$(mode).sdc $(TILE_HANDOFF)/sju_tile_$(mode).sdc;)
+	cd $(TILE_HANDOFF) && sha256sum * > manifest.sha256
 
 # top, on the tile's LEF and slow view
 CLUSTER_INPUTS = flow/common.tcl flow/settings/sju_cluster.tcl $(CLUSTER_NETLIST) $(CLUSTER_SDC) \
@@ -116,8 +160,8 @@ pnr-check-cluster: $(CLUSTER_PNR)/place.odb
 .PHONY: pnr-images
 pnr-images: doc/images/sju_tile.png doc/images/sju_cluster.png
 
-doc/images/sju_tile.png: $(TILE_PNR)/place.odb flow/image.tcl
-	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PNR)/place.def IMAGE_LEFS= \
+doc/images/sju_tile.png: $(TILE_PNR)/final.def flow/image.tcl
+	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PNR)/final.def IMAGE_LEFS= \
 	  IMAGE_WIDTH=400 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
 
 doc/images/sju_cluster.png: $(CLUSTER_PNR)/place.odb flow/image.tcl
