@@ -8,22 +8,43 @@ source $flow_dir/settings/$design.tcl
 file mkdir $pnr_dir
 
 
-proc read_libraries {} {
-  global platform_dir vt_flavors macro_views corner_tag
+proc read_libraries {{corners {}}} {
+  global platform_dir vt_flavors macro_views corner
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavor $vt_flavors {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
   }
+  foreach {lef liberty} $macro_views {
+    read_lef $lef
+  }
+
+  # one corner unless named, else each library once per corner
+  if {[llength $corners] == 0} {
+    read_corner_liberty $corner {}
+    return
+  }
+  define_corners {*}$corners
+  foreach name $corners {
+    read_corner_liberty $name $name
+  }
+}
+
+# A macro view named after the session's corner is swapped for its twin of the other corner, where
+# that exists, since the settings name the views of the session's corner alone.
+proc read_corner_liberty {name scene} {
+  global platform_dir vt_flavors macro_views corner
+  set tag [dict get {slow SS typical TT fast FF} $name]
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach flavor $vt_flavors {
     set lib_dir $platform_dir/lib/NLDM
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner_tag}_nldm_2*.lib*]] 0]
+      read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_2*.lib*]] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${corner_tag}_nldm_220123.lib
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_220123.lib
   }
   foreach {lef liberty} $macro_views {
-    read_lef $lef
-    read_liberty $liberty
+    set twin [regsub "_${corner}\\.lib\$" $liberty "_${name}.lib"]
+    read_liberty {*}$option [expr {[file exists $twin] ? $twin : $liberty}]
   }
 }
 
@@ -41,9 +62,9 @@ proc read_constraints {} {
   }
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners {}}} {
   global pnr_dir
-  read_libraries
+  read_libraries $corners
   read_db $pnr_dir/$stage.odb
   read_constraints
 }
@@ -80,4 +101,78 @@ proc report_stage {stage} {
     report_checks -path_delay max -from $from -to $to -format end >> $report
   }
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
+
+  set file [open $report a]
+  puts $file "\nworst hold"
+  close $file
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+}
+
+# key figures of a stage, one a line, beside its report
+proc report_figures {stage {extra {}}} {
+  global pnr_dir
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  set cells 0
+  set fast 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr fast }
+  }
+  set figures [list \
+    setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    cells $cells cell_area $area slvt_share [expr {double($fast) / $cells}] {*}$extra]
+  set file [open $pnr_dir/$stage.figures w]
+  dict for {key value} $figures {
+    puts $file "$key $value"
+    puts "$stage: $key $value"
+  }
+  close $file
+}
+
+# Every mode holds scan_en still, so its own paths are cut. The shift paths of the chains are then
+# timed through the freed muxes, so that they get their hold repair.
+proc time_shift_paths {} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  set_false_path -from [get_ports $scan_enable_port]
+}
+
+# Hold misses whose last gate also carries a late path are delayed at the first pin back from the
+# register that has the setup slack to spare, since the repair buffers only the register's own net.
+# The allowance is the buffer's own delay, which the pin's setup slack must cover beyond the margin.
+proc repair_hold_at_pins {buffer margin allowance rounds {refresh {estimate_parasitics -placement}}} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { break }
+    set taken {}
+    foreach end $ends {
+      set pins [[$end path] pins]
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[get_property $pin direction] ne "input" || [string first / $name] < 0} { continue }
+        if {[dict exists $taken $name]} { break }
+        if {[get_property $pin slack_max] > $margin + $allowance} {
+          insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+          dict set taken $name 1
+          incr added
+          break
+        }
+      }
+    }
+    if {[dict size $taken] == 0} { break }
+    detailed_placement
+    eval $refresh
+  }
+  puts "hold: $added buffers at pins"
+  return $added
 }

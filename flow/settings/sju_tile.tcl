@@ -53,3 +53,37 @@ set setup_margin 0
 set place_density 0.78
 set route_after_place 1
 set routing_adjustment 0.25
+
+# clock tree and timing repair at two corners
+set timing_corners {slow fast}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 50
+set cts_setup_margin 25
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_delay 20
+set hold_buffer_share 0.07
+
+# routing
+set route_hold_margin 5
+set route_setup_floor -15
+set route_hold_floor -20
+set route_time_limit 2700
+set antenna_diode {}
+
+# repair on the routed layout
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_spef_names {slow SS.spef fast FF.spef}
+
+# fill
+# each flavour's own, since a gap takes the implant of its neighbours
+set decap_cells {}
+set filler_cells {}
+foreach flavor $vt_flavors {
+  lappend decap_cells {*}[lmap size {10 6 4 2 1} { string cat DECAPx $size _ASAP7_75t_ $flavor }]
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}

@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place $timing_corners
+set block [ord::get_db_block]
+
+# The platform prices every clock wire at 51 ohm/um. The tree is routed on the upper layers, so its
+# estimate is taken from the clock layer instead.
+proc clock_wires {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+clock_wires
+
+# tree below the port and the lane clock gates
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+}
+puts "cts: clock gates $gates"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_clock_skew
+
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+
+time_shift_paths
+
+# slew and load, scan_en's tree included, then setup
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+clock_wires
+
+# hold at both corners, counted against the cell area
+proc cell_area {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+clock_wires
+repair_hold_at_pins $hold_buffer $hold_margin $hold_buffer_delay 4
+
+# setup given back to hold is won again by sizing, the hold buffers kept
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+detailed_placement
+check_placement
+
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} { continue }
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} { continue }
+  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr hold_count
+}
+set total_area [cell_area]
+set hold_share [expr {$hold_area / $total_area}]
+puts [format "cts: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of cells" $hold_count $hold_area \
+  [expr {100 * $hold_share}] $total_area]
+
+clock_wires
+save_stage cts
+report_stage cts
+report_figures cts [list hold_buffers $hold_count hold_buffer_area $hold_area hold_buffer_share $hold_share]
+if {$hold_share > $hold_buffer_share} {
+  error [format "hold buffers take %.2f%% of the cell area, over %.0f%%" [expr {100 * $hold_share}] \
+    [expr {100 * $hold_buffer_share}]]
+}
