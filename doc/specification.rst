@@ -137,7 +137,7 @@ The window holds four lines from a base line index, and an offset from 0 to 4 ho
 Slide and prefetch
 ~~~~~~~~~~~~~~~~~~
 
-The window slides forward by one line when the offset is above 0 and the next line is ready, either returned into the head of the current stream's reorder queue or formed locally. A slide can happen in the same cycle as a compare. The lane keeps requesting up to eight lines that follow the window into its reorder queue, so a stream whose followers are about as dense as its leaders runs without a stall.
+The window slides forward by one line when the offset is above 0 and the next line is ready: returned into the head of the current stream's reorder queue, returning into that entry in this cycle, or formed locally. A slide can happen in the same cycle as a compare. The lane keeps requesting up to eight lines that follow the window into its reorder queue, so a stream whose followers are about as dense as its leaders runs without a stall.
 
 Gallop
 ~~~~~~
@@ -169,6 +169,18 @@ Lines return out of order under bank conflicts, so each lane keeps a reorder buf
 
 Because the next stream has entries of its own, its lines never take an entry that the current stream needs to finish, and back-to-back streams start without a full miss. A disabled stream leaves entries 8 to 11 as they are, so the next stream finds them returned.
 
+Protocol rules
+~~~~~~~~~~~~~~
+
+The request, credit and return protocol was model-checked at small sizes, as recorded in the Protocol model document. The rules below were fixed for the models and hold in the design.
+
+* No request is issued while ``clear`` is high, so no read happens during a fill or BIST run.
+* ``lane_busy`` stays high while any entry of either region waits for its line, and also while a request sits in the tile's request register. The load interlock waits for every ``lane_busy`` to be low and for the memory to be idle.
+* A bank's read data queue is first in, first out, and a bank offers only its head to the return ports.
+* A ``req_credit`` pulse for a bank whose credit the tile already holds, and a returned line whose tag names an entry that is not waiting, are protocol errors. The testbench asserts on both.
+
+The message model frees a dropped entry only when it reaches the ring's head. The lane instead moves the ring's head to its tail when it releases the ring, frees each dropped entry when its line returns, and lets the tail wait at a dropped entry. Both forms reuse an entry only after its line is back and allocate in ring order, but the form in the lane is not the one the model checked. The models cover two or three tiles and two banks, not the full cluster, and leave out the window, the compare and the line contents (Protocol model, section What the models leave out).
+
 Tile request port
 ~~~~~~~~~~~~~~~~~
 
@@ -192,7 +204,7 @@ Each tile has a return port in the top with a round-robin arbiter over the sixte
 Miss latency
 ~~~~~~~~~~~~
 
-A line request that meets no other request at its bank or at its tile's request and return ports is compared seven cycles after the request is written into the tile's request register. Each stage below takes one cycle, and no stage can be added within the bound. At the memory's boundary a request seen in cycle *N* returns in cycle *N*\ +3.
+A line that meets no other request at its bank or at its tile's request and return ports is compared seven cycles after the lane decides to request it. Each stage below takes one cycle, and no stage can be added within the bound. At the memory's boundary a request seen in cycle *N* returns in cycle *N*\ +3.
 
 .. list-table:: Uncontended line request
    :header-rows: 1
@@ -202,31 +214,31 @@ A line request that meets no other request at its bank or at its tile's request 
      - Stage
      - Level
    * - 0
-     - the request is written into the tile's request port register
+     - the lane chooses the request from registered state and writes it into its offer register
      - tile
    * - 1
+     - the tile's request merge writes the request into the request port register
+     - tile
+   * - 2
      - the request crosses the spine into the bank's slot register
      - top
-   * - 2
+   * - 3
      - the bank arbiter grants, and the address and enable are driven into the SRAM, which takes them at the end of the cycle
      - top
-   * - 3
+   * - 4
      - the SRAM read lands in the read data queue, the credit pulse goes to the tile, and the return arbiter's choice is registered
      - top
-   * - 4
+   * - 5
      - the registered select drives the line across the spine into the tile's return port register
      - top
-   * - 5
-     - the line is written into the reorder buffer
-     - tile
    * - 6
-     - the line enters the window
+     - the line is written into the reorder buffer and, when it is the line that the window takes next, slides into the window from the return register in the same cycle
      - tile
    * - 7
      - the compare uses the new line
      - tile
 
-The lane chooses each request one cycle before cycle 0, from registered state, and presents it from an offer register. An offer that is taken is not followed by another in the next cycle, so a lane issues at most one request every second cycle. The offer register was added for timing and puts the compare eight cycles after the lane decides on a line, one more than the bound. The testbench run ``+test=gallop`` measures that eighth cycle on every lane and fails on it, so the bound is not met as built. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
+The offer register keeps the lane's state off the request merge, and the slide from the return register wins back its cycle. The same bypass serves lines 0 to 3 at a stream start, which may take place in the cycle in which the last of them returns. A lane makes no new offer in the cycle after one is taken, so a lane alone issues at most one request every second cycle, and the two lanes of a tile together can fill every cycle. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
 
 Fill
 ~~~~
@@ -289,7 +301,7 @@ The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n
 * A synchronizer with asynchronous clear gives the domain's ``port_enable``, which falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge.
 * A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset or none, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
 
-The logic behind a port must count a transfer only when the port itself shows ``ready`` and ``valid``, that is with the gated signal, so that it never takes a transfer that the port refuses. The testbench run ``+test=reset`` finds the AXI4-Lite registers answering a read and a write in the cycles between the release of their logic reset and the rise of ``port_enable``, when the port still refused them, so this rule is not met as built at the AXI4-Lite port.
+The logic behind a port counts a transfer only when the port itself shows ``ready`` and ``valid``, that is through the gated signals, so it never takes a transfer that the port refuses in the cycles between the release of its logic reset and the rise of ``port_enable``.
 
 The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
