@@ -16,12 +16,12 @@ The architecture plan was reviewed before any design work, from the requirements
      - Banks 1 and 2 each read a line for tile 0 in one cycle. Tile 0's return arbiter takes bank 1, while bank 2 has already granted tile 5. Bank 2's single read register is overwritten, so tile 0's reorder entry never fills and its lane hangs, or the line goes to tile 5 under tile 0's tag. Stalling the bank in the same cycle would need about 680 ps across the spine.
      - high
      - Two-entry read data queue per bank. The bank grants only when registered state shows a free entry, and the return arbiter's registered grant pops the queue.
-     - ``+test=gallop`` (two banks for one tile while a third waits), pipeline model (read data queue overflow, line returned to the wrong tile, deadlock)
+     - ``+test=gallop`` (two banks for one tile while a third waits), pipeline model (read data queue overflow, seen to fail on the variant with one read register)
    * - R2
      - A fill is taken while idle lanes still hold prefetched lines of the old array. Old line 0 is {2, 5, 9, 12} and new line 0 is {3, 4, 9, 20}, and leader 5 gives a false hit. A leader taken during a fill sees a half-written array, and a BIST start in mid-stream overwrites every bank.
      - high
      - Load interlock. Fill and BIST start only with every lane idle, every reorder entry returned and every credit home, all leader slots closed from the first fill beat to ``fill_last`` and during BIST, and every window, reorder buffer and prefetched line cleared.
-     - ``+test=interlock`` (refill between streams, fill and BIST start during a join), message model (``no line read or held across a fill`` invariant)
+     - ``+test=interlock`` (refill between streams, fill and BIST start during a join), message model (``no line read or held across a fill``, seen to fail on the variant that requests during ``clear``)
    * - R3
      - The phase ring counter and the divider were scan registers, so the phases followed chain data in shift. The ring had no reset on its own clock, so from 0000 no phase pulses and from 0110 two columns shift on one edge. Two ring outputs rested high when ``scan_clk`` stopped, so a ``test_mode`` change gave a column an extra edge. ``cfg_clk`` had no test mux, so the AXI registers' chain could not shift.
      - high
@@ -41,7 +41,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - At a stream end or a gallop decision, an entry whose line is still in flight is freed and given to a new request. The late line fills it, and the next stream's first leaders give wrong tuples.
      - medium
      - An entry is freed only after its line returns. Entries no longer needed are marked to be dropped on return.
-     - message model (``ownership`` and ``order`` invariants, data error), ``+test=gallop``, ``+test=random``
+     - message model (``ownership`` and ``order``, seen to fail on the variants that free entries early), ``+test=gallop``, ``+test=random``
    * - R7
      - Every stream restarted with a full miss on line 0. With all sixteen lanes ending together the first compares come 7 to 22 cycles later, so 256-leader streams give 14.8 to 15.6 leaders per cycle.
      - medium
@@ -51,7 +51,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - Both lanes of tile 2 miss in one cycle, on banks 5 and 9 with no other requester. The tile's single request port sends the second request a cycle later, and its line is compared in cycle 8.
      - medium
      - None to the port count, which the 8-by-16 crossbar fixes. The 7-cycle bound is stated for a miss that meets no other request at its bank or its tile's ports, and the tile alternates its lanes.
-     - ``+test=gallop`` (every lane checked against the 7-cycle bound, ``FIGURE miss_latency_cycles`` and ``FIGURE contended_miss_latency_cycles``), pipeline model (uncontended line missed its latency)
+     - ``+test=gallop`` (every lane checked against the 7-cycle bound, ``FIGURE miss_latency_cycles`` and ``FIGURE contended_miss_latency_cycles``), pipeline model (exact uncontended latency)
    * - R9
      - About 2,200 wires cross the spine's middle. M6 over the macros less straps and M4 in 23 um bands, after the router's 25% reduction, give about 1,980 tracks. A single 16:1 return select per tile would need about 3,200.
      - medium
@@ -71,7 +71,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - ``leader_last`` enters the leader FIFO while the stream still needs a gallop. The four lines fetched for the next stream hold reorder entries that are freed only when the next stream starts, the gallop cannot get its entries, and the current stream never reaches its end record.
      - high
      - Entries 8 to 11 are reserved for lines 0 to 3 of the next stream, and entries 0 to 7 serve the current stream alone. The reserved entries are requested as soon as they are free, and the current stream's requests go first while its queue holds fewer than six lines.
-     - message model (``next stream region`` invariant, deadlock), ``+test=workload``, ``+test=gallop``
+     - message model (deadlock, seen on the variant that puts next-stream lines in the ring, and ``next stream region``), ``+test=workload``, ``+test=gallop``
    * - S2
      - The cluster is idle. ``fill_valid`` and a stream's first leader arrive in one cycle. The interlock sees every lane idle and grants the fill, the leader slot sees no load and takes the leader, and the stream compares against a half-written array.
      - high
