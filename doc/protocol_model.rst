@@ -142,7 +142,7 @@ Each run uses one thread and is built with ``cc -O2 -mcx16``. The names are thos
    * - ``messages_0``
      - 2 tiles, 3 lanes, 2 banks
      - 2,599,172
-     - 208
+     - 223
      - no error
    * - ``messages_0`` (``early_next``)
      - lane 0 alone, ``EARLY_NEXT`` true
@@ -162,11 +162,11 @@ Each run uses one thread and is built with ``cc -O2 -mcx16``. The names are thos
    * - ``pipeline_0`` (``three_tiles``)
      - 3 tiles, 2 banks, bound 7
      - 487,470
-     - 103
+     - 110
      - no error
    * - ``pipeline_0`` (``bound_4``)
      - 2 tiles, 2 banks, bound 4
-     - 1,623
+     - 1,707
      - 0
      - bound missed, as expected
    * - ``pipeline_0``, bound 6
@@ -224,7 +224,7 @@ Each property was seen to fail on a variant of the model with one rule broken. `
      - both lanes of a tile with lines in flight on one bank
    * - pipeline 2, return arbiter looks at the present head
      - uncontended latency
-     - a lone line misses the return arbiter in the cycle it lands and returns at 4 cycles
+     - tile 0 requests bank 1 and tile 1 bank 0 in one cycle. Neither line meets another, but each is offered to its return arbiter only once it is at the head, and returns 4 cycles after ``req_valid``
      - ``+test=gallop`` 7-cycle check
    * - pipeline 4, issue without credit
      - ``one credit per tile and bank``

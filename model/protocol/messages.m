@@ -1,4 +1,3 @@
--- sju request, credit and return protocol, message level
 -- tile 0 holds lanes 0 and 1, tile 1 holds lane 2
 -- lane 0 runs streams, lanes 1 and 2 only issue and consume lines in one endless stream,
 -- one line at a time

@@ -1,6 +1,4 @@
--- sju bank grant, read data queue and return crossbar, one rule per clock cycle
--- every register of the memory path for two tiles and two banks, with the tile's request
--- register and credits. A line's age counts cycles from req_valid at the memory boundary.
+-- one rule is one clock cycle. A line's age counts cycles from req_valid at the memory boundary
 
 const
   TILES : 2;
