@@ -21,14 +21,14 @@ const
   VARIANT : 0;
   FREE_EARLY : 1;
   FREE_OUT_OF_ORDER : 2;
-  SHARED_NEXT : 3;
+  NEXT_IN_RING : 3;
   NO_CREDIT : 4;
   CLEAR_BUSY : 5;
   EARLY_REFETCH : 6;
   FULL_QUEUE : 7;
   TAG_WITHOUT_LANE : 8;
 
-  RING : (VARIANT = SHARED_NEXT) ? ENTRIES : CURRENT;
+  RING : (VARIANT = NEXT_IN_RING) ? ENTRIES : CURRENT;
 
 type
   tile_t : 0..TILES-1;
@@ -251,12 +251,12 @@ ruleset l : lane_t do
     & (EARLY_NEXT | lanes[l].phase != open)
     & lanes[l].next_issued < NEXT
     & (!clear_high | VARIANT = EARLY_REFETCH)
-    & (VARIANT != SHARED_NEXT | lanes[l].count < RING)
+    & (VARIANT != NEXT_IN_RING | lanes[l].count < RING)
     & (tiles[tile_of(l)].credit[bank_of(lanes[l].next_issued)] | VARIANT = NO_CREDIT)
   ==>
   var e : entry_t;
   begin
-    if VARIANT = SHARED_NEXT then
+    if VARIANT = NEXT_IN_RING then
       e := ring_entry(l, lanes[l].count);
       send_request(l, e, lanes[l].next_issued);
       lanes[l].entry[e].next := true;
@@ -366,12 +366,12 @@ ruleset l : lane_t do
     & !clear_high
     & lanes[l].next_issued = NEXT
     & forall e : entry_t do
-        (VARIANT = SHARED_NEXT ? lanes[l].entry[e].next : e >= CURRENT) -> lanes[l].entry[e].state = filled
+        (VARIANT = NEXT_IN_RING ? lanes[l].entry[e].next : e >= CURRENT) -> lanes[l].entry[e].state = filled
       end
   ==>
   begin
     for e : entry_t do
-      if VARIANT = SHARED_NEXT then
+      if VARIANT = NEXT_IN_RING then
         if lanes[l].entry[e].state != free & lanes[l].entry[e].next then
           lanes[l].entry[e].next := false;
           lanes[l].entry[e].drop := true;
