@@ -1,0 +1,74 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+set out_file $::env(FLAT_OUT)
+set check [dict get {slow max fast min} $corner]
+
+# libraries of one corner
+foreach flavor {R L SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${corner_tag}_nldm_2*.lib*]] 0]
+  }
+  read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_${corner_tag}_nldm_2*.lib*]] 0]
+}
+read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
+
+# both levels: the tile's netlist gives the body of every tile instance
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design sju_cluster
+
+# parasitics of the top and of each tile by its instance path; without them, ideal clocks and no wires
+set tiles [lsearch -all -inline -regexp [lmap inst [get_cells u_tile*] {get_name $inst}] {^u_tile\d+$}]
+set parasitics [expr {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""}]
+if {$parasitics} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/sju_cluster/$mode.sdc
+if {$parasitics} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# worst path to each endpoint, sorted by where it runs: inside a tile, across a tile's edge, or in the top
+proc place_of {start end} {
+  set start_tile [regexp {^u_tile\d+/} $start]
+  set end_tile [regexp {^u_tile\d+/} $end]
+  if {$start_tile && $end_tile && [lindex [split $start /] 0] eq [lindex [split $end /] 0]} {
+    return inside
+  } elseif {$start_tile || $end_tile} {
+    return across
+  }
+  return top
+}
+
+set paths [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint -sort_by_slack]
+set file [open $out_file w]
+puts $file "mode $mode corner $corner check $check parasitics $parasitics tiles [llength $tiles] paths [llength $paths]"
+set negative [dict create inside 0 across 0 top 0]
+set worst [dict create]
+foreach path $paths {
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set place [place_of $start $end]
+  if {![dict exists $worst $place]} {
+    dict set worst $place $slack
+    puts $file "worst $place $slack from $start to $end"
+  }
+  if {$slack < 0} {
+    dict incr negative $place
+    if {[dict get $negative $place] <= 10} {
+      puts $file "failing $place $slack from $start to $end"
+    }
+  }
+}
+dict for {place count} $negative {
+  puts $file "negative $place $count"
+}
+close $file
