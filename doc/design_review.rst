@@ -26,7 +26,7 @@ The architecture plan was reviewed before any design work, from the requirements
      - The phase ring counter and the divider were scan registers, so the phases followed chain data in shift. The ring had no reset on its own clock, so from 0000 no phase pulses and from 0110 two columns shift on one edge. Two ring outputs rested high when ``scan_clk`` stopped, so a ``test_mode`` change gave a column an extra edge. ``cfg_clk`` had no test mux, so the AXI registers' chain could not shift.
      - high
      - Two-bit Johnson counter held at 00 while ``test_mode`` is low, four clock-gated phases that rest low, counter and divider kept out of scan, and a test mux after the divider.
-     - ``scripts/check_scan_shift.py`` (a pattern through every chain of a netlist), phase offset check at every corner on the routed top, four-state testbench runs under the simulator
+     - ``scripts/check_scan_shift.py`` (a pattern through every chain of a netlist), ``scripts/check_phase_offsets.py`` (every corner on the routed top), ``scripts/check_x_reset.py`` (no unknown clock or control output after reset)
    * - R4
      - ``rst_n`` falls between edges while ``leader_valid`` and a registered ``leader_ready`` are both high. The sender counts a transfer that the cleared register has lost, and the fill and AXI ports behave alike. ``cfg_rst_n`` alone in mid-stream resets the follower count under a running lane.
      - medium
@@ -61,12 +61,12 @@ The architecture plan was reviewed before any design work, from the requirements
      - Assigning top registers to phases by column gives about 1,850, 1,030, 1,030 and 1,575 registers, and the AXI registers none, so one chain per phase spreads 1.8 to 1 against the 5% limit.
      - medium
      - Leader and tuple slot registers take their lane's tile phase and banks their column's, and the fill and AXI registers are split so the four groups match.
-     - ``scripts/check_floorplan.py`` (chain lengths within 5% at each level)
+     - ``scripts/check_chain_balance.py`` and ``scripts/check_floorplan.py`` (chain lengths within 5% at each level)
    * - R11
      - A 250 MHz clock at the test bump cannot give phases 1.0 ns apart within 100 ps at every corner without a delay line, whose delay changes by about two between SS and FF.
      - medium
      - The test bump carries a 1 GHz reference, and each phase is a 250 MHz clock offset by one reference period. The test clock requirement is stated for integration.
-     - phase offset check at every corner on the routed top
+     - ``scripts/check_phase_offsets.py`` (phase offsets within 100 ps at every corner on the routed top)
    * - S1
      - ``leader_last`` enters the leader FIFO while the stream still needs a gallop. The four lines fetched for the next stream hold reorder entries that are freed only when the next stream starts, the gallop cannot get its entries, and the current stream never reaches its end record.
      - high

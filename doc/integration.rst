@@ -21,13 +21,13 @@ Hand-off views
    * - netlist
      - the final Verilog netlist of the top and of the tile, with scan chains stitched
    * - SPEF
-     - parasitics of the top and of the tile, per corner
+     - parasitics of the top and of the tile, for the slow, typical and fast corners
    * - SDC
-     - one constraint file per mode: ``func``, ``shift``, ``capture`` and ``mbist``
+     - one constraint file per mode, ``func``, ``shift``, ``capture`` and ``mbist`` for the top and the first three for the tile
    * - scan
      - the definition of every chain, with its ports, phase, length and order, written from the placed database
 
-The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
+Each level's views are collected in one hand-off folder with a checksum manifest. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
 
 Clocks
 ------
