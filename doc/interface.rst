@@ -403,7 +403,7 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - write to ``FOLLOWER_COUNT`` or ``LANE_ENABLE`` and a stream in progress
      - the stream keeps the values latched at its first leader. A stream whose first leader is taken after the write response uses the new value. For a first leader taken while the write is in flight the order is free
    * - both lanes of a tile request in one cycle
-     - one is sent and the other follows in the next cycle. The lanes alternate
+     - one is sent and the other follows in the next cycle, or, when both go to one bank, once that bank's credit has come back. The lanes alternate
    * - two tiles request one bank
      - each request waits in its own slot, and the bank's round-robin arbiter takes one slot per cycle. Which tile is served first is free. Every request is served within eight grants of the bank, not counting cycles in which the bank's queue is full
    * - two banks return to one tile in one cycle
