@@ -10,13 +10,23 @@ module sju_tb;
   // a first leader must wait this long after a register write, so the lane latches the new value
   localparam int GUARD_CYCLES = 16;
 
-  // a fill or BIST start must refuse new streams within this many cycles of its request
-  localparam int PENDING_CYCLES = 8;
+  // a first leader may still open a stream up to the fourth edge after fill_valid rises
+  localparam int FILL_PENDING_EDGES = 4;
+
+  // the start write crosses from cfg_clk, so a BIST start is given a few more edges
+  localparam int BIST_PENDING_EDGES = 8;
+
+  // ports after a reset: leader_ready and fill_ready low through edge 5, tuple_valid through 4,
+  // the AXI readies through cfg_clk edge 4, so a request offered at once is taken at edge 5
+  localparam int LEADER_CLOSED_EDGES = 5;
+  localparam int TUPLE_CLOSED_EDGES = 4;
+  localparam int AXI_CLOSED_EDGES = 4;
 
   // March C- makes ten accesses per row, so no BIST run is shorter
   localparam int BIST_CYCLES = 2560;
 
   localparam int STALL_LIMIT = 8000;
+  localparam real MODE_STEP_NS = 0.025;
   localparam int MISS_CYCLES = 7;
 
   // register map
@@ -131,6 +141,8 @@ module sju_tb;
   bit finishing;
   logic [31:0] random_state;
   bit core_clock_running;
+  bit core_clock_held;
+  bit scan_clock_held;
   bit ports_checked;
 
   // follower array as the bench knows it
@@ -197,8 +209,9 @@ module sju_tb;
   longint load_blocked_cycle;
 
   // resets
-  int core_reset_tail;
-  int cfg_reset_tail;
+  int core_release_edges;
+  int cfg_release_edges;
+  longint cfg_release_cycle;
 
   // AXI snapshot taken just before each clk edge
   logic snap_awvalid;
@@ -385,7 +398,7 @@ module sju_tb;
       end
     end
     if (next_is_first[lane]) begin
-      if (load_requested && cycle + 1 > load_request_cycle + PENDING_CYCLES) begin
+      if (load_requested && cycle + 1 > load_request_cycle + (load_is_bist ? BIST_PENDING_EDGES : FILL_PENDING_EDGES)) begin
         fail($sformatf("lane %0d: stream opened %0d cycles after a %s request", lane, cycle + 1 - load_request_cycle, load_is_bist ? "BIST" : "fill"));
       end
       if (cycle + 1 < config_guard_until || config_busy != 0) fail($sformatf("bench: lane %0d started a stream inside a register guard", lane));
@@ -484,11 +497,11 @@ module sju_tb;
     // reset: no port may take a transfer
     if (cycle == 0) begin
       // nothing is judged before the reset has met a clock edge
-    end else if (rst_n !== 1'b1 || core_reset_tail > 0) begin
-      if (leader_ready !== 16'h0) fail($sformatf("leader_ready %h while the core is in reset", leader_ready));
-      if (fill_ready !== 1'b0) fail("fill_ready high while the core is in reset");
-      if (tuple_valid !== 16'h0) fail($sformatf("tuple_valid %h while the core is in reset", tuple_valid));
-      if (rst_n === 1'b1) core_reset_tail--;
+    end else if (rst_n !== 1'b1 || core_release_edges < LEADER_CLOSED_EDGES) begin
+      core_release_edges = (rst_n === 1'b1) ? core_release_edges + 1 : 0;
+      if (leader_ready !== 16'h0) fail($sformatf("leader_ready %h at edge %0d of the core reset's release", leader_ready, core_release_edges));
+      if (fill_ready !== 1'b0) fail($sformatf("fill_ready high at edge %0d of the core reset's release", core_release_edges));
+      if (tuple_valid !== 16'h0 && core_release_edges <= TUPLE_CLOSED_EDGES) fail($sformatf("tuple_valid %h at edge %0d of the core reset's release", tuple_valid, core_release_edges));
     end else if (ports_checked) begin
       check_known();
     end
@@ -514,13 +527,14 @@ module sju_tb;
       end
     end
 
-    // loads: a fill offered during a reset is seen once the logic is out of it
-    if (fill_queue.size() != 0 && !load_requested && presenting_fill && rst_n === 1'b1 && core_reset_tail == 0) begin
+    // loads: a fill held across a reset is seen from the third edge, when the logic has left reset
+    if (fill_queue.size() != 0 && !load_requested && presenting_fill && rst_n === 1'b1 && core_release_edges >= 3) begin
       load_requested = 1'b1;
       load_is_bist = 1'b0;
       load_request_cycle = cycle;
     end
-    if (load_requested && !load_blocked && open_total() == 0 && cycle >= load_request_cycle + PENDING_CYCLES) begin
+    if (load_requested && !load_blocked && open_total() == 0
+        && cycle >= load_request_cycle + (load_is_bist ? BIST_PENDING_EDGES : FILL_PENDING_EDGES)) begin
       load_blocked = 1'b1;
       load_blocked_cycle = cycle + 1;
       if (load_is_bist) begin
@@ -615,17 +629,20 @@ module sju_tb;
 
   // clocks
 
+  // a held clock stops low, and the bench neither samples nor drives meanwhile
   task automatic core_clock();
     clk = 1'b0;
     forever begin
       #(period_ns / 2.0 - sample_lead_ns);
-      if (core_clock_running) sample_core();
+      if (core_clock_running && !core_clock_held) sample_core();
       #(sample_lead_ns);
-      clk = 1'b1;
-      cycle++;
+      if (!core_clock_held) begin
+        clk = 1'b1;
+        cycle++;
+      end
       #(period_ns / 2.0);
       clk = 1'b0;
-      if (core_clock_running) drive_core();
+      if (core_clock_running && !core_clock_held) drive_core();
     end
   endtask
 
@@ -633,7 +650,7 @@ module sju_tb;
     scan_clk = 1'b0;
     forever begin
       #(scan_period_ns / 2.0);
-      scan_clk = ~scan_clk;
+      scan_clk = scan_clock_held ? 1'b0 : ~scan_clk;
     end
   endtask
 
@@ -643,12 +660,13 @@ module sju_tb;
   always @(posedge cfg_clk) begin
     if (cycle >= 2) begin
       cfg_edges++;
-      if (snap_cfg_rst_n !== 1'b1 || cfg_reset_tail > 0) begin
+      if (snap_cfg_rst_n !== 1'b1 || cfg_release_edges < AXI_CLOSED_EDGES) begin
+        cfg_release_edges = (snap_cfg_rst_n === 1'b1) ? cfg_release_edges + 1 : 0;
+        if (cfg_release_edges == 1) cfg_release_cycle = cycle;
         if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
-          fail($sformatf("AXI ready or valid high while the configuration domain is in reset (aw %b w %b ar %b b %b r %b)",
-                         snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
+          fail($sformatf("AXI ready or valid high at cfg_clk edge %0d of the reset's release (aw %b w %b ar %b b %b r %b)",
+                         cfg_release_edges, snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
         end
-        if (snap_cfg_rst_n === 1'b1) cfg_reset_tail--;
       end
       if (snap_awvalid === 1'b1 && snap_awready === 1'b1) writes_outstanding++;
       if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
@@ -950,7 +968,6 @@ module sju_tb;
     @(negedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    core_reset_tail = 2;
   endtask
 
   task automatic apply_cfg_reset(input int cycles);
@@ -963,7 +980,6 @@ module sju_tb;
     repeat (cycles) @(posedge cfg_clk);
     #(period_ns * 0.7);
     cfg_rst_n = 1'b1;
-    cfg_reset_tail = 2;
     config_end();
   endtask
 
@@ -973,8 +989,6 @@ module sju_tb;
     #(period_ns * 0.25);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    core_reset_tail = 2;
-    cfg_reset_tail = 2;
     wait_cycles(12);
     ports_checked = 1'b1;
     wait_cycles(20);
@@ -1250,6 +1264,23 @@ module sju_tb;
     wait_idle("fill during a join");
     leader_gap_percent = 0;
 
+    // streams held open with no leader in flight: STATUS shows them and a fill waits for them
+    long_streams(30, 1, 32'h2800);
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (source_queue[lane].size() > 24 && !finishing) @(posedge clk);
+      lane_hold[lane] = 1'b1;
+    end
+    wait_cycles(40);
+    read_register(ADDR_STATUS, status);
+    if (status[19] !== 1'b1 || status[15:0] !== 16'hFFFF) fail($sformatf("STATUS %h with a stream open in every lane", status));
+    generated_sequence(32'h2900, 64, 3, 0, values);
+    offer_fill_coordinates(values);
+    wait_cycles(150);
+    read_register(ADDR_STATUS, status);
+    if (status[16] !== 1'b1 || status[19] !== 1'b1) fail($sformatf("STATUS %h with a fill waiting for open streams", status));
+    for (int lane = 0; lane < LANES; lane++) lane_hold[lane] = 1'b0;
+    wait_idle("fill after held streams");
+
     // BIST start during a join
     long_streams(150, 2, 32'h3000);
     wait_cycles(60);
@@ -1280,8 +1311,10 @@ module sju_tb;
       starts_allowed = 1'b1;
       fill_first = cycle;
       wait_idle("fill with a first leader");
-      note($sformatf("fill and lane 3's first leader offered in cycle %0d: leader taken in %0d, first fill beat in %0d",
-                     fill_first + 1, stream_start_cycle[3], fill_start_cycle));
+      if (!(stream_start_cycle[3] > fill_first && stream_start_cycle[3] < fill_start_cycle)) begin
+        fail($sformatf("fill and lane 3's first leader offered at edge %0d: leader taken at %0d, first fill beat at %0d; the leader must go first",
+                       fill_first + 1, stream_start_cycle[3], fill_start_cycle));
+      end
     end
     check_counters("interlock");
   endtask
@@ -1412,13 +1445,25 @@ module sju_tb;
     axi_write(ADDR_FOLLOWER_COUNT, 32'h00002500, 4'b0010, response);
     expect_register(ADDR_FOLLOWER_COUNT, 32'h25AB);
 
-    // read-only registers ignore writes
-    axi_write(ADDR_ID, 32'h0, 4'hF, response);
+    axi_write(ADDR_FOLLOWER_COUNT, 32'h00004200, 4'b0010, response);
+    expect_register(ADDR_FOLLOWER_COUNT, 16384);
+    write_register(ADDR_FOLLOWER_COUNT, 32'h00010005);
+    expect_register(ADDR_FOLLOWER_COUNT, 16384);
+    write_register(ADDR_FOLLOWER_COUNT, 32'h25AB);
+
+    // read-only registers ignore writes and answer OKAY
+    write_register(ADDR_ID, 32'h0);
     expect_register(ADDR_ID, ID_VALUE);
-    axi_write(ADDR_BIST_STATUS, 32'hFFFFFFFF, 4'hF, response);
+    write_register(ADDR_STATUS, 32'hFFFFFFFF);
+    write_register(ADDR_BIST_STATUS, 32'hFFFFFFFF);
     expect_register(ADDR_BIST_STATUS, 32'h0);
-    axi_write(ADDR_BIST_FAIL, 32'hFFFFFFFF, 4'hF, response);
+    write_register(ADDR_BIST_FAIL, 32'hFFFFFFFF);
     expect_register(ADDR_BIST_FAIL, 32'h0);
+
+    // address bits 1:0 are ignored
+    expect_register(ADDR_ID | 12'h3, ID_VALUE);
+    write_register(ADDR_LANE_ENABLE | 12'h2, 32'h0000C3C3);
+    expect_register(ADDR_LANE_ENABLE | 12'h1, 32'h0000C3C3);
 
     // unmapped addresses, including aliases of LANE_ENABLE
     unmapped = '{12'h01C, 12'h030, 12'h104, 12'h404, 12'h804, 12'hFFC};
@@ -1521,6 +1566,7 @@ module sju_tb;
       begin
         wait_cycles(4);
         expect_register(ADDR_FOLLOWER_COUNT, 1024);
+        expect_register(ADDR_STATUS, 32'h0000FFFF, 32'h0000FFFF);
       end
     join
     if (cfg_edges - cfg_before < 6) fail("cfg_clk stopped during the core reset");
@@ -1551,12 +1597,20 @@ module sju_tb;
         wait (cfg_rst_n === 1'b0);
         axi_read(ADDR_FOLLOWER_COUNT, data, response);
         if (response !== OKAY || data !== 32'h0) fail($sformatf("FOLLOWER_COUNT after configuration reset: %h response %b", data, response));
+        if (axi_read_accept_cycle != cfg_release_cycle + 2 * AXI_CLOSED_EDGES) begin
+          fail($sformatf("read offered during the configuration reset taken %0d clk cycles after the first cfg_clk edge, expected %0d",
+                         axi_read_accept_cycle - cfg_release_cycle, 2 * AXI_CLOSED_EDGES));
+        end
       end
       begin
         logic [1:0] write_response;
         wait (cfg_rst_n === 1'b0);
         axi_write(ADDR_FOLLOWER_COUNT, 32'h0, 4'hF, write_response);
         if (write_response !== OKAY) fail($sformatf("write offered during the configuration reset: response %b", write_response));
+        if (axi_write_accept_cycle != cfg_release_cycle + 2 * AXI_CLOSED_EDGES) begin
+          fail($sformatf("write offered during the configuration reset taken %0d clk cycles after the first cfg_clk edge, expected %0d",
+                         axi_write_accept_cycle - cfg_release_cycle, 2 * AXI_CLOSED_EDGES));
+        end
       end
     join
     expect_register(ADDR_LANE_ENABLE, 32'h0000FFFF);
@@ -1586,6 +1640,7 @@ module sju_tb;
     logic [15:0] flags;
     bit running_seen;
     logic [1:0] response;
+    longint first_start;
 
     faults = 0;
     if ($value$plusargs("fault_bank=%d", fault_bank[0])) begin
@@ -1633,6 +1688,21 @@ module sju_tb;
       fill_and_wait(values);
       long_streams(40, 1, 32'hB000);
       wait_idle("after BIST and a fill");
+
+      // a start written while a run is in progress gives exactly one further run
+      write_register(ADDR_BIST_CONTROL, 32'h1);
+      first_start = axi_write_accept_cycle;
+      wait_cycles(300);
+      write_register(ADDR_BIST_CONTROL, 32'h1);
+      do begin
+        wait_cycles(100);
+        read_register(ADDR_BIST_STATUS, status);
+      end while (status[0] !== 1'b1 && !finishing);
+      if (cycle - first_start < 2 * BIST_CYCLES) fail($sformatf("two BIST starts ended after %0d cycles, too soon for two runs", cycle - first_start));
+      if (cycle - first_start > 3 * BIST_CYCLES + 2000) fail($sformatf("two BIST starts took %0d cycles, more than two runs", cycle - first_start));
+      if (status !== 32'h00000001) fail($sformatf("second BIST: BIST_STATUS %h", status));
+      load_requested = 1'b0;
+      load_blocked = 1'b0;
     end else begin
       // a stuck-at-1 fails element 1 (r0), a stuck-at-0 element 2 (r1), both ascending
       flags = 16'h0;
@@ -1648,6 +1718,86 @@ module sju_tb;
         fail($sformatf("BIST_FAIL %h: expected bank %0d address %0d element %0d", fail_word, fault_bank[first], fault_row[first], key[first] / 256));
       end
     end
+  endtask
+
+  task automatic test_modes();
+    logic [31:0] values [$];
+    logic [31:0] leaders [$];
+    realtime rises [$];
+    realtime falls [$];
+    realtime shift_period;
+    realtime watch_end;
+    logic previous;
+
+    start_up();
+    set_count(64);
+    generated_sequence(32'hE000, 64, 3, 0, values);
+    fill_and_wait(values);
+    starts_allowed = 1'b1;
+    long_streams(40, 1, 32'hE100);
+    wait_idle("before the test modes");
+
+    // shift: both clocks stop low before test_mode changes
+    core_clock_held = 1'b1;
+    scan_clock_held = 1'b1;
+    #(4 * scan_period_ns);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(scan_period_ns);
+    scan_clock_held = 1'b0;
+
+    // cfg_clk carries one shift phase: a pulse of half a reference period every four periods
+    shift_period = 4 * scan_period_ns;
+    watch_end = $realtime + 20 * shift_period;
+    previous = cfg_clk;
+    while ($realtime < watch_end) begin
+      #(MODE_STEP_NS);
+      if (cfg_clk === 1'b1 && previous !== 1'b1) begin
+        rises.push_back($realtime);
+        if (scan_clk !== 1'b1) fail("cfg_clk rose in test mode without a scan_clk edge");
+      end
+      if (cfg_clk === 1'b0 && previous === 1'b1) falls.push_back($realtime);
+      previous = cfg_clk;
+    end
+    if (rises.size() < 16) fail($sformatf("cfg_clk rose %0d times in %0d shift periods of test mode", rises.size(), 20));
+    for (int i = 0; i + 1 < rises.size(); i++) begin
+      if (rises[i + 1] - rises[i] < shift_period - 0.06 || rises[i + 1] - rises[i] > shift_period + 0.06) begin
+        fail($sformatf("cfg_clk in test mode rises %0.3f ns after the last rise, expected %0.3f", rises[i + 1] - rises[i], shift_period));
+      end
+    end
+    for (int i = 0; i < falls.size() && i < rises.size(); i++) begin
+      if (falls[i] - rises[i] < scan_period_ns / 2 - 0.06 || falls[i] - rises[i] > scan_period_ns / 2 + 0.06) begin
+        fail($sformatf("cfg_clk in test mode is high for %0.3f ns, expected %0.3f", falls[i] - rises[i], scan_period_ns / 2));
+      end
+    end
+    note($sformatf("test mode: %0d cfg_clk pulses seen", rises.size()));
+
+    // capture: one pulse per phase
+    scan_en = 1'b0;
+    #(2 * shift_period);
+
+    // back to function, with both domains reset since shift left arbitrary state
+    scan_clock_held = 1'b1;
+    #(4 * scan_period_ns);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(scan_period_ns);
+    scan_clock_held = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected_queue[lane].delete();
+      next_is_first[lane] = 1'b1;
+      open_streams[lane] = 0;
+    end
+    core_clock_held = 1'b0;
+    count_now = 0;
+    enable_now = 16'hFFFF;
+    start_up();
+    set_count(64);
+    fill_and_wait(values);
+    long_streams(40, 1, 32'hE200);
+    wait_idle("after the test modes");
   endtask
 
   // run
@@ -1691,6 +1841,8 @@ module sju_tb;
     errors = 0;
     finishing = 1'b0;
     core_clock_running = 1'b0;
+    core_clock_held = 1'b0;
+    scan_clock_held = 1'b0;
     ports_checked = 1'b0;
     count_now = 0;
     enable_now = 16'hFFFF;
@@ -1716,8 +1868,9 @@ module sju_tb;
     load_blocked = 1'b0;
     load_request_cycle = 0;
     load_blocked_cycle = 0;
-    core_reset_tail = 0;
-    cfg_reset_tail = 0;
+    core_release_edges = 0;
+    cfg_release_edges = 0;
+    cfg_release_cycle = -1;
     axi_back_pressure_percent = 0;
     axi_write_accept_cycle = -1;
     axi_read_accept_cycle = -1;
@@ -1783,6 +1936,7 @@ module sju_tb;
       "axi": test_axi();
       "reset": test_reset();
       "bist": test_bist();
+      "modes": test_modes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
