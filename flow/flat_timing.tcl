@@ -19,18 +19,25 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design sju_cluster
 
-# parasitics of the top and of each tile by its instance path; without them, ideal clocks and no wires
+# parasitics of the top and of each tile by its instance path; clocks are propagated only when both
+# levels have theirs, since a level without them has no clock tree yet
 set tiles [lsearch -all -inline -regexp [lmap inst [get_cells u_tile*] {get_name $inst}] {^u_tile\d+$}]
-set parasitics [expr {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""}]
+set tile_spef [expr {[info exists ::env(FLAT_TILE_SPEF)] ? $::env(FLAT_TILE_SPEF) : ""}]
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? $::env(FLAT_TOP_SPEF) : ""}]
+set parasitics [expr {$tile_spef ne "" && $top_spef ne ""}]
 if {$parasitics} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/sju_cluster/$mode.sdc
-if {$parasitics} {
-  read_spef $::env(FLAT_TOP_SPEF)
+read_sdc $::env(FLAT_SDC)
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+if {$tile_spef ne ""} {
   foreach tile $tiles {
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+    read_spef -path $tile $tile_spef
   }
+}
+if {$parasitics} {
   set_propagated_clock [all_clocks]
 }
 
@@ -50,6 +57,7 @@ set paths [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint
   -unique_paths_to_endpoint -sort_by_slack]
 set file [open $out_file w]
 puts $file "mode $mode corner $corner check $check parasitics $parasitics tiles [llength $tiles] paths [llength $paths]"
+puts $file "parasitics top [expr {$top_spef ne {}}] tiles [expr {$tile_spef ne {}}]"
 set negative [dict create inside 0 across 0 top 0]
 set worst [dict create]
 foreach path $paths {

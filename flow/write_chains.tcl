@@ -42,7 +42,7 @@ proc loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[regexp {^(BUF|HB)} $master]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet] $inversions
-      } elseif {[regexp {^INV} $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet] [expr {$inversions + 1}]
       } elseif {[regexp {^SDF} $master] && $pin eq "SI"} {
         lappend found [list register [[$iterm getInst] getName] $inversions]

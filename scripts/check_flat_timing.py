@@ -15,6 +15,10 @@ def read_result(path):
     if header is None:
         raise ValueError(f"{path} has no header line")
     mode, corner, check, parasitics, tiles, paths = header.groups()
+    extracted = re.search(r"^parasitics top (\d) tiles (\d)$", text, re.M)
+    if extracted is None:
+        raise ValueError(f"{path} does not say which levels have parasitics")
+    levels = [name for name, flag in zip(("top", "tiles"), extracted.groups()) if flag == "1"]
     if int(tiles) != 8 or int(paths) == 0:
         raise ValueError(f"{path} timed {tiles} tiles and {paths} paths")
     worst = {place: (float(slack), start, end)
@@ -22,7 +26,7 @@ def read_result(path):
     negative = {place: int(count) for place, count in re.findall(r"^negative (\w+) (\d+)$", text, re.M)}
     if not worst or set(negative) != {"inside", "across", "top"}:
         raise ValueError(f"{path} has no worst paths or no failing counts")
-    return mode, corner, check, parasitics == "1", worst, negative
+    return mode, corner, check, parasitics == "1", worst, negative, levels
 
 
 def main():
@@ -39,7 +43,7 @@ def main():
     failing = 0
     extracted = all(result[3] for result in results)
     worst_overall = None
-    for mode, corner, check, parasitics, worst, negative in results:
+    for mode, corner, check, parasitics, worst, negative, levels in results:
         kind = "setup" if check == "max" else "hold"
         slack, start, end = min(worst.values())
         count = sum(negative.values())
@@ -51,7 +55,9 @@ def main():
               f"{', first ' + end if count else ''}")
 
     passed = failing == 0 and extracted
-    basis = "" if extracted else ", without parasitics and with ideal clocks, so no verdict"
+    levels = sorted({level for result in results for level in result[6]})
+    extracted_text = " and ".join(levels) if levels else "neither level"
+    basis = "" if extracted else f", parasitics for {extracted_text} only and ideal clocks, so no verdict"
     print(f"{'PASS' if passed else 'FAIL'} flat timing: worst {worst_overall[0]:.1f} ps ({worst_overall[1]}), "
           f"{failing} failing endpoints over {len(results)} mode and corner runs{basis}")
     return 0 if passed else 1

@@ -12,10 +12,11 @@ class CheckError(Exception):
 
 
 def kit_cell_models(work_dir):
-    """Copies of the kit's cell models for each Vt flavour, since the kit ships the RVT files alone."""
+    """Copies of the kit's cell models for each Vt flavour, since the kit ships the RVT files alone, with empty
+    modules for the physical cells."""
     source_dir = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell")
-    sources = sorted(glob.glob(os.path.join(source_dir, "asap7sc7p5t_*_RVT_TT_*.v")))
-    if len(sources) < 5:
+    sources = sorted(glob.glob(os.path.join(source_dir, "asap7sc7p5t_*_RVT_TT_*.v"))) + [os.path.join(source_dir, "empty.v")]
+    if len(sources) < 6 or not all(os.path.isfile(source) for source in sources):
         raise CheckError(f"the kit's cell models are missing from {source_dir}")
     model_dir = os.path.join(work_dir, "cells")
     os.makedirs(model_dir, exist_ok=True)
@@ -24,7 +25,8 @@ def kit_cell_models(work_dir):
         for source in sources:
             text = open(source).read()
             if flavor != "R":
-                text = text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavor} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavor}(")
+                for ending in (" ", "(", ";"):
+                    text = text.replace(f"_ASAP7_75t_R{ending}", f"_ASAP7_75t_{flavor}{ending}")
             target = os.path.join(model_dir, f"{flavor}_{os.path.basename(source)}")
             with open(target, "w") as handle:
                 handle.write(text)
