@@ -415,7 +415,7 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
    * - fill offered in the same cycle as a stream's first leader
      - the leader is taken and opens its stream, because the fill is seen only one cycle later. The stream runs to its end against the old array, and the fill is taken afterwards
    * - BIST start during a join
-     - as a fill offered during a join. Every ``leader_ready`` stays low for the whole run
+     - as a fill offered during a join, counted from the ``clk`` edge at which the write to ``BIST_CONTROL`` is taken. A first leader taken up to the third rising edge of ``clk`` after it still opens its stream, and from the fourth edge no new stream is taken. Every ``leader_ready`` stays low for the whole run
    * - fill offered and withdrawn before the interlock raises ``clear``
      - the load is no longer pending, unless a BIST start is, and the slots take new streams again. A fill withdrawn later is still waited for, and new streams stay refused until a fill ending with ``fill_last`` has been taken
    * - fill and BIST start pending together
@@ -448,4 +448,4 @@ A reset of either domain may be asserted at any time, also in mid-traffic. From 
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
      - the ready outputs rise at the fourth rising edge of ``cfg_clk``, so a request offered in the first cycle after the reset is taken at the fifth. A write or read that was in flight gets no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values
 
-While both resets are asserted together, ``cfg_clk`` is held low.
+While both resets are asserted together, ``cfg_clk`` is held low. When both are released together, the ports follow the same counts as for a reset of their domain alone.
