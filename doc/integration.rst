@@ -36,7 +36,7 @@ Clocks
 
 The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
 
-``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period.
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period. In the test modes the ``cfg_clk`` output carries shift phase 2, a pulse of half a reference period every four periods. A scan load leaves every register in an arbitrary state, so both resets must be applied after the return to functional mode.
 
 Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is started over AXI4-Lite.
 
