@@ -24,10 +24,10 @@ def unbalanced_chains(source, target):
 
 
 def slvt_netlist(source, target):
-    # every cell to SLVT, and hold buffers of a tenth of the cell area
+    # every cell to SLVT, and hold buffers of about a tenth of the cell area
     text = open(source).read()
     text = re.sub(r"_ASAP7_75t_(R|L)\b", "_ASAP7_75t_SL", text)
-    body = "".join(f" BUFx4_ASAP7_75t_R hold_spoiled{index} ();\n" for index in range(1200))
+    body = "".join(f" BUFx4_ASAP7_75t_R hold_spoiled{index} ();\n" for index in range(4000))
     text = text.replace("endmodule", body + "endmodule", 1)
     open(target, "w").write(text)
 
@@ -41,17 +41,17 @@ def late_phase(source, target):
 
 
 def high_drop(source, target):
-    # the tile's drop three times as high
+    # the tile's drop five times as high
     text = open(source).read()
     text = re.sub(r"^(Percentage drop\s*:\s*)([\d.]+)",
-                  lambda match: f"{match.group(1)}{3 * float(match.group(2)):.2f}", text, flags=re.M)
+                  lambda match: f"{match.group(1)}{5 * float(match.group(2)):.2f}", text, flags=re.M)
     open(target, "w").write(text)
 
 
-def forgetful_sram(source, target):
-    # an SRAM model that never stores a write
+def flipped_sram(source, target):
+    # an SRAM model that stores bit 0 inverted
     text = open(source).read()
-    spoiled = text.replace("memory[addr_in] <= faulty(wd_in, addr_in);", "memory[addr_in] <= memory[addr_in];")
+    spoiled = text.replace("memory[addr_in] <= faulty(wd_in, addr_in);", "memory[addr_in] <= faulty(wd_in, addr_in) ^ 128'd1;")
     if spoiled == text:
         raise ValueError(f"no write found in {source}")
     open(target, "w").write(spoiled)
@@ -71,7 +71,7 @@ KINDS = {
     "slvt-netlist": slvt_netlist,
     "late-phase": late_phase,
     "high-drop": high_drop,
-    "forgetful-sram": forgetful_sram,
+    "flipped-sram": flipped_sram,
     "fast-clock": fast_clock,
 }
 

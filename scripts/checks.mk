@@ -163,7 +163,7 @@ own-checks-negative: chains-tile chains-cluster $(CHECKS_DIR)/phases/slow.txt
 	@python3 scripts/bad_inputs.py unbalanced-chains $(CHECKS_DIR)/sju_tile/chains.json $(NEGATIVE)/unbalanced_chains.json
 	@python3 scripts/bad_inputs.py slvt-netlist $(CHECKS_TILE_NETLIST) $(NEGATIVE)/slvt_netlist.v
 	@python3 scripts/bad_inputs.py late-phase $(CHECKS_DIR)/phases/slow.txt $(NEGATIVE)/late_phase.txt
-	@python3 scripts/bad_inputs.py forgetful-sram tb/models/fakeram_256x128.v $(NEGATIVE)/fakeram_256x128.v
+	@python3 scripts/bad_inputs.py flipped-sram tb/models/fakeram_256x128.v $(NEGATIVE)/fakeram_256x128.v
 	@python3 scripts/bad_inputs.py fast-clock constraints/sju_cluster/func.sdc $(NEGATIVE)/func_fast_clock.sdc
 	@$(call expect_failure,python3 scripts/check_scan_shift.py --level sju_tile --chains $(NEGATIVE)/broken_chains.json \
 	  --netlist $(CHECKS_TILE_NETLIST) --simulator '$(CHECKS_NETLIST_SIM)' --work $(NEGATIVE)/scan,scan shift)
