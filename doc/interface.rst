@@ -10,6 +10,7 @@ Every data port is a valid/ready port. A transfer takes place at a rising edge o
 
 * A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken also withdraws the load (see Meeting requests).
 * Valid never waits for ready. Ready may wait for valid.
+* Data and last carry no meaning while valid is low, and may then be unknown in a four-state simulation, for instance ``tuple_last`` of a slot that has not yet sent a record.
 * Every ``ready`` and ``valid`` output of the cluster is driven from a register through one AND with the port enable of its domain, which the asynchronously asserted reset lowers at once. The tile's ``ready`` and ``valid`` outputs come straight from registers.
 * The leader port has one handshake per slot. The tuple port has one ``tuple_ready`` for all sixteen slots, and a beat moves every slot whose ``tuple_valid`` is high at that edge. A slot whose record has not yet moved keeps it, and other slots may become valid meanwhile.
 

@@ -456,7 +456,7 @@ Static IR drop is held to 3% per rail at 1.25 times the peak functional workload
      - 2.4%
      -
 
-The SRAMs are taken at 3 mW each when read every cycle, 48 mW for the sixteen. This figure rests on the abstract SRAM model and is an estimate. The same limit holds in shift at 1.25 times the shift power with half the registers toggling, and the project's own script computes that case from the same bump sources.
+The SRAMs are taken at 3 mW each when read every cycle, 48 mW for the sixteen. This figure rests on the abstract SRAM model and is an estimate. The same limit holds in shift at 1.25 times the shift power with half the registers toggling. That case is computed by the project's own script from the same bump sources, at 1.25 times the power, so its shares are 1.0% for the tile and 2.0% for the top, the functional split scaled by 1.25.
 
 Sizes and margins
 -----------------
@@ -486,7 +486,7 @@ Tile
      - 340
      - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
 
-The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the Tile placement run record, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows, with four chains of 1,487 to 1,488 registers. The tile and the outline are therefore smaller than the plan's figures. Channels stay at 10 um at most.
+The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the Tile placement run record, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows. The routed tile of the Own checks run record has four chains of 1,548 registers and fills 75.8% of its rows, above the 75% that the floorplan check allows. The tile and the outline are therefore smaller than the plan's figures. Channels stay at 10 um at most.
 
 Spine and die
 ~~~~~~~~~~~~~
