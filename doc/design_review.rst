@@ -97,3 +97,5 @@ The architecture plan was reviewed before any design work, from the requirements
      - low
      - A disabled lane takes and discards the stream's leaders, requests no line for it, sends no hit and still sends the end record.
      - ``+test=limits`` (disabled lanes take and discard their streams)
+
+Two changes made during the design touch the architecture and have not had such a review: the lines of the next stream are requested as soon as their entries are free rather than after ``leader_last``, and each lane presents its requests from an offer register, with a slide from the return register that keeps the 7-cycle bound.

@@ -25,7 +25,7 @@ Hand-off views
    * - SDC
      - one constraint file per mode, ``func``, ``shift``, ``capture`` and ``mbist`` for the top and the first three for the tile
    * - scan
-     - the definition of every chain, with its ports, phase, length and order, written from the placed database
+     - the definition of every chain, with its ports, phase, registers in order and inversions, traced in each level's final layout
 
 Each level's views are collected in one hand-off folder with a checksum manifest. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
 
