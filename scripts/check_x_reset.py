@@ -356,9 +356,10 @@ endmodule
 
 
 def bench(level, reset):
+    # the resets fall after time 0, so that every asynchronous clear sees its edge
     if reset:
         if level == "sju_cluster":
-            sequence = "rst_n = 1'b0;\n    cfg_rst_n = 1'b0;\n    repeat (20) @(negedge clk);\n    rst_n = 1'b1;\n    cfg_rst_n = 1'b1;"
+            sequence = "#1;\n    rst_n = 1'b0;\n    cfg_rst_n = 1'b0;\n    repeat (20) @(negedge clk);\n    rst_n = 1'b1;\n    cfg_rst_n = 1'b1;"
         else:
             sequence = "rst_n = 1'b0;\n    repeat (10) @(negedge clk);\n    rst_n = 1'b1;"
     else:

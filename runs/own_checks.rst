@@ -1,0 +1,281 @@
+Own checks: routed tile, placed top
+===================================
+
+The sign-off command leaves some targets unmeasured. The project's own checks cover them: a scan
+shift through every chain, a four-state run in which no control output is unknown after reset,
+the spacing of the shift phases, the SLVT share and the hold buffer area, chain balance, the
+shift-mode static drop, flat timing of the top with its eight tiles, and the memory BIST on a gate
+netlist. Utilization and the channels between tiles are read from the floorplan check, which
+already measures them.
+
+``make own-checks`` runs all of them on the latest layout of each level (``final``, then
+``route``, ``cts``, ``place``) and fails if any one fails or cannot run. ``make own-checks-negative``
+runs each on a spoiled input and passes only when every one of them fails. The top Makefile takes
+both targets with the line ``include scripts/checks.mk``. Results land in ``build/checks/``.
+
+This run is at commit 199972e. The tile was routed (``final.def``, ``final.v`` and
+``final_*.spef`` of the tile). The top was placed, with no clock tree, no hold repair and no
+parasitics (``place.def``), and has no final netlist, so the BIST ran on its synthesized netlist.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Check
+     - Script
+     - Limit and basis
+   * - scan shift
+     - ``check_scan_shift.py``
+     - 128 bits of a pseudo-random pattern at ``scan_out`` after exactly the chain's length, with
+       the chain's inversions, on every chain of each level, four-state, kit cell models
+   * - chain balance
+     - ``check_chain_balance.py``
+     - longest minus shortest within 5% of the longest, over the level's own chains
+   * - SLVT share, hold buffers
+     - ``check_cell_mix.py``
+     - SLVT at most 32% of cells; buffers named ``hold*`` under 7% of cell area, judged only after
+       hold repair
+   * - utilization, channels
+     - ``check_floorplan.py``
+     - tile 72% within 3 points; channels between tiles at most 10 um
+   * - unknown outputs
+     - ``check_x_reset.py``
+     - every ready, valid and last output, ``cfg_clk``, ``scan_out`` and the tiles' ``req_valid``
+       and ``lane_busy`` known from 5 cycles after reset, over 200 idle cycles, light traffic and
+       200 idle cycles, on the RTL
+   * - phase offsets
+     - ``phase_offsets.tcl``, ``check_phase_offsets.py``
+     - mean arrival of each shift phase at its registers and tile clock pins, adjacent phases
+       1.0 ns apart within 100 ps, at the slow, typical and fast corners
+   * - shift IR drop
+     - ``ir_shift.tcl``, ``check_ir_shift.py``
+     - half the registers toggling on their phase, drop at 1.25 times that power within 3% a rail
+       for both levels together, shared as 1.0% for the tile and 2.0% for the top
+   * - flat timing
+     - ``flat_timing.tcl``, ``check_flat_timing.py``
+     - no negative setup slack at the slow corner and no negative hold slack at the fast corner,
+       in every mode, with each level's parasitics
+   * - memory BIST
+     - ``check_bist_netlist.py``
+     - the testbench's two ``+test=bist`` runs end in ``BENCH PASS`` on the gate netlist, the
+       tiles as RTL
+
+A static drop is linear in the current, so the drop at 1.25 times the power is taken as 1.25 times
+the drop at the power. The tile's shift power is given to each tile instance of the top. The
+shares keep the functional split of the limits (0.8% and 1.6% of 2.4%). The top is fed at the bump
+points that its power grid stage writes, and the tile over the whole of its top layer.
+
+Chain definition
+----------------
+
+The scan stage stitches the chains but writes no definition of them, so ``flow/write_chains.tcl``
+traces them in a layout and writes ``chains.json`` together with the netlist that they belong to.
+A chain is followed from its ``scan_in`` bit through buffers and inverters to each ``SI`` and on
+from that register's ``QN``, and through a tile from its ``scan_in`` pin to the same ``scan_out``
+pin. For the hand-off it is run on each level's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Contents
+   * - ``bit``, ``scan_in``, ``scan_out``
+     - chain number and its ports
+   * - ``registers``
+     - the chain's own registers from ``scan_in`` to ``scan_out``
+   * - ``inversions``
+     - inversions along the chain, one for each register (every SDFH shifts ``SI`` to ``QN``) and
+       one for each inverter between them
+   * - ``blocks``
+     - at the top, the tile instance, the tile chain that the chain runs through and its phase
+   * - ``phase``
+     - the shift phase whose gate clocks the chain's first register
+   * - ``fault``
+     - empty, or where the trace stopped
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - Check
+     - Level
+     - Figure
+     - Verdict
+   * - scan shift
+     - tile
+     - 4 chains of 1,548 registers, 128 bits each
+     - pass
+   * - scan shift
+     - top
+     - 36 chains of 1,548 to 2,917 registers, two of them inverting
+     - pass
+   * - chain balance
+     - tile
+     - 1,548 to 1,548, 0.0%
+     - pass
+   * - chain balance
+     - top
+     - 2,768 to 2,917, 5.1%
+     - fail
+   * - SLVT share
+     - tile
+     - 1,781 of 25,558 cells, 7.0%
+     - pass
+   * - SLVT share
+     - top
+     - 20,019 of 84,421 cells, 23.7%
+     - pass
+   * - hold buffers
+     - tile
+     - 748 buffers, 65.1 of 4,212.9 um2, 1.55%
+     - pass
+   * - hold buffers
+     - top
+     - none before hold repair
+     - no verdict
+   * - utilization
+     - tile
+     - 75.8% of the rows
+     - fail
+   * - channels
+     - top
+     - 9.88 um
+     - pass
+   * - unknown outputs
+     - tile
+     - ``tuple_last`` unknown in 214 of 472 cycles
+     - fail
+   * - unknown outputs
+     - top
+     - ``tuple_last`` unknown in 473 of 473 cycles, ``axi_awready``, ``axi_wready`` and
+       ``axi_arready`` in 2
+     - fail
+   * - phase offsets
+     - top
+     - 530 to 1,538 ps at the slow corner, unbuffered
+     - no verdict
+   * - shift IR drop
+     - tile
+     - 0.33% on VDD, 0.20% on VSS at 1.25 times 6.42 mW
+     - pass
+   * - shift IR drop
+     - top
+     - 10.90% on VDD, 2.92% on VSS at 1.25 times 25.71 mW and eight tiles
+     - fail
+   * - shift IR drop
+     - both
+     - 11.23% on VDD, 3.12% on VSS
+     - fail
+   * - flat timing
+     - both
+     - setup -163.0 ps (``cfg_clk`` output), hold -10.1 ps (``fill_data`` inputs), tiles
+       extracted and the top not, ideal clocks
+     - no verdict
+   * - memory BIST
+     - top
+     - 0 of 2 runs pass on the synthesized netlist
+     - fail
+
+A check without a verdict counts as failed in ``own-checks``.
+
+Findings
+--------
+
+``tuple_last`` is loaded with the tuple data and has no reset, so it is unknown until a lane has
+sent its first record. In the top a slot whose lane never carried a stream keeps it unknown for
+the whole run. Either the bit gets a reset, or the interface states that ``tuple_last`` means
+nothing while ``tuple_valid`` is low and the check leaves it out.
+
+After ``rst_n`` and ``cfg_rst_n`` are released together, ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are unknown for one ``cfg_clk`` cycle, about 7 ``clk`` cycles after the release. The
+divider holds ``cfg_clk`` still while both domains are in reset, so the plain synchronizer stages
+inside ``u_clock_reset.u_cfg_port`` never sample the low reset, and their power-up value is shifted
+into the port gate at the first edges. The gate can therefore open one ``cfg_clk`` cycle before the
+fifth edge that the interface gives. The AXI registers are already reset by then. Clearing those
+stages with the asynchronous reset, or shifting a constant 1 into the gate, would make the edge
+fixed. The testbench sees the same edge on the gate netlist, which is why both BIST runs fail::
+
+   ERROR 13.298 ns cycle 19: AXI ready or valid high at cfg_clk edge 4 of the reset's release (aw x w x ar x b 0 r 0)
+   NOTE 1948.595 ns cycle 2729: BIST_STATUS 00000001 BIST_FAIL 00000000
+
+The BIST itself runs through on the netlist. The clean run ends done without a failure, and the
+run with two stuck bits reports banks 3 and 9, and bank 9 at row 77 in element 1 as the first
+(``BIST_STATUS 02080003``, ``BIST_FAIL 000094d9``).
+
+The top's four chains differ by 149 registers (5.1%), as the floorplan check also reports. The
+tile's chains are about half as long as the top's, so the top's chains set the shift time.
+
+The top's shift drop on VDD falls from about 51 mV at the south edge to 18 mV at the north. The
+lower row of tiles sees 55 to 61 mV and the upper row 20 mV, while VSS stays between 5 and 8 mV
+everywhere. Two rows of feed points lie off their own straps: the VDD points at y = 284.57 um are
+above the VDD M9 straps, which end at 280.57 um, and the VSS points at y = 34.57 um are below the
+VSS M9 straps, which start at 36.97 um. The figure rests on a placed database with estimated
+wires and unbuffered clocks, and is to be read again with the functional drop of the routed top.
+
+The routed tile fills 75.8% of its rows, above the 75% that the floorplan allows.
+
+Before the top's clock tree each phase gate drives all its registers unbuffered, so the phase
+offsets (1,307, 530, 1,538 and 625 ps at the slow corner) show only the unequal loads of the
+gates. Phase 2 also reaches the registers on ``cfg_clk`` through the ``cfg_clk`` mux, which as
+placed arrive 7.3 ns before the rest of the phase, so the tree has to balance that branch as well.
+
+Negative demonstration
+----------------------
+
+``make own-checks-negative`` writes each spoiled input with ``scripts/bad_inputs.py`` and runs the
+check on it. Every check failed, and the target passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Check
+     - Spoiled input
+     - Report line
+   * - scan shift
+     - tile definition with one register fewer in chain 2 and one inversion more in chain 1
+     - ``FAIL scan shift sju_tile: 2 of 4 chains shift 128 bits through 1547 to 1548 registers``
+   * - chain balance
+     - tile chain 3 cut to 90%
+     - ``FAIL chain balance sju_tile: 4 chains of 1393 to 1548 registers, spread 10.0%``
+   * - SLVT, hold buffers
+     - tile netlist with every cell SLVT and 4,000 buffers named ``hold*``
+     - ``FAIL SLVT share sju_tile: ... 86.5%``, ``FAIL hold buffers sju_tile: ... 10.24%``
+   * - unknown outputs
+     - tile RTL never reset
+     - ``FAIL unknown outputs sju_tile: 800 of 800 cycles with an unknown control output``
+   * - phase offsets
+     - slow-corner arrivals with phase 2 150 ps late, marked as after the tree
+     - ``FAIL phase offsets: worst 387.7 ps from 1000 ps``
+   * - shift IR drop
+     - tile report with five times the drop
+     - ``FAIL shift IR drop sju_tile: 1.62% on VDD and 1.00% on VSS ... share 1.0%``
+   * - flat timing
+     - functional constraints at 450 ps
+     - ``FAIL flat timing: worst -240.1 ps ..., 5068 failing endpoints``
+   * - memory BIST
+     - SRAM model that stores bit 0 inverted
+     - ``clean BIST: BIST_STATUS ffff0003, expected 00000001``
+
+The phase, IR and flat timing checks already fail, or give no verdict, on the real inputs. Their
+spoiled inputs show that the limit itself fires: the phase check on arrivals that claim a tree,
+the IR check on a tile that passes until its drop is raised, and the flat check on a failing
+count that grows from 1 to 5,068.
+
+Not yet run
+-----------
+
+* Phase offsets, flat timing and the top's hold buffers need the top's clock tree, hold repair
+  and parasitics. The flat timing script reads each level's ``final_CORNER.spef`` by instance path
+  once both exist, and only then propagates clocks.
+* The scan shift at the top ran on the placed top with the routed tile, and the BIST on the top's
+  synthesized netlist. Both move to the final netlists when the top is routed.
+* The shift drop has no functional drop of the top beside it yet, since the sign-off command
+  judges that only on the routed top.
