@@ -59,16 +59,17 @@ $(TILE_PNR)/scan.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/scan.tcl $(TILE_PNR)/
 $(TILE_PNR)/place.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/place.tcl $(TILE_PNR)/scan.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),place)
 
+# laypnr's tree builder spends skew on timing unless bounded: 30 ps of skew, 50 ps at the registers
+$(TILE_PNR)/cts.odb: export TREE_OPTIONS = -max_skew 30 -max_slew 50
 $(TILE_PNR)/cts.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/cts.tcl $(TILE_PNR)/place.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),cts)
 
 $(TILE_PNR)/route.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/route.tcl $(TILE_PNR)/cts.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),route)
 
-# repair on the routed layout, only when asked for:
-#   make -f tools/pnr.mk TILE_ROUTED=eco [ECO_PARASITICS=build/signoff/sju_tile/parasitics] pnr-tile
-TILE_ROUTED ?= route
-export ECO_PARASITICS
+# repair on the routed layout, which passes a layout that meets timing on unchanged; TILE_ROUTED=route
+# leaves it out
+TILE_ROUTED ?= eco
 
 $(TILE_PNR)/eco.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/eco.tcl $(TILE_PNR)/route.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),eco)
