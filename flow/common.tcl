@@ -108,6 +108,14 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 }
 
+# parasitics of the routed wires, handed to the timer through a SPEF file
+proc extract_for_timing {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # key figures of a stage, one a line, beside its report
 proc report_figures {stage {extra {}}} {
   global pnr_dir

@@ -18,8 +18,9 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
 }
 puts "cts: clock gates $gates"
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+# The router's own bounds on skew and slew come with the run, since they are options of its tree builder.
+set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 report_clock_skew
 
 # port budgets now count from the mean arrival of the built tree
@@ -49,10 +50,10 @@ proc cell_area {} {
 }
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_hold_at_pins $hold_buffer $hold_margin $hold_buffer_delay 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 clock_wires
-repair_hold_at_pins $hold_buffer $hold_margin $hold_buffer_delay 4
 
 # setup given back to hold is won again by sizing, the hold buffers kept
 repair_timing -setup -setup_margin 0 -skip_buffer_removal

@@ -12,10 +12,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # router's own check of the filled layout
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -check_only -output_drc $pnr_dir/final_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer
-check_wiring
+drt::check_drc -output_file $pnr_dir/final_drc.rpt
 
 # database and DEF ahead of extraction, which drops the router's patches
 save_stage final
@@ -26,11 +23,24 @@ foreach master [concat $filler_cells $decap_cells [list $tap_master]] {
 write_verilog -remove_cells $physical $pnr_dir/final.v
 
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
-foreach name {slow typical fast} {
-  write_spef $pnr_dir/final_$name.spef
+extract_for_timing $pnr_dir/final_slow.spef
+foreach name {typical fast} {
+  file copy -force $pnr_dir/final_slow.spef $pnr_dir/final_$name.spef
 }
-read_spef $pnr_dir/final_slow.spef
+# hold buffers of every stage, known by the names that repair gives them
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} { continue }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]] && [string match BUF* [$master getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
 report_stage final
-report_figures final
+report_figures final [list hold_buffers $hold_count hold_buffer_share [expr {$hold_area / $cell_area}]]

@@ -16,6 +16,7 @@ report_figures global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_hold_at_pins $hold_buffer $route_hold_margin $hold_buffer_delay 1 {}
 repair_timing -hold -hold_margin $route_hold_margin
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement
@@ -54,10 +55,9 @@ if {$setup_wns < $route_setup_floor || $hold_wns < $route_hold_floor} {
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $pnr_dir/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_time_limit $route_time_limit
+  -top_routing_layer $top_layer
 save_stage route
 
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_for_timing $pnr_dir/route.spef
 report_stage route
 report_figures route

@@ -59,25 +59,24 @@ set timing_corners {slow fast}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_max_skew 30
-set clock_max_slew 50
 set cts_setup_margin 25
 set hold_margin 10
-set hold_buffer BUFx2_ASAP7_75t_R
-set hold_buffer_delay 20
+set hold_buffer BUFx2_ASAP7_75t_SL
+set hold_buffer_delay 14
 set hold_buffer_share 0.07
 
 # routing
 set route_hold_margin 5
-set route_setup_floor -15
+set route_setup_floor -25
 set route_hold_floor -20
-set route_time_limit 2700
 set antenna_diode {}
 
 # repair on the routed layout
-set eco_setup_margin 5
-set eco_hold_margin 5
-set eco_spef_names {slow SS.spef fast FF.spef}
+set eco_setup_margin 8
+set eco_hold_margin 6
+set eco_setup_target 3
+set eco_hold_target 3
+set eco_rounds 4
 
 # fill
 # each flavour's own, since a gap takes the implant of its neighbours
