@@ -101,7 +101,7 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
      - top
      - an output register and a skid entry per lane into the tuple port
      - 5,000
-   * - ``sju_axi_regs``, ``sju_counters``
+   * - ``sju_axi_regs``, ``sju_counters``, ``sju_event_counter``
      - top
      - AXI4-Lite configuration, status and BIST results on ``cfg_clk``, event counters on ``clk``
      - 2,000
@@ -114,7 +114,7 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
      - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock, per-tile copies of the configuration
      - 600
 
-The banks, the return ports and the fill unit form ``sju_memory``. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
+The banks, the return ports and the fill unit form ``sju_memory``. Kit cells and the SRAM are used only behind the wrappers ``sju_sram_256x128``, ``sju_clock_gate``, ``sju_clock_buffer`` and ``sju_clock_mux``, and the synchronizers are ``sju_sync`` and ``sju_reset_sync``. ``sju_fifo`` is the register FIFO of the lanes, and ``sju_pkg`` holds the shared parameters. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
 
 Lane operation
 --------------
