@@ -50,8 +50,9 @@ set channel [expr {$column_pitch - $tile_side}]
 set bank_channel [expr {floor(($column_pitch - 4 * $sram_width) / 2 / 0.054) * 0.054 - 0.108}]
 
 # spine: SRAM row with its keep-outs and a bus band on each side, and one step of the SRAM grid on
-# top so that both bands keep their height once the row is snapped
-set spine_height [expr {ceil(($sram_height + 2 * ([lindex $macro_halo 1] + $band_height) + 0.864) / 0.54) * 0.54}]
+# top so that both bands keep their height once the row is snapped. The lower band is the taller one,
+# since the placer gathers the return selects of both tile rows there.
+set spine_height [expr {ceil(($sram_height + 2 * [lindex $macro_halo 1] + $band_height + $lower_band_height + 0.864) / 0.54) * 0.54}]
 set core_height [expr {2 * $tile_height + $spine_height + [snap $north_band 0.54]}]
 set core_width [snap [expr {$aspect_ratio * ($core_height + 2 * $core_margin)} - 2 * $core_margin] $placement_grid]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -70,6 +71,7 @@ set west [snap [expr {($die_width - $row_width) / 2}] $placement_grid]
 set lower_y $core_margin
 set spine_bottom [expr {$lower_y + $tile_height}]
 set upper_y [expr {$spine_bottom + $spine_height}]
+set spine_top $upper_y
 dict for {index inst} $tiles {
   set column [expr {$index % 4}]
   set x [expr {$west + $column * $column_pitch}]
@@ -82,7 +84,7 @@ dict for {index inst} $tiles {
 
 # SRAMs upright, pairs mirrored about Y so that their pins face a shared channel; each macro starts on
 # the site grid at or after the edge of the one before, so that neighbours never overlap by rounding
-set sram_y [expr {ceil(($spine_bottom + $band_height + [lindex $macro_halo 1]) / 0.864) * 0.864}]
+set sram_y [expr {ceil(($spine_bottom + $lower_band_height + [lindex $macro_halo 1]) / 0.864) * 0.864}]
 foreach index [lsort -integer [dict keys $srams]] {
   set inst [dict get $srams $index]
   set column [expr {$index / 4}]
@@ -95,25 +97,6 @@ foreach index [lsort -integer [dict keys $srams]] {
   }
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation
-}
-
-# port reset synchronizers: each is kept beside the ports whose handshakes it forces low, since the
-# forced outputs have only their port budget from its register
-foreach {edge pattern} $port_synchronizers {
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend members $inst }
-  }
-  if {[llength $members] == 0} { error "no register matches $pattern" }
-  set middle [expr {$spine_bottom + $spine_height / 2}]
-  set x0 [expr {$edge eq "west" ? $core_margin + 1 : $die_width - $core_margin - 1 - $synchronizer_box}]
-  set region [odb::dbRegion_create $block synchronizer_$edge]
-  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int(($middle - $synchronizer_box / 2) * $dbu)}] \
-    [expr {int(($x0 + $synchronizer_box) * $dbu)}] [expr {int(($middle + $synchronizer_box / 2) * $dbu)}]
-  set group [odb::dbGroup_create $region synchronizer_$edge]
-  foreach inst $members {
-    $group addInst $inst
-  }
 }
 
 # halos, which also cut the rows: keep-outs at the SRAM ends for the bands' wires
@@ -146,7 +129,6 @@ foreach name [ports_of $west_pins] {
     lappend upper_lanes $name
   }
 }
-set spine_top [expr {$spine_bottom + $spine_height}]
 set_io_pin_constraint -pin_names $upper_lanes -region "left:$spine_top-$die_height"
 set_io_pin_constraint -pin_names [ports_of {fill_*}] -region "left:$spine_bottom-$spine_top"
 set_io_pin_constraint -pin_names $lower_lanes -region "left:0-$spine_bottom"

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan
+if {$design eq "sju_cluster"} {
+  source $flow_dir/regions_cluster.tcl
+}
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

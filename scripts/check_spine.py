@@ -47,13 +47,13 @@ def read_segments(path, dbu):
     return segments
 
 
-def sram_height(path):
+def sram_size(path):
     if not os.path.isfile(path):
         raise CheckError(f"LEF {path} is missing")
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(path).read())
     if size is None:
         raise CheckError(f"LEF {path} has no SIZE")
-    return float(size.group(2))
+    return float(size.group(1)), float(size.group(2))
 
 
 def main():
@@ -76,15 +76,18 @@ def main():
             raise CheckError(f"found {len(tiles)} tiles and {len(srams)} SRAMs")
         index = re.compile(setting(settings, "tile_index_pattern"))
         by_index = {int(index.search(name).group(1)): position for name, position in tiles.items()}
+        bank = re.compile(setting(settings, "sram_index_pattern"))
+        banks = {int(bank.search(name).group(1)): position for name, position in srams.items()}
+        sram_width, sram_tall = sram_size(arguments.lef)
 
-        # the cut runs through the channel between tile columns 1 and 2, over the spine's height
-        tile_width = by_index[1][0] - by_index[0][0]
-        cut_x = (by_index[1][0] + tile_width + by_index[2][0]) / 2
-        spine_bottom = min(y for name, (x, y) in srams.items()) - float(setting(settings, "band_height")) \
+        # the cut runs between banks 7 and 8, where the west half of the row meets the east
+        cut_x = (banks[7][0] + sram_width + banks[8][0]) / 2
+        lower_band = float(settings.get("lower_band_height", setting(settings, "band_height")))
+        spine_bottom = min(y for name, (x, y) in srams.items()) - lower_band \
             - float(tcl_words(setting(settings, "macro_halo"))[1])
         spine_top = min(by_index[index][1] for index in range(4))
         sram_bottom = min(y for name, (x, y) in srams.items())
-        sram_top = sram_bottom + sram_height(arguments.lef)
+        sram_top = sram_bottom + sram_tall
         halo = float(tcl_words(setting(settings, "macro_halo"))[1])
 
         segments = read_segments(arguments.segments, dbu)

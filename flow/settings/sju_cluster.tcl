@@ -19,10 +19,13 @@ set tile_channel 10.0
 set north_band 12.0
 set sram_master fakeram_256x128
 set sram_index_pattern {g_bank\[(\d+)\]}
-set band_height 30.0
+set band_height 38.0
+set lower_band_height 54.0
 set macro_halo {1.5 3.0}
 set placement_grid 0.432
-set port_synchronizers {west *u_clock_reset.u_core_reset.* east *u_clock_reset.u_east_port.*}
+set west_port_registers {*u_clock_reset.u_core_reset.* u_interlock.fill_enable$* u_memory.u_fill.finished$*}
+set east_port_registers {*u_clock_reset.u_east_port.* u_tuple_collect.g_slot*}
+set east_strip_width 12.0
 set synchronizer_box 6.0
 
 # pins
@@ -74,3 +77,31 @@ set setup_margin 0
 set place_density 0.50
 set route_after_place 1
 set routing_adjustment 0.25
+
+# clock tree and timing repair at two corners
+set timing_corners {slow fast}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_max_slew 60
+set cts_setup_margin 15
+set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_delay 20
+set hold_buffer_share 0.07
+
+# routing
+set route_hold_margin 5
+set route_setup_floor -15
+set route_hold_floor -20
+set route_time_limit 3600
+set antenna_diode {}
+
+# fill
+set decap_cells {}
+set filler_cells {}
+foreach flavor $vt_flavors {
+  lappend decap_cells {*}[lmap size {10 6 4 2 1} { string cat DECAPx $size _ASAP7_75t_ $flavor }]
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
