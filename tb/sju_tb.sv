@@ -1528,16 +1528,18 @@ module sju_tb;
     expect_register(ADDR_END_COUNT, 32'(ends_total));
     expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
 
-    // a stream held open shows in STATUS
+    // one lane at a time holds a stream open with no leader in flight, and only it shows in STATUS
     generated_sequence(32'hAAAA, 8, 3, 0, leaders);
-    offer_stream(7, leaders);
-    while (source_queue[7].size() > 5 && !finishing) @(posedge clk);
-    lane_hold[7] = 1'b1;
-    wait_cycles(30);
-    read_register(ADDR_STATUS, data);
-    if (open_streams[7] != 0 && (data[19] !== 1'b1 || data[7] !== 1'b1)) fail($sformatf("STATUS %h with lane 7's stream open", data));
-    lane_hold[7] = 1'b0;
-    wait_idle("held stream");
+    for (int lane = 0; lane < LANES; lane++) begin
+      offer_stream(lane, leaders);
+      while (source_queue[lane].size() > 5 && !finishing) @(posedge clk);
+      lane_hold[lane] = 1'b1;
+      wait_cycles(30);
+      read_register(ADDR_STATUS, data);
+      if (data[19:0] !== {4'b1000, 16'(1 << lane)}) fail($sformatf("STATUS %h with only lane %0d's stream open", data, lane));
+      lane_hold[lane] = 1'b0;
+      wait_idle("held stream");
+    end
     expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
     expect_register(ADDR_BIST_CONTROL, 32'h0);
   endtask
