@@ -3,7 +3,8 @@
 #   make -f tools/pnr.mk pnr            both levels, the tile first
 #   make -f tools/pnr.mk pnr-tile       floorplan, power grid, scan, placement, tree, routing, GDS, views
 #   make -f tools/pnr.mk handoff-tile   netlist, SPEF, SDC, LEF, Liberty and GDS of the tile in one folder
-#   make -f tools/pnr.mk pnr-cluster    the same for the top, on the tile's views
+#   make -f tools/pnr.mk pnr-cluster    floorplan, power grid, scan and placement of the top, on the tile's views
+#   make -f tools/pnr.mk pnr-cluster-final  the top's tree, routing and final database
 #   make -f tools/pnr.mk pnr-check      floorplan and scan targets on both placed levels
 #   make -f tools/pnr.mk pnr-images     layout pictures in doc/images
 #
@@ -135,11 +136,27 @@ $(CLUSTER_PNR)/pdn.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/pdn_cluster.tcl 
 $(CLUSTER_PNR)/scan.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/scan.tcl $(CLUSTER_PNR)/pdn.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),scan)
 
-$(CLUSTER_PNR)/place.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/place.tcl $(CLUSTER_PNR)/scan.odb)
+$(CLUSTER_PNR)/place.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/place.tcl flow/regions_cluster.tcl $(CLUSTER_PNR)/scan.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),place)
 
-.PHONY: pnr-cluster pnr
+# the tile's fast view as well, for hold at both corners
+CLUSTER_TIMING_INPUTS = $(CLUSTER_INPUTS) $(TILE_VIEWS)/sju_tile_fast.lib
+
+$(CLUSTER_PNR)/cts.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/cts_cluster.tcl $(CLUSTER_PNR)/place.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),cts_cluster)
+
+$(CLUSTER_PNR)/route.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/route.tcl $(CLUSTER_PNR)/cts.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),route)
+
+$(CLUSTER_PNR)/final.odb: export ROUTED_STAGE = route
+$(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish.tcl $(CLUSTER_PNR)/route.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),finish)
+
+$(CLUSTER_PNR)/final.def: $(CLUSTER_PNR)/final.odb
+
+.PHONY: pnr-cluster pnr-cluster-final pnr
 pnr-cluster: $(CLUSTER_PNR)/place.odb
+pnr-cluster-final: $(CLUSTER_PNR)/final.odb
 pnr: pnr-tile pnr-cluster
 
 # checks on the placed levels
