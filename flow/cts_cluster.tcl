@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage place $timing_corners
+set block [ord::get_db_block]
+
+proc clock_wires {} {
+  global clock_wire_layer
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+clock_wires
+
+# One tree for clk through the group muxes, the cfg_clk branch behind the divider, and scan_clk
+# through the four phase gates. The tiles' clock pins count with the insertion delay of their view.
+# The SRAM clock pins stay on the tree as sinks: taken off and hung on the bank registers' leaf nets
+# afterwards, they came 150 to 180 ps late and their inputs took about 11,000 hold buffers.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_wires
+report_clock_skew
+
+# each SRAM's clock against the mean of its own bank's registers
+proc report_sram_clocks {file} {
+  global block sram_master
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*\.u_bank)\.} $name -> bank] || ![[$inst getMaster] isSequential]} { continue }
+    dict lappend registers $bank $name
+  }
+  set report [open $file a]
+  puts $report "\nSRAM clock arrival against the bank's registers (ps)"
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    regexp {^(.*\.u_bank)\.} $name -> bank
+    set total 0.0
+    set count 0
+    foreach register [dict get $registers $bank] {
+      set pin [get_pins -quiet "$register/CLK"]
+      if {[llength $pin] == 0} { continue }
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    set sram [get_property [get_pins "$name/clk"] arrival_max_rise]
+    puts $report [format "%-48s %7.1f %7.1f %7.1f" $bank $sram [expr {$total / $count}] [expr {$sram - $total / $count}]]
+  }
+  close $report
+}
+
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+time_shift_paths
+
+# slew and load, scan_en's tree included, then setup
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+detailed_placement
+clock_wires
+
+proc cell_area {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# hold at both corners
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+clock_wires
+repair_hold_at_pins $hold_buffer $hold_margin $hold_buffer_delay 4
+
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+detailed_placement
+check_placement
+
+set dbu [$block getDbUnitsPerMicron]
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} { continue }
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} { continue }
+  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr hold_count
+}
+set hold_share [expr {$hold_area / [cell_area]}]
+puts [format "cts: %d hold buffers, %.1f um2, %.2f%% of the cell area" $hold_count $hold_area \
+  [expr {100 * $hold_share}]]
+
+clock_wires
+save_stage cts
+report_stage cts
+report_clock_skew >> $pnr_dir/cts.rpt
+report_sram_clocks $pnr_dir/cts.rpt
+report_figures cts [list hold_buffers $hold_count hold_buffer_area $hold_area hold_buffer_share $hold_share]
