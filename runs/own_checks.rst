@@ -214,10 +214,20 @@ tile's chains are about half as long as the top's, so the top's chains set the s
 
 The top's shift drop on VDD falls from about 51 mV at the south edge to 18 mV at the north. The
 lower row of tiles sees 55 to 61 mV and the upper row 20 mV, while VSS stays between 5 and 8 mV
-everywhere. Two rows of feed points lie off their own straps: the VDD points at y = 284.57 um are
-above the VDD M9 straps, which end at 280.57 um, and the VSS points at y = 34.57 um are below the
-VSS M9 straps, which start at 36.97 um. The figure rests on a placed database with estimated
-wires and unbuffered clocks, and is to be read again with the functional drop of the routed top.
+everywhere. Fed over the whole of M9 instead, both rails drop about 1.6% and evenly, so the
+difference lies in how the bump points reach the grid. A fault at the mirrored tiles bears on it.
+Their M6 supply pins lie at y = 5.13 um (VDD) and 10.53 um (VSS) modulo the 10.8 um pin pitch, but the M6 to M7 vias that the
+grid puts over them lie at 4.05 and 9.45 um, 1.08 um lower, which is the height of the lower row
+above the die's edge. Over the upper tiles the vias and pins agree (0.81 and 6.21 um). Fed at the
+centres of the M9 straps, the drop analysis stops on this::
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (70.416um, 4.986um) - (148.446um, 5.274um), layer: M6.
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+Two rows of feed points also lie off their own straps: the VDD points at y = 284.57 um are above
+the VDD M9 straps, which end at 280.57 um, and the VSS points at y = 34.57 um are below the VSS M9
+straps, which start at 36.97 um. The figure rests on a placed database with estimated wires and
+no clock tree, and is to be read again with the functional drop of the routed top.
 
 The routed tile fills 75.8% of its rows, above the 75% that the floorplan allows.
 
@@ -263,6 +273,9 @@ check on it. Every check failed, and the target passed.
    * - memory BIST
      - SRAM model that stores bit 0 inverted
      - ``clean BIST: BIST_STATUS ffff0003, expected 00000001``
+
+Utilization and channels come from the floorplan check, whose failing runs stand in the record
+"Floorplan check on bad inputs".
 
 The phase, IR and flat timing checks already fail, or give no verdict, on the real inputs. Their
 spoiled inputs show that the limit itself fires: the phase check on arrivals that claim a tree,
