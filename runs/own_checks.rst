@@ -13,7 +13,8 @@ already measures them.
 runs each on a spoiled input and passes only when every one of them fails. The top Makefile takes
 both targets with the line ``include scripts/checks.mk``. Results land in ``build/checks/``.
 
-This run is at commit 199972e. The tile was routed (``final.def``, ``final.v`` and
+This run is at commit 199972e, and the reset check was run again after the interface change that
+its findings give. The tile was routed (``final.def``, ``final.v`` and
 ``final_*.spef`` of the tile). The top was placed, with no clock tree, no hold repair and no
 parasitics (``place.def``), and has no final netlist, so the BIST ran on its synthesized netlist.
 
@@ -43,9 +44,9 @@ Checks
      - tile 72% within 3 points; channels between tiles at most 10 um
    * - unknown outputs
      - ``check_x_reset.py``
-     - every ready, valid and last output, ``cfg_clk``, ``scan_out`` and the tiles' ``req_valid``
-       and ``lane_busy`` known from 5 cycles after reset, over 200 idle cycles, light traffic and
-       200 idle cycles, on the RTL
+     - every ready and valid output, each last output while its valid is high, ``cfg_clk``,
+       ``scan_out`` and the tiles' ``req_valid`` and ``lane_busy`` known from 5 cycles after reset,
+       over 200 idle cycles, light traffic and 200 idle cycles, on the RTL
    * - phase offsets
      - ``phase_offsets.tcl``, ``check_phase_offsets.py``
      - mean arrival of each shift phase at its registers and tile clock pins, adjacent phases
@@ -150,12 +151,11 @@ Results
      - pass
    * - unknown outputs
      - tile
-     - ``tuple_last`` unknown in 214 of 472 cycles
-     - fail
+     - 0 of 472 cycles
+     - pass
    * - unknown outputs
      - top
-     - ``tuple_last`` unknown in 473 of 473 cycles, ``axi_awready``, ``axi_wready`` and
-       ``axi_arready`` in 2
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` unknown in 2 of 473 cycles
      - fail
    * - phase offsets
      - top
@@ -189,9 +189,10 @@ Findings
 --------
 
 ``tuple_last`` is loaded with the tuple data and has no reset, so it is unknown until a lane has
-sent its first record. In the top a slot whose lane never carried a stream keeps it unknown for
-the whole run. Either the bit gets a reset, or the interface states that ``tuple_last`` means
-nothing while ``tuple_valid`` is low and the check leaves it out.
+sent its first record, and in the top a slot whose lane never carried a stream keeps it unknown.
+The first run judged every last output in every cycle and failed on this at both levels (214 of
+472 cycles in the tile, all 473 in the top). The interface now states that data and last carry no
+meaning while valid is low, so a last output is judged only while its valid is high.
 
 After ``rst_n`` and ``cfg_rst_n`` are released together, ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are unknown for one ``cfg_clk`` cycle, about 7 ``clk`` cycles after the release. The

@@ -71,13 +71,13 @@ module x_reset_tb;
 
   always #0.357 clk = ~clk;
 
-  // control outputs, the tiles' included
+  // control outputs, the tiles' included; last means nothing while its valid is low
   function automatic string unknown_outputs();
     string names;
     if ($isunknown(leader_ready)) begin names = {names, " leader_ready"}; counts["leader_ready"]++; end
     if ($isunknown(fill_ready)) begin names = {names, " fill_ready"}; counts["fill_ready"]++; end
     if ($isunknown(tuple_valid)) begin names = {names, " tuple_valid"}; counts["tuple_valid"]++; end
-    if ($isunknown(tuple_last)) begin names = {names, " tuple_last"}; counts["tuple_last"]++; end
+    if ($isunknown(tuple_last & tuple_valid)) begin names = {names, " tuple_last"}; counts["tuple_last"]++; end
     if ($isunknown(axi_awready)) begin names = {names, " axi_awready"}; counts["axi_awready"]++; end
     if ($isunknown(axi_wready)) begin names = {names, " axi_wready"}; counts["axi_wready"]++; end
     if ($isunknown(axi_bvalid)) begin names = {names, " axi_bvalid"}; counts["axi_bvalid"]++; end
@@ -250,11 +250,12 @@ module x_reset_tb;
 
   always #0.357 clk = ~clk;
 
+  // last means nothing while its valid is low
   function automatic string unknown_outputs();
     string names;
     if ($isunknown(leader_ready)) begin names = {names, " leader_ready"}; counts["leader_ready"]++; end
     if ($isunknown(tuple_valid)) begin names = {names, " tuple_valid"}; counts["tuple_valid"]++; end
-    if ($isunknown(tuple_last)) begin names = {names, " tuple_last"}; counts["tuple_last"]++; end
+    if ($isunknown(tuple_last & tuple_valid)) begin names = {names, " tuple_last"}; counts["tuple_last"]++; end
     if ($isunknown(req_valid)) begin names = {names, " req_valid"}; counts["req_valid"]++; end
     if ($isunknown(lane_busy)) begin names = {names, " lane_busy"}; counts["lane_busy"]++; end
     if ($isunknown(scan_out)) begin names = {names, " scan_out"}; counts["scan_out"]++; end
