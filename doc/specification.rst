@@ -373,7 +373,7 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
    * - 32 + *k* (32 to 35)
      - the top's chain on phase *k*
 
-A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32-bit parts over the four phases. The first placement of the top, before that split, gave top chains of 2,768 to 2,917 registers, a spread of 5.1% (Top placement run record). Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32-bit parts over the four phases. The first placement of the top, before that split, gave top chains of 2,768 to 2,917 registers, a spread of 5.1% (run record Top placement: spine crossing, port resets and density). Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
 
 In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
 
@@ -424,13 +424,13 @@ The west end holds the leader and fill registers and the distributor, facing mem
    * - Edge
      - Ports
    * - west
-     - leader slots 0 to 7 beside the upper tile row, leader slots 8 to 15 beside the lower row, and the fill port beside the spine
+     - leader slots 0 to 7 beside the upper tile row, leader slots 8 to 15 beside the lower row, and the fill port beside the spine, with the core reset synchronizer and the registers that gate ``fill_ready`` in a 6 um box at the middle of the edge
    * - east
-     - the tuple port
+     - the tuple port, with the tuple slot registers and the east port's reset synchronizer in a 12 um strip along the edge
    * - north
      - the configuration, clock, reset and test ports, within 120 um of the centre
 
-Each tile's return bus crosses the middle once only if the cells of each half of its return select stay in that half of the spine. The tiles use M1 to M6 and the top M1 to M7. The die height is the two tile rows, the spine and the north band, and the width follows from the 3:2 aspect. The sizes are derived under Sizes and margins, and are recomputed from each synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
+The plan keeps each half of a tile's return select in its half of the spine, so that a tile's return bus crosses the middle once. The placer instead gathers every select in the lower band, which is therefore the deeper of the two. The tiles use M1 to M6 and the top M1 to M7. The die height is the two tile rows, the spine and the north band, and the width follows from the 3:2 aspect. The sizes are derived under Sizes and margins, and are recomputed from each synthesis and from global-route congestion at the spine's middle. The outline is fixed at RTL freeze.
 
 Power
 -----
@@ -486,7 +486,7 @@ Tile
      - 340
      - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
 
-The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the Tile placement run record, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows. The routed tile of the Own checks run record has four chains of 1,548 registers and fills 75.8% of its rows, above the 75% that the floorplan check allows. The tile and the outline are therefore smaller than the plan's figures. Channels stay at 10 um at most.
+The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the run record Tile placement: repair on the placed wires, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows. The routed tile of the run record Own checks: routed tile, placed top has four chains of 1,548 registers and fills 75.8% of its rows, above the 75% that the floorplan check allows. The tile is therefore smaller than the plan's figure, and it grows with the RTL. The tile of the latest top placement is 78.03 um square. Channels stay at 10 um at most.
 
 Spine and die
 ~~~~~~~~~~~~~
@@ -544,9 +544,34 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
      - 22.8 um
      - the same with the band height unknown
 
-Each band is kept at 30 um. With 3 um of keep-out at each end of the macros, the spine is 150 um tall, and the floorplan makes it 151.2 um so that the SRAM row sits on its 0.864 um grid with both bands at 30 um.
+By this count the plan keeps each band at 30 um, and with 3 um of keep-out at each end of the macros the spine is 150 um tall.
 
-The first placement of the top, in the Top placement run record, counted 3,165 to 3,514 nets across the middle cut, against the 2,200 derived here, and M4 over its usable tracks there (1,014 routes on 950 tracks in the last run). The placer puts the west half of an east tile's return select beside the tile, so the banks' lines cross the middle instead of one line per tile. A fence for each half kept other cells out of the spine and overflowed the die, and was dropped. The cut and the band height are therefore open, and the outline is not yet fixed.
+The placements of the top found more than this. The placer gathers the return selects of all eight tiles in the lower band, so every tile takes its lines from both halves of the SRAM row and 3,081 to 3,514 nets cross the middle cut, against the 2,200 derived here. Every way of steering the selects into their halves pushed other logic away and overflowed the die (run record Top placement: return selects, band heights and the tuple port). With 30 um bands the global route overflowed by 23,930 tracks, most of it in the lower band. The bands were therefore sized for the selects where the placer puts them.
+
+.. list-table:: Spine as placed
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Figure
+     - Note
+   * - upper band
+     - 38 um
+     -
+   * - lower band
+     - 54 um
+     - holds the return selects of all eight tiles
+   * - spine height
+     - 183.1 um
+     - the SRAM row, keep-outs and both bands
+   * - nets across the middle cut
+     - 3,231
+     - M4 at 79%, M6 at 64% and M2 at 45% of their usable tracks
+   * - global-route overflow
+     - 452 tracks
+     - 0.4% of the die over capacity
+
+The middle cut no longer binds at these heights. The taller spine is the main difference between the plan's outline and the placed one.
 
 .. list-table:: Outline (plan estimate)
    :header-rows: 1
@@ -574,7 +599,7 @@ The first placement of the top, in the Top placement run record, counted 3,165 t
      - 1.50
      -
 
-The floorplan adds the 12 um north band to the height and takes the width from the 3:2 aspect, and it sizes the tile from synthesis, so its outline differs from the plan's by those terms. The last run of the Top placement run record has a die of 478.7 by 319.1 um with channels of 9.7 to 9.9 um.
+The floorplan adds the 12 um north band to the height, sizes the tile from synthesis and the bands from the placed selects, and takes the width from the 3:2 aspect. The latest top placement has a die of 529.6 by 353.2 um, larger than the plan's 490 by 326 um.
 
 Timing across boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~
