@@ -5,13 +5,14 @@ include tools/synth.mk
 include tools/pnr.mk
 -include tools/sim.mk
 -include model/protocol/model.mk
+include scripts/checks.mk
 
 RTL_TOP := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_JOBS ?= 4
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster $(RTL_TOP)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster $(RTL_TOP) $(wildcard tb/models/*.v)
 
 # function checks of both levels
 .PHONY: check-function

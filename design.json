@@ -22,6 +22,7 @@
     "rtl/sju_leader_dist.sv",
     "rtl/sju_leader_slot.sv",
     "rtl/sju_memory.sv",
+    "rtl/sju_port_gate.sv",
     "rtl/sju_reset_sync.sv",
     "rtl/sju_return_arbiter.sv",
     "rtl/sju_return_half.sv",

@@ -19,7 +19,6 @@ module sju_clock_reset #(
   logic core_reset_sync;
   logic cfg_reset_sync;
   logic cfg_reset_delayed;
-  logic unused_cfg_reset;
   logic unused_east_reset;
   logic divider_state;
   logic divided_clock;
@@ -65,11 +64,11 @@ module sju_clock_reset #(
 
   // the AXI handshake gate is released on cfg_clk so that the ports are timed from cfg_clk alone. Its
   // release lags the cfg logic reset by a few cfg_clk cycles
-  sju_reset_sync u_cfg_port (
+  // cfg_clk is held while both resets are low, so this gate clears all its stages asynchronously
+  sju_port_gate u_cfg_port (
     .clk(cfg_clock),
     .reset_n_async(cfg_rst_n),
-    .port_enable(cfg_port_enable),
-    .reset_n(unused_cfg_reset)
+    .port_enable(cfg_port_enable)
   );
 
   // cfg_clk divider
