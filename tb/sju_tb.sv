@@ -1352,6 +1352,22 @@ module sju_tb;
     wanted = '{{1'b0, 18'd0, 14'd4}, {1'b0, 18'd1, 14'd5}, {1'b0, 18'd2, 14'd6}, {1'b0, 18'd3, 14'd7}, {1'b1, 18'd4, 14'd0}};
     run_directed("all ones, count 8", leaders, wanted);
 
+    // equal coordinates in one line: the least entry wins
+    values = '{32'd5, 32'd5, 32'd5, 32'd7, 32'd9, 32'd9, 32'd11, 32'd13};
+    fill_and_wait(values);
+    leaders = '{32'd5, 32'd5, 32'd9, 32'd13};
+    wanted = '{{1'b0, 18'd0, 14'd0}, {1'b0, 18'd1, 14'd0}, {1'b0, 18'd2, 14'd4}, {1'b0, 18'd3, 14'd7}, {1'b1, 18'd4, 14'd0}};
+    run_directed("equal coordinates", leaders, wanted);
+
+    // followers that fall inside a line are still searched by entry 3 alone
+    values = '{32'd40, 32'd30, 32'd20, 32'd10, 32'd80, 32'd70, 32'd60, 32'd50};
+    fill_and_wait(values);
+    leaders = '{32'd10, 32'd40, 32'd50, 32'd30};
+    wanted = '{{1'b0, 18'd0, 14'd3}, {1'b0, 18'd2, 14'd7}, {1'b1, 18'd4, 14'd0}};
+    run_directed("falling followers", leaders, wanted);
+    values = '{32'd10, 32'd20, 32'd30, 32'd40, 32'd50, 32'd60, 32'd70, 32'hFFFFFFFF};
+    fill_and_wait(values);
+
     // disabled lanes take and discard their streams
     set_enable(16'hFBDF);
     leaders = '{32'd10, 32'd30, 32'd35, 32'd70};
