@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster $(RTL_TOP) $(wildcard tb/models/*.v)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster scripts/lint_waivers.vlt $(RTL_TOP) $(wildcard tb/models/*.v)
 
 # function checks of both levels
 .PHONY: check-function
