@@ -303,7 +303,7 @@ The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n
 
 The logic behind a port counts a transfer only when the port itself shows ``ready`` and ``valid``, that is through the gated signals, so it never takes a transfer that the port refuses in the cycles between the release of its logic reset and the rise of ``port_enable``.
 
-The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
+The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` comes from a chain of four registers on ``cfg_clk`` (``sju_port_gate``), all cleared asynchronously, because ``cfg_clk`` is stopped while both resets are low and a chain with plain stages would keep a stale value. It is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
