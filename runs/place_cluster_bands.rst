@@ -132,10 +132,24 @@ long hops behind them: the worst reads -253 ps placed and -47 ps on the global r
 functional paths on the global route are the return lines into ``u_tile4`` (-39 ps). The chains hold
 2,956 to 2,987 registers (1.0%), and the floorplan check passes every item.
 
+Rebuilt from the make targets
+-----------------------------
+
+The same flow was run again through the make targets in the build folder, on the tile's views that the
+tile's later flow wrote from the same tile netlist. The global route overflowed by 488 tracks (0.3% of
+the die, 3,242 nets across the cut), but the worst functional path moved to the end-record count of
+leader slot 4, which starts at its tuple slot's ``end_sent`` in the east strip and ends 480 um away at
+the west end, and read -185 ps placed and -55 ps on the global route. Its placed figure rests on a
+string of weak repair buffers (slews up to 198 ps). The tree and the global route repair in the
+record "Top clock tree and global route" bring it back inside the other failing paths.
+
 What remains
 ------------
 
-About 0.4% of the die is still over capacity at placement, all of it in the lower band's middle. The
-top chains should be ordered again once the port strip is placed. The spine cut check was run once on
+About 0.3 to 0.4% of the die is still over capacity at placement, all of it in the lower band's
+middle, and the worst functional path on the first global route misses the -36 ps aim by 3 to 19 ps.
+The top chains should be ordered again once the port strip is placed. The tuple slot's ``end_sent``
+reaches the leader slot's count within one cycle across the whole die, which the port strip makes
+the longest wire of the top. The spine cut check was run once on
 settings with a 50% track reduction and failed all three layers (exit 1), and once on settings without
 the SRAM index pattern, where it could not run and failed.

@@ -1,0 +1,179 @@
+Top clock tree and global route
+===============================
+
+The clock tree was built on the placement of the record "Top placement: return selects, band
+heights and the tuple port" (last column), with the tile's slow and fast views of commit 293ed87. The
+tree and the repairs after it were run at both corners, and timing is read on estimated wires after the
+tree and on the global route. Detailed routing was not started, since the global route still misses
+both the routing floor of the flow (-15 ps of setup) and zero overflow.
+
+Clock tree
+----------
+
+One tree is built for ``clk`` through the four group muxes, the divider and the ``cfg_clk`` mux, and
+one for ``scan_clk`` through the four phase gates, so each shift phase runs down the same group tree
+as ``clk``. The tiles' clock pins are balanced with the insertion delay of their view (139 to 162 ps at
+SS). The constraints are read again once the tree is built, so that the port budgets count from its
+mean arrival, and ``scan_en`` is freed for the hold repair of the shift paths, with a buffer tree from
+the slew and load repair.
+
+.. list-table:: Tree
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``clk``
+     - ``scan_clk``
+   * - sinks
+     - 11,944
+     - 9
+   * - clock buffers
+     - 597
+     - 26
+   * - latency at the registers
+     - 212 to 414 ps
+     - 58 to 359 ps
+   * - skew of the tree's own branches
+     - 61.6 ps
+     - 45.1 ps
+   * - largest slew at a register
+     - 66.5 ps
+     - 13.6 ps
+
+The first tries took the sixteen SRAM clock pins off the tree while it was built and hung each one
+afterwards on a leaf net of its own bank's registers. The leaf chosen by the count of registers drove
+the pin over a long wire and clocked it at 561 ps, against 380 ps at the bank's registers, and the
+leaf nearest the pin did little better. Every SRAM input then needed up to fourteen hold buffers. With
+the pins left on the tree, each SRAM is clocked within 6 ps of the mean of its bank's registers (the
+stage report lists all sixteen).
+
+.. list-table:: SRAM clock pins
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SRAM clock
+     - Hold buffers
+     - Share of cell area
+     - Setup after the tree
+   * - hung on the leaf with most bank registers
+     - 12,037
+     - 9.05%
+     - -97 ps
+   * - hung on the leaf nearest the pin
+     - 10,940
+     - 8.50%
+     - -41 ps
+   * - left on the tree
+     - 1,823
+     - 1.44%
+     - -47 ps
+
+The first row was taken on the placement before the port strip was added, the others on the same
+placement.
+
+After the tree the forwarded ``cfg_clk`` meets its window with 218 ps to spare. The worst paths are
+the tiles' own chain outputs into the north ``scan_out`` ports (-47 ps and, rebuilt, -38 ps, from
+``u_tile4``, with the 40% budget that the functional mode gives them) and the return lines into
+``u_tile2`` and ``u_tile3`` (-35 ps). The divider register reads -33 ps in the rebuilt run, because the
+tree clocks it about 280 ps ahead of the core reset synchronizer that holds it. Hold is met at both
+corners with 10 ps to spare.
+
+Global route
+------------
+
+The first run below is on the tile's views of commit 293ed87, the second on the views in the build
+folder, which the tile's later flow wrote from the same tile netlist (see the placement record).
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Figure
+     - After the tree
+     - First global route
+     - After repair
+     - After the tree, rebuilt
+     - First global route, rebuilt
+     - After repair, rebuilt
+   * - worst setup slack
+     - -46.8 ps
+     - -76.5 ps
+     - -51.1 ps
+     - -38.3 ps
+     - -64.9 ps
+     - -31.0 ps
+   * - total negative slack
+     - -2.49 ns
+     - -14.28 ns
+     - -7.23 ns
+     - -0.40 ns
+     - -13.81 ns
+     - -2.30 ns
+   * - worst hold slack
+     - +10.0 ps
+     - -8.7 ps
+     - +7.3 ps
+     - +9.9 ps
+     - -12.4 ps
+     - +6.0 ps
+   * - hold buffers
+     - 1,823 (1.4%)
+     - no change
+     - 873 more
+     - 2,639 (2.1%)
+     - no change
+     - 1,786 more
+   * - overflow
+     - not taken
+     - 2,836 tracks
+     - 3,120 tracks
+     - not taken
+     - 486 tracks
+     - 2,602 tracks
+   * - die above capacity
+     - not taken
+     - 0.8%
+     - 0.8%
+     - not taken
+     - 0.3%
+     - 0.3%
+   * - cell area
+     - 82,284 um\ :sup:`2`
+     - 82,284 um\ :sup:`2`
+     - 84,516 um\ :sup:`2`
+     - 82,285 um\ :sup:`2`
+     - 82,285 um\ :sup:`2`
+     - 84,746 um\ :sup:`2`
+
+No detailed routing was run, so there is no DRC count. The repair after the global route adds about
+2,400 um\ :sup:`2` of buffers and sizes, most of them in the lower band's middle, and the overflow grows
+with them.
+
+The failing ends after repair are almost all the banks' return grant registers, at the end of the
+return arbitration loop, and a few return lines into the tiles::
+
+    u_memory.g_return[0].u_return.taken[13]  ->  u_memory.g_bank[12].u_bank.return_grant_part[8]   -51 ps
+    (rebuilt)                                    u_tile1/ret_data[88]                              -31 ps
+    (rebuilt)                                    u_memory.g_bank[13].u_bank.return_grant_part[8]   -28 ps
+
+The loop runs from the arbiters' ``taken`` registers through the pop of each bank, the round-robin pick
+and the or over the eight tiles to every bank, seventeen gates and about 100 um of wire from the
+arbiters, which sit together in the lower band's middle. On the global route the tree of group 0
+clocks the arbiter at 418 ps and the tree of group 3 the bank at 332 ps, so the path also loses 86 ps of
+skew between two group trees that were within 62 ps on the estimate of the tree.
+
+Evening the trees out once more on the global route's parasitics, in the tree stage, took the skew of
+``clk`` from 81 to 67 ps on that estimate. The worst path after repair then read -42.0 ps, but the
+total negative slack grew to -10.0 ns and the overflow to 4,726 tracks, so the step was not kept. A
+lower band of 62 um gave a placement with 616 tracks of overflow but a worse tree (-88.6 ps after it)
+and -80.8 ps after repair on the global route.
+
+What remains
+------------
+
+The return arbitration loop cannot close across a 530 um die as it stands: either the bank's return
+grant should be registered one cycle after the pick, with the read data queue keeping one more entry
+free, or each bank should form its own pop from copies of the ``taken`` registers placed beside it.
+The overflow after repair lies in the lower band's middle again, where the repair buffers join the
+return selects. Detailed routing, fill, the final database and the check of the four shift phases'
+offsets were not reached.
