@@ -312,7 +312,7 @@ Every tile port is on the tile's spine edge. Every output except ``scan_out`` is
      - 2
      - the lane has an open stream, a leader or record anywhere in the tile, or a requested line that has not returned
 
-A ``req_credit`` pulse for a bank whose credit the tile already holds, and a ``ret_tag`` that names an entry with no line outstanding, are protocol errors and never occur. At the tile boundary, valid, data, last and ready are each driven from a register on its own side, and the receiving side qualifies its capture with its own ready register. The request port has no ready signal. The tile holds one credit per bank, spends it at issue and sends a request only to a bank whose credit it holds.
+A ``req_credit`` pulse for a bank whose credit the tile already holds, and a ``ret_tag`` that names an entry with no line outstanding, are protocol errors and never occur. At the tile boundary, valid, data, last and ready are each driven from a register on its own side, and the receiving side qualifies its capture with its own ready register. The request port has no ready signal. The tile holds one credit per bank, spends it when it sends a request and sends one only to a bank whose credit it holds.
 
 Registers
 ---------

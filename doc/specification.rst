@@ -1,7 +1,7 @@
 Sumner-SJU specification
 ========================
 
-Sumner-SJU is the sparse stream join cluster of the sparse attention and convolution accelerator. It intersects sorted streams of 32-bit leader coordinates with one shared array of sorted 32-bit follower coordinates, and reports every match as a tuple that holds the leader's index in its stream and the follower's index in the array. The cluster has sixteen join lanes, two in each of eight join tiles, around a top level that keeps the follower array in sixteen SRAM banks. A lane resolves one leader per cycle while the leader's match lies in the lane's window, so the cluster resolves 16 leaders per cycle. At 4 bytes a leader and a 714 ps cycle (1.4 GHz) that is 89.6 GB/s, the rate of two HBM4 pseudo-channels at 11.2 Gb/s, which is what sets the clock. The chip holds twelve clusters. The design is written in SystemVerilog and implemented in ASAP7.
+Sumner-SJU is the sparse stream join cluster of the sparse attention and convolution accelerator. It intersects sorted streams of 32-bit leader coordinates with one common array of sorted 32-bit follower coordinates, and reports every match as a tuple that holds the leader's index in its stream and the follower's index in the array. The cluster has sixteen join lanes, two in each of eight join tiles, around a top level that keeps the follower array in sixteen SRAM banks. A lane resolves one leader per cycle while the leader's match lies in the lane's window, so the cluster resolves 16 leaders per cycle. At 4 bytes a leader and a 714 ps cycle (1.4 GHz) that is 89.6 GB/s, the rate of two HBM4 pseudo-channels at 11.2 Gb/s, which is what sets the clock. The chip holds twelve clusters. The design is written in SystemVerilog and implemented in ASAP7.
 
 Function
 --------
@@ -63,7 +63,7 @@ Bit *i* of ``LANE_ENABLE`` enables lane *i*. A lane latches the follower count a
 Units and levels
 ----------------
 
-The design has two levels. The tile ``sju_tile`` is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Tiles 0 to 3 form the upper row from west to east and tiles 4 to 7 the lower row, mirrored about the X axis, so tiles *k* and *k*\ +4 share column *k*. The top ``sju_cluster`` holds the tiles, the sixteen SRAM macros and the shared logic. The cell figures in the table are the plan's estimates. The synthesized counts are given under Sizes and margins.
+The design has two levels. The tile ``sju_tile`` is hardened once and placed eight times as ``u_tile0`` to ``u_tile7``. Tiles 0 to 3 form the upper row from west to east and tiles 4 to 7 the lower row, mirrored about the X axis, so tiles *k* and *k*\ +4 stand in column *k*. The top ``sju_cluster`` holds the tiles, the sixteen SRAM macros and the common logic. The cell figures in the table are the plan's estimates. The synthesized counts are given under Sizes and margins.
 
 .. list-table:: Units
    :header-rows: 1
@@ -114,7 +114,7 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
      - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock, per-tile copies of the configuration
      - 600
 
-The banks, the return ports and the fill unit form ``sju_memory``. Kit cells and the SRAM are used only behind the wrappers ``sju_sram_256x128``, ``sju_clock_gate``, ``sju_clock_buffer`` and ``sju_clock_mux``, and the synchronizers are ``sju_sync`` and ``sju_reset_sync``. ``sju_fifo`` is the register FIFO of the lanes, and ``sju_pkg`` holds the shared parameters. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
+The banks, the return ports and the fill unit form ``sju_memory``. Kit cells and the SRAM are used only behind the wrappers ``sju_sram_256x128``, ``sju_clock_gate``, ``sju_clock_buffer`` and ``sju_clock_mux``, and the synchronizers are ``sju_sync`` and ``sju_reset_sync``. ``sju_fifo`` is the register FIFO of the lanes, and ``sju_pkg`` holds the common parameters. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
 
 Lane operation
 --------------
@@ -144,7 +144,7 @@ Gallop
 
 A leader that stays beyond the window for eight slides in a row, with more than eleven lines left before the last line that the count allows, starts a gallop. The search interval runs from the window's last line to that last line.
 
-#. Each round issues up to four line requests at one step apart from the low end of the interval. The first step is 5 lines, and while every probe lies below the leader the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
+#. Each round sends up to four line requests at one step apart from the low end of the interval. The first step is 5 lines, and while every probe lies below the leader the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
 #. When all probes of a round have returned, the first probe whose entry 3 is not smaller than the leader becomes the high end, and the probe before it the low end.
 #. Once the interval is bounded, each round uses a step of about a fifth of the interval.
 #. When the interval is eight lines or fewer, the lane continues with ordinary slides from the low end.
@@ -161,11 +161,11 @@ Reorder buffer
 
 Lines return out of order under bank conflicts, so each lane keeps a reorder buffer of twelve 128-bit entries. The tag of a request is {lane, entry}, and the returned line is written into exactly the tagged entry. Each entry is free, pending, returned or dropped.
 
-* Entries 0 to 7 form the current stream's reorder queue, a ring used for prefetch and gallop. An entry is allocated at the ring's tail when its request is issued, filled when its line returns, and freed at the ring's head when its line enters the window.
+* Entries 0 to 7 form the current stream's reorder queue, a ring used for prefetch and gallop. An entry is allocated at the ring's tail when its request is sent, filled when its line returns, and freed at the ring's head when its line enters the window.
 * At a gallop decision, at the start of a gallop and at the end of a stream, every entry of the ring is released. A returned entry is freed at once. A pending entry is marked as dropped and is freed only when its line returns. The ring's tail waits at a dropped entry, so an entry is reused only after its line is back and always in ring order, and a late line never fills an entry that a new request has taken.
 * Entries 8 to 11 hold lines 0 to 3 for the next stream. The lane requests them whenever they are free and ``clear`` is low, that is after reset, after ``clear`` falls and as soon as a stream has loaded them into its window. This is earlier than the entry of ``leader_last`` into the leader FIFO and gives the same lines, because the array cannot change while a stream is open. While the current stream has fewer than six lines in its queue, or is galloping, its own requests go first.
 * Lines 0 to 3 are always requested, whatever the count. Their validity is applied at compare time with the count latched at the next stream's first leader, so a count written between streams takes effect.
-* A lane never issues a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
+* A lane never sends a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
 
 Because the next stream has entries of its own, its lines never take an entry that the current stream needs to finish, and back-to-back streams start without a full miss. A disabled stream leaves entries 8 to 11 as they are, so the next stream finds them returned.
 
@@ -174,7 +174,7 @@ Protocol rules
 
 The request, credit and return protocol was model-checked at small sizes, as recorded in the Protocol model document. The rules below were fixed for the models and hold in the design.
 
-* No request is issued while ``clear`` is high, so no read happens during a fill or BIST run.
+* No request is sent while ``clear`` is high, so no read happens during a fill or BIST run.
 * ``lane_busy`` stays high while any entry of either region waits for its line, and also while a request sits in the tile's request register. The load interlock waits for every ``lane_busy`` to be low and for the memory to be idle.
 * A bank's read data queue is first in, first out, and a bank offers only its head to the return ports.
 * A ``req_credit`` pulse for a bank whose credit the tile already holds, and a returned line whose tag names an entry that is not waiting, are protocol errors. The testbench asserts on both.
@@ -184,7 +184,7 @@ The message model frees a dropped entry only when it reaches the ring's head. Th
 Tile request port
 ~~~~~~~~~~~~~~~~~
 
-A tile sends at most one line request per cycle and alternates between its lanes when both can send. It keeps one credit per bank, spends it when it issues a request to that bank and gets it back with the bank's ``req_credit`` pulse. A lane's request is eligible only when the tile holds the credit of its bank, so each bank holds at most one request per tile. The lane clock is gated off when the lane has no open stream, no leader, no record, no request to make and no line in flight.
+A tile sends at most one line request per cycle and alternates between its lanes when both can send. It keeps one credit per bank, spends it when it sends a request to that bank and gets it back with the bank's ``req_credit`` pulse. A lane's request is eligible only when the tile holds the credit of its bank, so each bank holds at most one request per tile. The lane clock is gated off when the lane has no open stream, no leader, no record, no request to make and no line in flight.
 
 Memory and crossbar
 -------------------
@@ -238,7 +238,7 @@ A line that meets no other request at its bank or at its tile's request and retu
      - the compare uses the new line
      - tile
 
-The offer register keeps the lane's state off the request merge, and the slide from the return register wins back its cycle. The same bypass serves lines 0 to 3 at a stream start, which may take place in the cycle in which the last of them returns. A lane makes no new offer in the cycle after one is taken, so a lane alone issues at most one request every second cycle, and the two lanes of a tile together can fill every cycle. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
+The offer register keeps the lane's state off the request merge, and the slide from the return register wins back its cycle. The same bypass serves lines 0 to 3 at a stream start, which may take place in the cycle in which the last of them returns. A lane makes no new offer in the cycle after one is taken, so a lane alone sends at most one request every second cycle, and the two lanes of a tile together can fill every cycle. Contention adds waiting cycles at three places: one cycle at the tile's request port when both lanes request in one cycle, one cycle at a bank for each grant that goes ahead of the request, and one cycle at a tile's return port for each line that goes ahead of it. A line at the head of a bank's queue waits for its own tile, and the lines behind it wait too. The testbench reports the uncontended and the contended latency.
 
 Fill
 ~~~~
@@ -413,7 +413,7 @@ A run is started by a write to ``BIST_CONTROL`` and begins once the load interlo
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:2. The two tile rows lie on either side of a spine that runs from west to east, with the lower row mirrored, and every tile has all of its pins on the edge that faces the spine. The sixteen SRAMs stand upright in the middle of the spine in eight mirrored pairs. The pins of each pair face a shared channel that holds those two banks' logic. Two pairs lie in each tile column, so banks 4\ *k* to 4\ *k*\ +3 sit between tiles *k* and *k*\ +4. The bands above and below the SRAM row carry the return, request, leader, tuple and fill buses, on M4 and M6 beside the macros and on M6 over them, since the macros block M1 to M4.
+The outline is a rectangle of about 3:2. The two tile rows lie on either side of a spine that runs from west to east, with the lower row mirrored, and every tile has all of its pins on the edge that faces the spine. The sixteen SRAMs stand upright in the middle of the spine in eight mirrored pairs. The pins of each pair face a common channel that holds those two banks' logic. Two pairs lie in each tile column, so banks 4\ *k* to 4\ *k*\ +3 sit between tiles *k* and *k*\ +4. The bands above and below the SRAM row carry the return, request, leader, tuple and fill buses, on M4 and M6 beside the macros and on M6 over them, since the macros block M1 to M4.
 
 The west end holds the leader and fill registers and the distributor, facing memory. The east end holds the tuple collector, facing the MAC array. A band of 12 um above the upper tile row holds the clock and reset unit, the test control and the AXI registers at its centre, between tile columns 1 and 2. The ports are placed by function.
 
@@ -437,7 +437,7 @@ Power
 
 Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins, and M5 straps over the SRAMs reach the macros' M4 supply pins.
 
-Static IR drop is held to 3% per rail at 1.25 times the peak functional workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. The tile's drop adds to the top's drop at the tile's pins, so the budget is shared between the levels.
+Static IR drop is held to 3% per rail at 1.25 times the peak functional workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. The tile's drop adds to the top's drop at the tile's pins, so the budget is divided between the levels.
 
 .. list-table:: Static IR budget at the workload
    :header-rows: 1
@@ -491,7 +491,7 @@ The first synthesis, recorded in the Synthesis run record (section Runs), gives 
 Spine and die
 ~~~~~~~~~~~~~
 
-About 2,200 wires cross the spine's middle, the vertical cut between tile columns 1 and 2. The largest share is the return buses, one line per tile because the select is split at the middle.
+About 2,200 wires cross the spine's middle, the vertical cut between tile columns 1 and 2. The largest part is the return buses, one line per tile because the select is split at the middle.
 
 .. list-table:: Wires across the middle cut
    :header-rows: 1
@@ -538,7 +538,7 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
    * - tracks with 30 um bands
      - about 2,340
      - about 2,580
-     - 0.75 x (M6 share x 150 um / 64 nm + 60 um / 48 nm)
+     - 0.75 x (M6 fraction x 150 um / 64 nm + 60 um / 48 nm)
    * - least band for 2,200 wires
      - 27.1 um
      - 22.8 um
@@ -588,7 +588,7 @@ The middle cut no longer binds at these heights. The taller spine is the main di
      - 88 um tile and a 10 um channel
    * - bank channel
      - about 15 um
-     - a column pitch less four 16.72 um macros, shared by two pairs
+     - a column pitch less four 16.72 um macros, split between two pairs
    * - die width
      - about 490 um
      - four columns (382 um) and about 54 um at each end
