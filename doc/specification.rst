@@ -571,7 +571,7 @@ The placements of the top found more than this. The placer gathers the return se
      - 452 tracks
      - 0.4% of the die over capacity
 
-The middle cut no longer binds at these heights. The taller spine is the main difference between the plan's outline and the placed one.
+The middle cut no longer binds at these heights. The taller spine is the main difference between the plan's outline and the placed one. After the clock tree and the repair on the global route, the lower band's middle overflows again with the repair buffers, and detailed routing of the top has not been run (run record Top clock tree and global route).
 
 .. list-table:: Outline (plan estimate)
    :header-rows: 1
