@@ -12,13 +12,38 @@ proc clock_wires {} {
 }
 clock_wires
 
+# A buffer behind every input that meets logic, so that the port drives one known load. The clock
+# and the scan enable, which has a tree of its own, are left out.
+set clock_ports {}
+set port_buffers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $name eq $scan_enable_port} { continue }
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {$logic} {
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in \
+      -net_name port_in]
+  }
+}
+set_dont_touch $port_buffers
+detailed_placement
+clock_wires
+
 # tree below the port and the lane clock gates
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
 }
-puts "cts: clock gates $gates"
-# The router's own bounds on skew and slew come with the run, since they are options of its tree builder.
+puts "cts: [llength $gates] clock gates"
+
+# Bounds on skew and slew are options of the tree builder in use, so the make file passes them.
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 report_clock_skew

@@ -55,6 +55,7 @@ set route_after_place 1
 set routing_adjustment 0.25
 
 # clock tree and timing repair at two corners
+set port_buffer BUFx4_ASAP7_75t_SL
 set timing_corners {slow fast}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
