@@ -82,13 +82,14 @@ $(TILE_PNR)/final.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/finish.tcl $(TILE_PN
 $(TILE_PNR)/final.def $(TILE_PNR)/final.v $(addprefix $(TILE_PNR)/final_,slow.spef typical.spef fast.spef): \
   $(TILE_PNR)/final.odb
 
+TILE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TILE_GDS_ARGS = --tech $(TILE_PLATFORM)/KLayout/asap7.lyt --lef $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,--lef $(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
   --gds $(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(TILE_PNR)/final.gds: $(call pnr_stamp,$(TILE_PNR)/final.def scripts/gds_merge.py)
-	cd $(PNR_ROOT) && $(PYTHON_EXE) scripts/gds_merge.py --def $(TILE_PNR)/final.def $(TILE_GDS_ARGS) \
+	cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/gds_merge.py --def $(TILE_PNR)/final.def $(TILE_GDS_ARGS) \
 	  --out $@ > $(TILE_PNR)/gds.log 2>&1 || { cat $(TILE_PNR)/gds.log; exit 1; }
 
 # one session a corner, so that each view keeps its own clock-to-output
