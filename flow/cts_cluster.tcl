@@ -49,17 +49,25 @@ proc report_sram_clocks {file} {
 }
 
 # The banks' return grant registers end the return arbitration loop, which crosses the SRAM row within
-# one cycle, while their own loads stay inside the bank with 75 ps or more to spare. They are clocked one
-# buffer later, on a branch of their own under each of their leaf nets, and the branch is kept.
+# one cycle, while their own loads stay inside the bank with 75 ps or more to spare. They are clocked
+# later through a short chain of buffers, on a branch of their own under each of their leaf nets, and
+# the branch is kept.
 set late_pins {}
 foreach cell [get_cells $late_clock_registers] {
   set pin [get_pins -of_objects $cell -filter "name == CLK"]
   dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
 }
 dict for {net pins} $late_pins {
-  set buffer [insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock \
-    -net_name late_clock]
-  set_dont_touch $buffer
+  set buffers {}
+  for {set stage 0} {$stage < $late_clock_stages} {incr stage} {
+    set buffer [insert_buffer -buffer_cell $late_clock_buffer -load_pins $pins -buffer_name late_clock \
+      -net_name late_clock]
+    lappend buffers $buffer
+    set pins [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
 }
 puts "cts: [llength [get_cells $late_clock_registers]] return grant registers on [dict size $late_pins] later branches"
 

@@ -4,8 +4,8 @@ Top clock tree and global route
 The clock tree was built on the placement of the record "Top placement: return selects, band
 heights and the tuple port" (last column), with the tile's slow and fast views of commit 293ed87. The
 tree and the repairs after it were run at both corners, and timing is read on estimated wires after the
-tree and on the global route. Detailed routing was not started, since the global route still misses
-both the routing floor of the flow (-15 ps of setup) and zero overflow.
+tree and on the global route. Detailed routing was not started. The last run meets setup and hold on
+the global route, but about 3,000 tracks of overflow remain after its repair.
 
 Clock tree
 ----------
@@ -168,12 +168,110 @@ total negative slack grew to -10.0 ns and the overflow to 4,726 tracks, so the s
 lower band of 62 um gave a placement with 616 tracks of overflow but a worse tree (-88.6 ps after it)
 and -80.8 ps after repair on the global route.
 
+Later clock at the return grants
+--------------------------------
+
+Every path out of a bank's return grant registers stays inside the bank, into the queue's entry moves,
+and had 75 ps or more to spare on the global route. These 160 registers are now clocked through one
+extra buffer on a branch of their own under each of their 87 leaf nets, and the branches are kept out
+of later repair. The run below was made through the make targets. The tile's views in the build folder
+were written again while it ran, and its placement came out with 1,199 tracks of overflow (0.3%) in
+place of 488, so its placed figures are not those of the placement record. Its worst placed ends are
+the top's own chain outputs (``scan_out[34]``, -591 ps placed and -38 ps after the tree), whose last
+registers the port strip moved after the chains were ordered.
+
+.. list-table:: Later return grant clocks
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - After the tree
+     - First global route
+     - After repair
+   * - worst setup slack
+     - -49.2 ps
+     - -17.6 ps
+     - -20.7 ps
+   * - total negative slack
+     - -0.15 ns
+     - -0.05 ns
+     - -0.59 ns
+   * - worst hold slack
+     - +9.9 ps
+     - -23.2 ps
+     - +5.6 ps
+   * - hold buffers
+     - 1,777 (1.3%)
+     - no change
+     - 1,586 more
+   * - overflow
+     - not taken
+     - 2,006 tracks
+     - 3,161 tracks
+   * - cell area
+     - 82,959 um\ :sup:`2`
+     - 82,959 um\ :sup:`2`
+     - 84,550 um\ :sup:`2`
+
+The worst path after the tree is the tile's chain output ``scan_out[16]`` (-49 ps). On the global route
+only ten functional ends fail after repair, all in the arbitration loop: the return grants of banks 2
+and 13 (-21 to -14 ps) and one arbiter's ``mask`` register (-18 ps). The repair for hold takes back
+some of the setup that the first global route showed, and the stage still stops at the routing floor.
+
+A second buffer on each branch, on the same placement and views, closes the loop. The global route
+then meets setup and hold after repair, and only its overflow keeps detailed routing back. The run
+was stopped by hand ahead of detailed routing, since the routing stage checks timing but not overflow.
+
+.. list-table:: Two buffers on each return grant branch
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - After the tree
+     - First global route
+     - After repair
+   * - worst setup slack
+     - -43.0 ps
+     - -0.4 ps
+     - +2.0 ps
+   * - total negative slack
+     - -0.10 ns
+     - -0.4 ps
+     - 0
+   * - worst hold slack
+     - +9.9 ps
+     - -18.2 ps
+     - +7.8 ps
+   * - hold buffers
+     - 1,733 (1.3%)
+     - no change
+     - 1,693 more
+   * - overflow
+     - not taken
+     - 1,255 tracks
+     - 3,084 tracks
+   * - die above capacity
+     - not taken
+     - 0.6%
+     - 0.6%
+   * - cell area
+     - 82,557 um\ :sup:`2`
+     - 82,557 um\ :sup:`2`
+     - 84,624 um\ :sup:`2`
+
+After the tree the worst ends are the chain outputs ``scan_out[34]`` and ``scan_out[16]`` (-43 and
+-31 ps), which the repair on the global route brings inside the clock. SLVT cells are 32.1% of the
+cells after the tree here and 35.9% in the one-buffer run, against a limit of 32%, because the
+repairs reach for the fastest flavour first.
+
 What remains
 ------------
 
-The return arbitration loop cannot close across a 530 um die as it stands: either the bank's return
-grant should be registered one cycle after the pick, with the read data queue keeping one more entry
-free, or each bank should form its own pop from copies of the ``taken`` registers placed beside it.
-The overflow after repair lies in the lower band's middle again, where the repair buffers join the
-return selects. Detailed routing, fill, the final database and the check of the four shift phases'
-offsets were not reached.
+The return arbitration loop closes only with two buffers of skew lent to the banks' return grant
+registers. In the RTL either the bank's return grant should be
+registered one cycle after the pick, with the read data queue keeping one more entry free, or each bank
+should form its own pop from copies of the ``taken`` registers placed beside it.
+The overflow after repair (about 3,000 tracks) lies in the lower band's middle again, where the
+repair buffers join the return selects, and the routing stage should refuse detailed routing while
+any remains. The SLVT share must come down to 32% before sign-off. Detailed routing, fill, the final
+database and the check of the four shift phases' offsets were not reached.

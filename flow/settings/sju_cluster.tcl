@@ -88,6 +88,7 @@ set clock_max_slew 60
 set cts_setup_margin 15
 set late_clock_registers {u_memory.g_bank*.u_bank.return_grant*}
 set late_clock_buffer BUFx2_ASAP7_75t_R
+set late_clock_stages 2
 set hold_margin 10
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_delay 20
