@@ -52,11 +52,6 @@
       "rtl/sju_tile_config.sv",
       "rtl/sju_tuple_collect.sv",
       "rtl/sju_tuple_slot.sv",
-      "tb/models/AO22x1_ASAP7_75t_R.v",
-      "tb/models/BUFx4_ASAP7_75t_R.v",
-      "tb/models/ICGx1_ASAP7_75t_R.v",
-      "tb/models/INVx1_ASAP7_75t_R.v",
-      "tb/models/fakeram_256x128.v",
       "tb/sju_tb.sv"
     ],
     "inc": [],
@@ -74,7 +69,8 @@
       "+test=axi",
       "+test=reset",
       "+test=bist",
-      "+test=bist +fault_bank=9 +fault_row=77 +fault_bit=100 +fault_value=1 +fault2_bank=3 +fault2_row=200 +fault2_bit=5 +fault2_value=0"
+      "+test=bist +fault_bank=9 +fault_row=77 +fault_bit=100 +fault_value=1 +fault2_bank=3 +fault2_row=200 +fault2_bit=5 +fault2_value=0",
+      "+test=modes"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0"

@@ -58,3 +58,8 @@ input_ns = [0.0, 3.83]
 output_ns = [0.0, 3.86]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's test clock selection sits in the top's clock unit, so the tile keeps test_mode only for the port list that the top wires"
