@@ -48,10 +48,17 @@ Band heights
 
 With the selects free, overflow fell with the height of both bands: 23,930 tracks at 30 um, 11,535
 at 38 um and 4,726 at 46 um. A lower band of 54 um under an upper band of 38 um gave 1,607 tracks,
-as little as 54 um on both sides (1,625), on a die 9% smaller. The spine is 183.1 um and the die
-529.6 by 353.2 um, 3:2. At the middle cut M4 is at 79% of its usable tracks, M6 at 64% and M2 at 45%,
-so the cut itself no longer binds. 3,231 nets cross, against 2,200 in the plan: every tile still
-takes its lines from both halves of the row.
+as little as 54 um on both sides (1,625), on a die 9% smaller. The repair after the clock tree then
+added about 2,000 tracks of overflow in the same place (see the record "Top clock tree and global
+route"), so the lower band was taken to 70 um. The spine is 199.3 um and the die 554.3 by 369.4 um,
+3:2. At the middle cut M4 is at 81% of its usable tracks, M6 at 57% and M2 at 47%, so the cut itself
+no longer binds. 3,545 nets cross, against 2,200 in the plan: every tile still takes its lines from
+both halves of the row.
+
+The first placement with the 70 um band failed the chain check on 2,746 registers. The repair had
+sized a functional inverter on a chain's shift path to a clock inverter (``CKINVDCx16``), which the
+check does not follow. The chain itself was whole, but clock inverters are now kept out of repair at
+the top, and the chains pass again.
 
 Port registers
 --------------
@@ -65,7 +72,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
 
 .. list-table:: Runs
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 23 11 11 11 11 11 11 11
 
    * - Figure
      - Previous flow, 8cd21fd
@@ -74,6 +81,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 46 um bands
      - 38 and 54 um
      - Port strip
+     - Lower band 70 um
    * - global-route overflow
      - 26,425
      - 23,930
@@ -81,6 +89,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 4,726
      - 1,607
      - 452
+     - 33
    * - die above capacity
      - 6.7%
      - 4.5%
@@ -88,6 +97,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 1.4%
      - 0.8%
      - 0.4%
+     - 0.0%
    * - worst functional slack, placed
      - -123 ps
      - -48 ps
@@ -95,6 +105,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - -6 ps
      - -115 ps
      - -15 ps
+     - -78 ps
    * - worst functional slack, global route
      - -349 ps
      - -101 ps
@@ -102,6 +113,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - -81 ps
      - -110 ps
      - -39 ps
+     - -31 ps
    * - nets across the middle cut
      - 3,081
      - 3,157
@@ -109,6 +121,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 3,321
      - 3,357
      - 3,231
+     - 3,545
    * - die
      - 479.5 x 319.7 um
      - 482.1 x 321.3 um
@@ -116,6 +129,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 529.6 x 353.2 um
      - 529.6 x 353.2 um
      - 529.6 x 353.2 um
+     - 554.3 x 369.4 um
    * - cell area
      - 82,137 um\ :sup:`2`
      - 83,189 um\ :sup:`2`
@@ -123,6 +137,12 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 82,523 um\ :sup:`2`
      - 82,732 um\ :sup:`2`
      - 82,658 um\ :sup:`2`
+     - 81,351 um\ :sup:`2`
+
+The last column is the build from the make targets. Its worst placed ends are a fill write into bank
+15's SRAM (-78 ps), the top chain output ``scan_out[34]`` (-72 ps) and the interlock's ``fill_enable``
+in the west box (-71 ps), all of which cross the wider die. On the global route only the return lines
+into ``u_tile0`` (-31 ps) and two arbiter ``mask`` registers miss.
 
 The functional figures leave out the forwarded ``cfg_clk`` port (-163 ps with ideal clocks), which is
 judged after the tree, and, in the last column, the scan paths into ``SI`` pins. The chains are ordered
@@ -146,8 +166,8 @@ record "Top clock tree and global route" bring it back inside the other failing 
 What remains
 ------------
 
-About 0.3 to 0.4% of the die is still over capacity at placement, all of it in the lower band's
-middle, and the worst functional path on the first global route misses the -36 ps aim by 3 to 19 ps.
+The placed figures of the last column miss the -36 ps aim on paths that cross the die from the west
+edge, while the global route meets it.
 The top chains should be ordered again once the port strip is placed. The tuple slot's ``end_sent``
 reaches the leader slot's count within one cycle across the whole die, which the port strip makes
 the longest wire of the top. The spine cut check was run once on

@@ -4,7 +4,9 @@ set tile_views $::env(TILE_VIEWS)
 set macro_views [list \
   $platform_dir/lef/fakeram_256x128.lef $platform_dir/lib/NLDM/fakeram_256x128.lib \
   $tile_views/sju_tile.lef $tile_views/sju_tile_$corner.lib]
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# Repair took the clock inverters for data, even on the chains' shift paths, which the chain check then
+# cannot follow, so they are kept for clocks.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* CKINVDC*}
 set ocv_derate 0.05
 
 # floorplan
@@ -20,7 +22,7 @@ set north_band 12.0
 set sram_master fakeram_256x128
 set sram_index_pattern {g_bank\[(\d+)\]}
 set band_height 38.0
-set lower_band_height 54.0
+set lower_band_height 70.0
 set macro_halo {1.5 3.0}
 set placement_grid 0.432
 set west_port_registers {*u_clock_reset.u_core_reset.* u_interlock.fill_enable$* u_memory.u_fill.finished$*}
