@@ -29,6 +29,7 @@
     "rtl/sju_return_port.sv",
     "rtl/sju_skid_buffer.sv",
     "rtl/sju_sram_256x128.sv",
+    "rtl/sju_status_hold.sv",
     "rtl/sju_sync.sv",
     "rtl/sju_tile.sv",
     "rtl/sju_tile_config.sv",

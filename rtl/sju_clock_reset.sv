@@ -13,7 +13,8 @@ module sju_clock_reset #(
   output logic cfg_port_enable,
   output logic core_reset_n,
   output logic [7:0] tile_reset_n,
-  output logic cfg_reset_n
+  output logic cfg_reset_n,
+  output logic cfg_clock_high
 );
 
   logic core_reset_sync;
@@ -154,5 +155,8 @@ module sju_clock_reset #(
   always_ff @(posedge cfg_clock) begin
     cfg_reset_n <= cfg_reset_delayed;
   end
+
+  // the next clk edge lowers cfg_clk
+  assign cfg_clock_high = divider_state;
 
 endmodule

@@ -121,6 +121,13 @@ module sju_cluster (
   logic [31:0] tuple_count;
   logic [31:0] end_count;
   logic [31:0] request_count;
+  logic cfg_clock_high;
+  logic [31:0] leader_count_held;
+  logic [31:0] tuple_count_held;
+  logic [31:0] end_count_held;
+  logic [31:0] request_count_held;
+  logic [23:0] status_held;
+  logic [30:0] bist_held;
 
   // clocks and resets
   sju_clock_reset #(
@@ -138,7 +145,8 @@ module sju_cluster (
     .cfg_port_enable(cfg_port_enable),
     .core_reset_n(core_reset_n),
     .tile_reset_n(tile_reset_n),
-    .cfg_reset_n(cfg_reset_n)
+    .cfg_reset_n(cfg_reset_n),
+    .cfg_clock_high(cfg_clock_high)
   );
 
   assign cfg_clk = cfg_clock;
@@ -244,6 +252,63 @@ module sju_cluster (
   );
 
   // configuration registers
+  // core values seen by the AXI registers
+  // loaded on the clk edge that lowers cfg_clk, so they are steady at every rising cfg_clk edge and the
+  // cfg registers never sample a value that changes on the same clk edge
+  sju_status_hold #(
+    .WIDTH(32)
+  ) u_leader_count_hold (
+    .clk(clk_group[0]),
+    .load(cfg_clock_high),
+    .value_in(leader_count),
+    .value_out(leader_count_held)
+  );
+
+  sju_status_hold #(
+    .WIDTH(32)
+  ) u_tuple_count_hold (
+    .clk(clk_group[1]),
+    .load(cfg_clock_high),
+    .value_in(tuple_count),
+    .value_out(tuple_count_held)
+  );
+
+  sju_status_hold #(
+    .WIDTH(32)
+  ) u_end_count_hold (
+    .clk(clk_group[3]),
+    .load(cfg_clock_high),
+    .value_in(end_count),
+    .value_out(end_count_held)
+  );
+
+  sju_status_hold #(
+    .WIDTH(32)
+  ) u_request_count_hold (
+    .clk(clk_group[0]),
+    .load(cfg_clock_high),
+    .value_in(request_count),
+    .value_out(request_count_held)
+  );
+
+  sju_status_hold #(
+    .WIDTH(24)
+  ) u_status_hold (
+    .clk(clk_group[1]),
+    .load(cfg_clock_high),
+    .value_in({lane_busy_seen, load_pending, fill_active, any_open, bist_done, bist_fail_any, bist_running, bist_pending, bist_first_valid}),
+    .value_out(status_held)
+  );
+
+  sju_status_hold #(
+    .WIDTH(31)
+  ) u_bist_hold (
+    .clk(clk_group[3]),
+    .load(cfg_clock_high),
+    .value_in({bist_bank_fail, bist_first_bank, bist_first_address, bist_first_element}),
+    .value_out(bist_held)
+  );
+
   sju_axi_regs u_axi_regs (
     .clk(cfg_clock),
     .rst_n(cfg_reset_n),
@@ -265,23 +330,23 @@ module sju_cluster (
     .axi_rresp(axi_rresp),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
-    .lane_busy(lane_busy_seen),
-    .load_pending(load_pending),
-    .fill_active(fill_active),
-    .any_open(any_open),
-    .bist_done(bist_done),
-    .bist_fail_any(bist_fail_any),
-    .bist_running(bist_running),
-    .bist_pending(bist_pending),
-    .bist_bank_fail(bist_bank_fail),
-    .bist_first_bank(bist_first_bank),
-    .bist_first_address(bist_first_address),
-    .bist_first_element(bist_first_element),
-    .bist_first_valid(bist_first_valid),
-    .leader_count(leader_count),
-    .tuple_count(tuple_count),
-    .end_count(end_count),
-    .request_count(request_count),
+    .lane_busy(status_held[23:8]),
+    .load_pending(status_held[7]),
+    .fill_active(status_held[6]),
+    .any_open(status_held[5]),
+    .bist_done(status_held[4]),
+    .bist_fail_any(status_held[3]),
+    .bist_running(status_held[2]),
+    .bist_pending(status_held[1]),
+    .bist_bank_fail(bist_held[30:15]),
+    .bist_first_bank(bist_held[14:11]),
+    .bist_first_address(bist_held[10:3]),
+    .bist_first_element(bist_held[2:0]),
+    .bist_first_valid(status_held[0]),
+    .leader_count(leader_count_held),
+    .tuple_count(tuple_count_held),
+    .end_count(end_count_held),
+    .request_count(request_count_held),
     .lane_enable(lane_enable),
     .follower_count(follower_count),
     .bist_start(bist_start),
