@@ -3,12 +3,17 @@ SHELL := /bin/bash
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/equiv.mk
 -include tools/sim.mk
 -include model/protocol/model.mk
 include scripts/checks.mk
 
 RTL_TOP := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SIGNOFF_JOBS ?= 4
+
+.PHONY: model-test
+model-test:
+	python3 model/test_sju_model.py
 
 .PHONY: lint
 lint:
@@ -27,4 +32,4 @@ check-early: pnr
 	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --early build/sju_cluster/pnr/place.def
 
 .PHONY: ci
-ci: lint check-function pnr check-early pnr-check
+ci: lint model-test check-function pnr check-early pnr-check equiv-tile
