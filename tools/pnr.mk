@@ -149,9 +149,8 @@ $(CLUSTER_PNR)/cts.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/cts_clust
 $(CLUSTER_PNR)/route.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/route.tcl $(CLUSTER_PNR)/cts.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),route)
 
-$(CLUSTER_PNR)/final.odb: export ROUTED_STAGE = route
-$(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish.tcl $(CLUSTER_PNR)/route.odb)
-	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),finish)
+$(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish_cluster.tcl $(CLUSTER_PNR)/route.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),finish_cluster)
 
 $(CLUSTER_PNR)/final.def: $(CLUSTER_PNR)/final.odb
 
