@@ -83,7 +83,9 @@ dict for {index inst} $tiles {
 }
 
 # SRAMs upright, pairs mirrored about Y so that their pins face a shared channel; each macro starts on
-# the site grid at or after the edge of the one before, so that neighbours never overlap by rounding
+# the site grid at or after the edge of the one before, so that neighbours never overlap by rounding.
+# Back-to-back macros of two pairs keep one site between them: abutted, their M4 edges stood 20 nm
+# apart and broke the spacing rule.
 set sram_y [expr {ceil(($spine_bottom + $lower_band_height + [lindex $macro_halo 1]) / 0.864) * 0.864}]
 foreach index [lsort -integer [dict keys $srams]] {
   set inst [dict get $srams $index]
@@ -92,7 +94,7 @@ foreach index [lsort -integer [dict keys $srams]] {
   if {$slot == 0} {
     set x [expr {ceil(($west + $column * $column_pitch - $channel / 2) / 0.054) * 0.054}]
   } else {
-    set gap [expr {$slot == 2 ? 0.0 : $bank_channel}]
+    set gap [expr {$slot == 2 ? $sram_pair_gap : $bank_channel}]
     set x [expr {ceil(($x + $sram_width + $gap) / 0.054 - 1e-6) * 0.054}]
   }
   set orientation [expr {$slot % 2 == 0 ? "MY" : "R0"}]

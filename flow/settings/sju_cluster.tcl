@@ -24,6 +24,7 @@ set sram_index_pattern {g_bank\[(\d+)\]}
 set band_height 38.0
 set lower_band_height 70.0
 set macro_halo {1.5 3.0}
+set sram_pair_gap 0.054
 set placement_grid 0.432
 set west_port_registers {*u_clock_reset.u_core_reset.* u_interlock.fill_enable$* u_memory.u_fill.finished$*}
 set east_port_registers {*u_clock_reset.u_east_port.* u_tuple_collect.g_slot*}

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_stage route $timing_corners
+set block [ord::get_db_block]
+
+# The top's supplies enter at the bumps over M9, which are feed points of the drop analysis and not
+# pins, so the grid is checked for connection alone.
+filler_placement $filler_cells
+global_connect
+check_placement
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+drt::check_drc -output_file $pnr_dir/final_drc.rpt
+
+# database and DEF ahead of extraction, which drops the router's patches
+save_stage final
+set physical {}
+foreach master [concat $filler_cells $decap_cells [list $tap_master]] {
+  lappend physical [get_lib_cells $master]
+}
+write_verilog -remove_cells $physical $pnr_dir/final.v
+
+extract_for_timing $pnr_dir/final_slow.spef
+report_stage final
+report_figures final
