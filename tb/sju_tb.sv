@@ -28,6 +28,8 @@ module sju_tb;
   localparam int STALL_LIMIT = 8000;
   localparam real MODE_STEP_NS = 0.025;
   localparam int MISS_CYCLES = 7;
+  localparam int SHORT_LINES = 48;
+  localparam int LONG_STREAM = 8400;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1202,6 +1204,27 @@ module sju_tb;
     tuple_stall_percent = 5;
     offer_case_streams(1'b1);
     wait_idle("gallop streams with stalls");
+    use_file_expected = 1'b0;
+    leader_gap_percent = 0;
+    tuple_stall_percent = 0;
+
+    // short first round at the count's end, after a far gallop of the last stream
+    // The dense leaders walk the window to 20 to 26 lines before the end, so that the far leader starts a
+    // gallop whose first round has room for one or two probes only, all below the leader.
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [31:0] leaders [$];
+      set_count(case_config[0]);
+      leaders = '{shadow[4 * 1000 + 1]};
+      offer_stream_all(leaders);
+      wait_idle("far gallop");
+      set_count(4 * SHORT_LINES);
+      leaders.delete();
+      for (int line = 0; line < SHORT_LINES - 26 + 3 * variant; line++) leaders.push_back(shadow[4 * line + 1]);
+      leaders.push_back(shadow[4 * (SHORT_LINES - 1) + 2]);
+      offer_stream_all(leaders);
+      wait_idle("gallop near the count's end");
+    end
+    set_count(case_config[0]);
     check_counters("gallop");
   endtask
 
@@ -1407,6 +1430,36 @@ module sju_tb;
     leaders = '{last_follower, 32'hFFFFFFFF, shadow[0]};
     wanted = '{{1'b0, 18'd0, 14'(ENTRIES - 1)}, {1'b1, 18'd3, 14'd0}};
     run_directed("count 16384", leaders, wanted);
+
+    // leader indices past 8,191, with gaps in the stream so that the index also holds there
+    leaders.delete();
+    for (int j = 0; j < LONG_STREAM; j++) leaders.push_back(shadow[2 * j] + 32'(j % 3 == 2));
+    leader_gap_percent = 10;
+    offer_stream(0, leaders);
+    offer_stream(1, leaders);
+    wait_idle("long stream");
+    leader_gap_percent = 0;
+
+    // exact request counts: lines 0 to 3 again for each enabled stream, and none for a disabled one
+    set_count(16);
+    wait_cycles(100);
+    clear_counters();
+    leaders = '{shadow[1], shadow[6], shadow[15]};
+    offer_stream_all(leaders);
+    wait_idle("requests with count 16");
+    wait_cycles(100);
+    expect_register(ADDR_REQUEST_COUNT, 32'(4 * LANES));
+    set_count(ENTRIES);
+    set_enable(16'h0000);
+    wait_cycles(100);
+    clear_counters();
+    leaders.delete();
+    for (int j = 0; j < 60; j++) leaders.push_back(shadow[8 * j + 3]);
+    offer_stream_all(leaders);
+    wait_idle("requests with every lane disabled");
+    wait_cycles(100);
+    expect_register(ADDR_REQUEST_COUNT, 32'd0);
+    set_enable(16'hFFFF);
   endtask
 
   task automatic test_axi();
