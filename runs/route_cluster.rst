@@ -4,8 +4,7 @@ Top clock tree and global route
 The clock tree was built on the placement of the record "Top placement: return selects, band
 heights and the tuple port" (last column), with the tile's slow and fast views of commit 293ed87. The
 tree and the repairs after it were run at both corners, and timing is read on estimated wires after the
-tree and on the global route. Detailed routing was not started. The last run meets setup and hold on
-the global route, but about 3,000 tracks of overflow remain after its repair.
+tree and on the global route, and the last run was routed.
 
 Clock tree
 ----------
@@ -264,6 +263,74 @@ After the tree the worst ends are the chain outputs ``scan_out[34]`` and ``scan_
 cells after the tree here and 35.9% in the one-buffer run, against a limit of 32%, because the
 repairs reach for the fastest flavour first.
 
+Routed top
+----------
+
+Two more changes came from the runs above. The lower band was taken to 70 um, and clock inverters
+were kept out of repair (see the placement record). Abutted SRAM pairs (banks 1 and 2, 5 and 6, 9 and
+10, 13 and 14) broke the M4 spacing rule where their edges stood 20 nm apart: the router left four
+markers between the macros and its check of the filled layout found 1,752 more between their supply
+pins and the neighbour's obstruction. Such macros now keep one site between them. With these the
+flow was run from the floorplan to the final database. The global route after repair overflowed by 82
+tracks on 82 gcell edges (0.1% of the die over 100%), with setup and hold met, so detailed routing was
+started.
+
+.. list-table:: Routed run
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Figure
+     - Placed
+     - After the tree
+     - Global route, repaired
+     - Routed
+     - Final
+   * - worst setup slack
+     - -18 ps
+     - +2.7 ps
+     - +10.9 ps
+     - +8.4 ps
+     - +4.5 ps
+   * - total negative slack
+     - -41 ps
+     - 0
+     - 0
+     - 0
+     - 0
+   * - worst hold slack
+     - not taken
+     - +9.3 ps
+     - +10.1 ps
+     - +5.4 ps
+     - +5.4 ps
+   * - overflow
+     - 63 tracks
+     - not taken
+     - 82 tracks
+     - none
+     - none
+   * - routing markers
+     - not taken
+     - not taken
+     - not taken
+     - 0
+     - 0
+   * - cell area
+     - 81,204 um\ :sup:`2`
+     - 81,460 um\ :sup:`2`
+     - 82,121 um\ :sup:`2`
+     - 82,121 um\ :sup:`2`
+     - 82,121 um\ :sup:`2`
+
+The placed figures leave out ``cfg_clk``, which the tree puts 218 ps inside its window, and the worst
+placed ends are the tiles' chain outputs (``scan_out[20]``, -18 ps). On the first global route, before
+repair, setup read -38.1 ps and hold -15.3 ps. The tree took 1,618 hold buffers (1.4% of the cell area)
+and the repair on the global route 1,318 more. The router needed eight rounds (9,658 markers after the
+first). The routed and final figures are on the router's own extraction, with the slow and fast
+corners loaded. SLVT cells are 15.1% of the cells after the tree and 31.7% after
+the repair on the global route, just inside the limit of 32%. The die is 554.3 by 369.4 um, and the
+chains hold 2,956 to 2,987 registers.
+
 What remains
 ------------
 
@@ -271,7 +338,7 @@ The return arbitration loop closes only with two buffers of skew lent to the ban
 registers. In the RTL either the bank's return grant should be
 registered one cycle after the pick, with the read data queue keeping one more entry free, or each bank
 should form its own pop from copies of the ``taken`` registers placed beside it.
-The overflow after repair (about 3,000 tracks) lies in the lower band's middle again, where the
-repair buffers join the return selects, and the routing stage should refuse detailed routing while
-any remains. The SLVT share must come down to 32% before sign-off. Detailed routing, fill, the final
-database and the check of the four shift phases' offsets were not reached.
+The routing stage checks timing but not overflow before detailed routing, and the routed run began
+with 82 tracks of overflow. The SLVT share sits at the limit and has no margin. Sign-off was not run on
+the final database, the drop analysis and the check of the four shift phases' offsets were not made,
+and the final timing is the router's own extraction, not sign-off's.
