@@ -89,7 +89,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 4,726
      - 1,607
      - 452
-     - 33
+     - 63
    * - die above capacity
      - 6.7%
      - 4.5%
@@ -105,7 +105,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - -6 ps
      - -115 ps
      - -15 ps
-     - -78 ps
+     - -18 ps
    * - worst functional slack, global route
      - -349 ps
      - -101 ps
@@ -113,7 +113,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - -81 ps
      - -110 ps
      - -39 ps
-     - -31 ps
+     - met
    * - nets across the middle cut
      - 3,081
      - 3,157
@@ -121,7 +121,7 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 3,321
      - 3,357
      - 3,231
-     - 3,545
+     - 3,472
    * - die
      - 479.5 x 319.7 um
      - 482.1 x 321.3 um
@@ -137,12 +137,13 @@ the new one belongs to no group (the tuple strip made in the floorplan was empty
      - 82,523 um\ :sup:`2`
      - 82,732 um\ :sup:`2`
      - 82,658 um\ :sup:`2`
-     - 81,351 um\ :sup:`2`
+     - 81,204 um\ :sup:`2`
 
-The last column is the build from the make targets. Its worst placed ends are a fill write into bank
-15's SRAM (-78 ps), the top chain output ``scan_out[34]`` (-72 ps) and the interlock's ``fill_enable``
-in the west box (-71 ps), all of which cross the wider die. On the global route only the return lines
-into ``u_tile0`` (-31 ps) and two arbiter ``mask`` registers miss.
+The last column is the build from the make targets that was routed, with the SRAM pairs a site
+apart (see the record "Top clock tree and global route"). Its worst placed ends are the tiles' chain
+outputs (``scan_out[20]``, -18 ps), and on the first global route no functional end fails. An earlier
+draw of the same floorplan, with the pairs abutted, placed a fill write into bank 15's SRAM at -78 ps
+and the interlock's ``fill_enable`` at -71 ps, since both cross the wider die from the west edge.
 
 The functional figures leave out the forwarded ``cfg_clk`` port (-163 ps with ideal clocks), which is
 judged after the tree, and, in the last column, the scan paths into ``SI`` pins. The chains are ordered
@@ -166,8 +167,8 @@ record "Top clock tree and global route" bring it back inside the other failing 
 What remains
 ------------
 
-The placed figures of the last column miss the -36 ps aim on paths that cross the die from the west
-edge, while the global route meets it.
+Paths that cross the die from the west edge (fill writes, ``fill_enable``) come within the -36 ps aim
+in one draw of the placer and miss it by up to 42 ps in another.
 The top chains should be ordered again once the port strip is placed. The tuple slot's ``end_sent``
 reaches the leader slot's count within one cycle across the whole die, which the port strip makes
 the longest wire of the top. The spine cut check was run once on
