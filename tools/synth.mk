@@ -7,7 +7,7 @@ synth-tile: build/sju_tile/synth/netlist.v
 
 synth-cluster: build/sju_cluster/synth/netlist.v
 
-build/sju_cluster/synth/netlist.v: $(wildcard build/sju_tile/abstract/sju_tile_slow.lib)
+build/sju_cluster/synth/netlist.v: build/sju_tile/abstract/sju_tile_slow.lib
 
 build/%/synth/netlist.v: tools/synth.tcl constraints/%/func.sdc $(wildcard rtl/*.sv)
 	mkdir -p $(@D)
