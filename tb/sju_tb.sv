@@ -30,6 +30,7 @@ module sju_tb;
   localparam int MISS_CYCLES = 7;
   localparam int SHORT_LINES = 48;
   localparam int LONG_STREAM = 8400;
+  localparam int ROOM_LINES = 80;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1460,6 +1461,24 @@ module sju_tb;
     wait_cycles(100);
     expect_register(ADDR_REQUEST_COUNT, 32'd0);
     set_enable(16'hFFFF);
+
+    // a count written during a stream leaves the stream's gallop room as latched
+    // The leaders walk to line 65 and then pass the end with too little room for a gallop,
+    // so every line from 4 to the last one is requested exactly once.
+    set_count(4 * ROOM_LINES);
+    wait_cycles(100);
+    clear_counters();
+    leaders.delete();
+    for (int line = 0; line < ROOM_LINES - 14; line++) leaders.push_back(shadow[4 * line + 1]);
+    leaders.push_back(32'hFFFFFFFF);
+    offer_stream_all(leaders);
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (next_is_first[lane] && !finishing) @(posedge clk);
+    end
+    set_count(ENTRIES);
+    wait_idle("count written during streams");
+    wait_cycles(100);
+    expect_register(ADDR_REQUEST_COUNT, 32'(LANES * ROOM_LINES));
   endtask
 
   task automatic test_axi();
