@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
+    parser.add_argument("--black-box", action="append", default=[], help="a macro streamed without layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -37,7 +38,7 @@ def main():
     layout = db.Layout()
     layout.read(args.def_file, options)
 
-    missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
+    missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell() and cell.name not in args.black_box)
     if missing:
         print(f"gds: {len(missing)} cells have no layout: {' '.join(missing[:20])}", file=sys.stderr)
         return 1
