@@ -92,6 +92,14 @@ $(TILE_PNR)/final.gds: $(call pnr_stamp,$(TILE_PNR)/final.def scripts/gds_merge.
 	cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/gds_merge.py --def $(TILE_PNR)/final.def $(TILE_GDS_ARGS) \
 	  --out $@ > $(TILE_PNR)/gds.log 2>&1 || { cat $(TILE_PNR)/gds.log; exit 1; }
 
+# the top streams each tile from its own GDS; the SRAMs have no layout and stay black boxes
+CLUSTER_GDS_ARGS = $(TILE_GDS_ARGS) --lef $(TILE_PLATFORM)/lef/fakeram_256x128.lef --lef $(TILE_VIEWS)/sju_tile.lef \
+  --gds $(TILE_PNR)/final.gds --black-box fakeram_256x128
+
+$(CLUSTER_PNR)/final.gds: $(call pnr_stamp,$(CLUSTER_PNR)/final.def $(TILE_PNR)/final.gds scripts/gds_merge.py)
+	cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/gds_merge.py --def $(CLUSTER_PNR)/final.def $(CLUSTER_GDS_ARGS) \
+	  --out $@ > $(CLUSTER_PNR)/gds.log 2>&1 || { cat $(CLUSTER_PNR)/gds.log; exit 1; }
+
 # one session a corner, so that each view keeps its own clock-to-output
 TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract_tile.tcl $(TILE_PNR)/final.odb)
 
@@ -156,7 +164,7 @@ $(CLUSTER_PNR)/final.def: $(CLUSTER_PNR)/final.odb
 
 .PHONY: pnr-cluster pnr-cluster-final pnr
 pnr-cluster: $(CLUSTER_PNR)/place.odb
-pnr-cluster-final: $(CLUSTER_PNR)/final.odb
+pnr-cluster-final: $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.gds
 pnr: pnr-tile pnr-cluster
 
 # checks on the placed levels
