@@ -32,4 +32,15 @@ check-early: pnr
 	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --early build/sju_cluster/pnr/place.def
 
 .PHONY: ci
-ci: lint model-test check-function pnr check-early pnr-check equiv-tile
+ci: lint model-test check-function pnr check-early pnr-check check-bumps equiv-tile
+
+# the top's bump feed points, committed for the sign-off configuration
+BUMPS_HEADER = "\# generated: the bump feed points that the top's power grid stage (flow/pdn_cluster.tcl) writes to\n\# build/sju_cluster/pnr/bump_sources.toml, copied here under [power] by make signoff-bumps\n[power]"
+
+.PHONY: signoff-bumps check-bumps
+signoff-bumps: $(CLUSTER_PNR)/pdn.odb
+	{ printf '%b\n' $(BUMPS_HEADER); cat $(CLUSTER_PNR)/bump_sources.toml; } > signoff/sju_cluster.bumps.toml
+
+check-bumps: $(CLUSTER_PNR)/pdn.odb
+	{ printf '%b\n' $(BUMPS_HEADER); cat $(CLUSTER_PNR)/bump_sources.toml; } | diff -q - signoff/sju_cluster.bumps.toml \
+	  || { echo "signoff/sju_cluster.bumps.toml is older than the floorplan: run make signoff-bumps"; exit 1; }

@@ -1,6 +1,9 @@
-include = "signoff/sju_cluster.limits.toml"
+include = ["signoff/sju_cluster.limits.toml", "signoff/sju_cluster.bumps.toml"]
 design = "design.json"
 patience = 3
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
 
 [files]
 synth = "build/sju_cluster/synth/netlist.v"
