@@ -1130,6 +1130,12 @@ module sju_tb;
     starts_allowed = 1'b1;
     wait_idle("random streams");
     check_counters(case_name);
+
+    // a write clears each counter whatever it holds
+    clear_counters();
+    expect_register(ADDR_LEADER_COUNT, 32'd0);
+    expect_register(ADDR_TUPLE_COUNT, 32'd0);
+    expect_register(ADDR_END_COUNT, 32'd0);
   endtask
 
   task automatic measure_first_leader(input int lane_mask, input logic [31:0] leader, ref longint latency [LANES]);
@@ -1434,7 +1440,7 @@ module sju_tb;
 
     // leader indices past 8,191, with gaps in the stream so that the index also holds there
     leaders.delete();
-    for (int j = 0; j < LONG_STREAM; j++) leaders.push_back(shadow[2 * j] + 32'(j % 3 == 2));
+    for (int j = 0; j < LONG_STREAM; j++) leaders.push_back(shadow[j + j / 2] + 32'(j % 3 == 2));
     leader_gap_percent = 10;
     offer_stream(0, leaders);
     offer_stream(1, leaders);
