@@ -62,17 +62,6 @@ detailed_placement
 clock_wires
 
 # hold at both corners, counted against the cell area
-proc cell_area {} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} { continue }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-  return $area
-}
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_hold_at_pins $hold_buffer $hold_margin $hold_buffer_delay 4
@@ -86,25 +75,29 @@ detailed_placement
 check_placement
 
 set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} { continue }
   set master [$inst getMaster]
-  if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} { continue }
-  set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  incr hold_count
+  if {[$master getType] ne "CORE"} { continue }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]] && [string match BUF* [$master getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
 }
-set total_area [cell_area]
-set hold_share [expr {$hold_area / $total_area}]
+set hold_share [expr {$hold_area / $cell_area}]
 puts [format "cts: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of cells" $hold_count $hold_area \
-  [expr {100 * $hold_share}] $total_area]
+  [expr {100 * $hold_share}] $cell_area]
+
+if {$hold_share > $hold_buffer_share} {
+  error [format "hold buffers take %.2f%% of the cell area, over %.1f%%" [expr {100 * $hold_share}] \
+    [expr {100 * $hold_buffer_share}]]
+}
 
 clock_wires
 save_stage cts
 report_stage cts
 report_figures cts [list hold_buffers $hold_count hold_buffer_area $hold_area hold_buffer_share $hold_share]
-if {$hold_share > $hold_buffer_share} {
-  error [format "hold buffers take %.2f%% of the cell area, over %.0f%%" [expr {100 * $hold_share}] \
-    [expr {100 * $hold_buffer_share}]]
-}

@@ -27,6 +27,7 @@ extract_for_timing $pnr_dir/final_slow.spef
 foreach name {typical fast} {
   file copy -force $pnr_dir/final_slow.spef $pnr_dir/final_$name.spef
 }
+
 # hold buffers of every stage, known by the names that repair gives them
 set dbu [$block getDbUnitsPerMicron]
 set hold_area 0.0

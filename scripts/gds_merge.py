@@ -48,7 +48,10 @@ def main():
         print(f"gds: expected one top cell, found {[cell.name for cell in tops]}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {tops[0].name} with {layout.cells()} cells written to {args.out}")
     return 0
 

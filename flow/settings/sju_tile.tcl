@@ -79,8 +79,7 @@ set eco_setup_target 3
 set eco_hold_target 3
 set eco_rounds 4
 
-# fill
-# each flavour's own, since a gap takes the implant of its neighbours
+# fill of every flavour, since a gap takes its neighbours' implant
 set decap_cells {}
 set filler_cells {}
 foreach flavor $vt_flavors {
