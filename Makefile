@@ -32,7 +32,18 @@ check-early: pnr
 	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --early build/sju_cluster/pnr/place.def
 
 .PHONY: ci
-ci: lint model-test check-function pnr check-early pnr-check check-bumps equiv-tile
+# routed levels: no router violation and no negative slack that signoff/pending doesn't list
+.PHONY: check-routed
+check-routed: pnr-tile pnr-cluster-final
+	python3 scripts/check_routed.py --level sju_tile --pnr $(TILE_PNR)
+	python3 scripts/check_routed.py --level sju_cluster --pnr $(CLUSTER_PNR)
+
+# the last netlist of each level's flow against its RTL
+.PHONY: equiv-final
+equiv-final: pnr-tile pnr-cluster-final
+	$(MAKE) equiv EQUIV_CLUSTER_STAGE=final
+
+ci: lint model-test check-function pnr pnr-cluster-final check-early pnr-check check-bumps check-routed equiv-final
 
 # the top's bump feed points, committed for the sign-off configuration
 BUMPS_HEADER = "\# generated: the bump feed points that the top's power grid stage (flow/pdn_cluster.tcl) writes to\n\# build/sju_cluster/pnr/bump_sources.toml, copied here under [power] by make signoff-bumps\n[power]"
