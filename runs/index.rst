@@ -1,0 +1,158 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with 5% OCV and 20 ps of setup
+uncertainty (8 ps of hold), from the flow's own timing unless the row names the sign-off command.
+Synthesis rows give the netlist timing with ideal clocks and no repair buffers. Area is the
+standard cell area without the SRAMs and tiles. The record beside each row gives the paths, the
+diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 14 9 9 9 10 8 9 19
+
+   * - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile
+     - e7b69ad
+     - synthesis
+     - -63.6
+     - -3,300
+     -
+     -
+     -
+     - 3,430
+     - synthesis.rst
+   * - tile
+     - 266fa28
+     - synthesis
+     - -23.3
+     - -179
+     -
+     -
+     -
+     - 3,544
+     - synthesis.rst
+   * - tile
+     - -
+     - placement, no setup repair
+     - -56.0
+     - -275
+     -
+     -
+     -
+     - 4,020
+     - place_tile.rst
+   * - tile
+     - -
+     - global route
+     - +9.7
+     - 0
+     -
+     - 0
+     -
+     - 4,028
+     - place_tile.rst
+   * - tile
+     - -
+     - detailed route, first
+     - -14.3
+     - -680
+     - +2.0
+     - 0
+     - 0
+     - 4,311
+     - route_tile.rst
+   * - tile
+     - -
+     - final, routed repair
+     - +3.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,311
+     - route_tile.rst
+   * - tile
+     - -
+     - sign-off, port buffers kept
+     - +3.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 4,327
+     - signoff_tile.rst
+   * - top
+     - 91af520
+     - synthesis
+     - -131.1
+     - -46,645
+     -
+     -
+     -
+     - 6,841
+     - synthesis.rst
+   * - top
+     - -
+     - placement, no setup repair
+     - -1,280
+     -
+     -
+     -
+     -
+     -
+     - place_cluster.rst
+   * - top
+     - -
+     - global route, 30 um bands
+     - -170
+     -
+     -
+     - 30,220
+     -
+     -
+     - place_cluster.rst
+   * - top
+     - 293ed87
+     - global route, 38 and 70 um bands
+     - met
+     -
+     -
+     - 63
+     -
+     -
+     - place_cluster_bands.rst
+   * - top
+     - 293ed87
+     - final
+     - +4.5
+     - 0
+     - +5.4
+     - 82 at global route
+     - 0
+     -
+     - route_cluster.rst
+   * - top
+     - ede0971
+     - final, clean build of both levels
+     - +5.4
+     - 0
+     - +4.7
+     -
+     - 0
+     - 10,539
+     - this table
+
+A dash in the commit column marks a run whose record does not name its commit. The last row is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
+minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI
+(``scripts/check_routed.py``), which was seen to fail on a copy of the top's figures with -12.5 ps
+of setup and on an earlier top report with 1,756 router violations.
