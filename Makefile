@@ -55,3 +55,10 @@ signoff-bumps: $(CLUSTER_PNR)/pdn.odb
 check-bumps: $(CLUSTER_PNR)/pdn.odb
 	{ printf '%b\n' $(BUMPS_HEADER); cat $(CLUSTER_PNR)/bump_sources.toml; } | diff -q - signoff/sju_cluster.bumps.toml \
 	  || { echo "signoff/sju_cluster.bumps.toml is older than the floorplan: run make signoff-bumps"; exit 1; }
+
+# both levels from their RTL to GDS, the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff: pnr-tile pnr-cluster-final
+	signoff run signoff/sju_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
