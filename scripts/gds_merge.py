@@ -2,6 +2,7 @@
 """Stream a routed DEF to GDS with the standard cells placed as instances of the kit's layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -22,8 +23,8 @@ def main():
     options = technology.load_layout_options
     config = options.lefdef_config
 
-    # The technology names its LEF relative to where the flow runs, so the paths are given here.
-    config.lef_files = args.lef
+    # the reader takes a relative LEF path from the DEF's folder, so every path is made absolute here
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
 
     # cells come from their own layouts, not from their LEF outlines

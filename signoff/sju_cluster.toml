@@ -112,3 +112,8 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word on a word address, so the byte offset within the word is not decoded"
