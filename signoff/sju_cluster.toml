@@ -117,3 +117,23 @@ load_ff = 10
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a 32-bit word on a word address, so the byte offset within the word is not decoded"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_reset.u_core_reset.reset_stages", "u_clock_reset.u_east_port.reset_stages", "u_clock_reset.u_core_reset.enable_stages", "u_clock_reset.u_east_port.enable_stages"]
+reason = "rst_n is asynchronous; it is synchronized on clk for the logic and clears the port gates at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clock_reset.u_cfg_reset.first_stage", "u_clock_reset.u_cfg_port.stages"]
+reason = "cfg_rst_n is asynchronous; it is synchronized on clk for the AXI logic and clears the AXI port gate at once"
+
+# capture with the functional clock stopped
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["u_clock_reset.divider_state", "u_clock_reset.u_cfg_reset_delay.sync_out", "u_clock_reset.u_core_reset.enable_stages", "u_clock_reset.u_core_reset.reset_stages", "u_clock_reset.u_east_port.enable_stages"]
+reason = "in capture clk is stopped, so the divider and the reset synchronizers on clk hold their values while the shift phases pulse"
