@@ -661,3 +661,8 @@ SRAM
 ~~~~
 
 The SRAM view has one typical corner only. It gives 218 ps from clock to output and 50 ps of setup and hold on every input. Taken with a 10% derate at SS, the read leaves 714 ps less 240 ps and the 20 ps uncertainty, 454 ps, for the path from the macro to the read data queue. The SRAM figures are estimates, because the model is abstract and has no slow or fast view.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit fca0bfa, from which both levels were first built to GDS and the sign-off command was run on each. A later change to the RTL names in its commit message the report, review finding or failing test that calls for it.

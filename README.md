@@ -7,27 +7,39 @@ crossbar, the leader distributor, the tuple collector, AXI4-Lite registers and a
 in the top level between the two rows of tiles. The cluster is built in ASAP7 for a 714 ps clock, with
 full scan shifted on four staggered phases.
 
-![Top level at placement](doc/images/sju_cluster.png)
+![Top level, 554 x 369 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-The design is **not signed off**. The tile has been routed and the top placed; the open items are listed
-below and in `signoff/pending`.
+**The design is not signed off.** The tile gives SIGNOFF PASS. The top is routed with no violation and
+positive slack, but its sign-off run is not clean; the open items are listed in `signoff/pending` and
+below.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, workload | at least 15.6 leaders per cycle | 15.927 | testbench `+test=workload`, RTL at 814651d |
-| Uncontended line miss | 7 cycles | 7 | testbench `+test=gallop`, RTL at 814651d |
-| Core clock, tile | 714 ps at SS, 5% OCV | +3.7 ps setup, +5.1 ps hold after routing | runs/route_tile.rst |
-| Core clock, top | 714 ps at SS, 5% OCV | -16 ps placed, -170 ps at global route | runs/place_cluster.rst |
-| Tile utilization | 72% | 75.8% of the rows after routing | runs/own_checks.rst |
-| Channels between tiles | at most 10 um | 9.88 um | runs/place_cluster.rst |
-| SLVT share | at most 32% at each level | tile 7.0%, top 23.7% | runs/own_checks.rst |
-| Hold buffers | under 7% of cell area | tile 1.55%; top not yet repaired | runs/own_checks.rst |
-| Scan chains | balanced within 5% | tile 0.0%; top 5.1% on the placement before the fill unit was split | runs/own_checks.rst |
-| Static IR drop, shift | 3% per rail, both levels | tile 0.33%; top 10.9% on VDD (placed, estimated wires) | runs/own_checks.rst |
-| Static IR drop, workload | tile 0.8%, top 1.6% | not yet run | |
-| Sign-off | SIGNOFF PASS at both levels | not yet | |
+Figures come from the clean build of both levels at commit fca0bfa (`make signoff` in a fresh
+checkout), unless the row names another run. `runs/index.rst` lists every deciding run.
+
+| Target | Limit | Tile | Top | Source |
+|---|---|---|---|---|
+| Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
+| Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +3.9 ps | +5.4 ps (the flow's own timing) | sign-off; `final.figures` |
+| Hold at FF | no negative slack | +9.3 ps | +4.7 ps (the flow's own timing) | sign-off; `final.figures` |
+| Router DRC | none | 0 | 0 | sign-off; `scripts/check_routed.py` |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.71% | see `runs/signoff_cluster.rst` | sign-off |
+| SLVT share | at most 32% | 8.1% | 27.4% | `final.figures` |
+| Hold buffers | under 7% of cell area | 1.1% | 1.4% after the tree | runs/route_tile.rst, runs/route_cluster.rst |
+| Tile utilization | 72% | 75.7% (missed) | | sign-off |
+| Channels between tiles | at most 10 um | | 9.88 um | floorplan check |
+| Scan chains balanced | within 5% | 0.0% | 1.0% | runs/place_cluster_bands.rst |
+| Sign-off | SIGNOFF PASS | PASS | not yet | `make signoff` |
+
+Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit fca0bfa, the first commit from which both levels were built to GDS and the
+sign-off command was run on both. A later change to `rtl/` names in its commit message the report, review
+finding or failing test that calls for it.
 
 ## Layout of the repository
 
@@ -40,17 +52,19 @@ below and in `signoff/pending`.
 | `flow/` | layout stages: floorplan, power grid, scan, placement, clock tree, routing, ECO, views |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, protocol model |
 | `runs/` | records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
 
 The project needs the installed `signoff` command, which is its sign-off, together with Verilator,
-OpenROAD, KLayout, Python 3 and the tools named in `tools/README.rst`. `build/` holds every output and is
-not committed.
+OpenROAD, KLayout, Python 3 and the tools that `tools/README.rst` names. `build/` holds every output and
+is not committed.
 
-    make ci            # the test command: lint, function checks, flow, early sign-off, floorplan checks
+    make ci            # the test command: lint, function checks, both levels to GDS, early sign-off,
+                       # floorplan, routed-level and equivalence checks
+    make signoff       # both levels to GDS, the sign-off command on each, then the own checks
     make bench         # the testbench runs under Verilator
     make model         # the protocol models (outside CI; needs the rumur package)
     make own-checks    # the project's own checks on the latest layout of each level
