@@ -10,6 +10,30 @@ proc clock_wires {} {
 }
 clock_wires
 
+# A buffer behind every input that meets logic, so that the port drives one known load. The clocks
+# and the scan enable, which has a tree of its own, are left out.
+set clock_ports {}
+set port_buffers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $name eq $scan_enable_port} { continue }
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {$logic} {
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in \
+      -net_name port_in]
+  }
+}
+set_dont_touch $port_buffers
+detailed_placement
+clock_wires
+
 # One tree for clk through the group muxes, the cfg_clk branch behind the divider, and scan_clk
 # through the four phase gates. The tiles' clock pins count with the insertion delay of their view.
 # The SRAM clock pins stay on the tree as sinks: taken off and hung on the bank registers' leaf nets

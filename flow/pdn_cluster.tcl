@@ -66,7 +66,22 @@ pdngen
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
-# bump feed points on the M9 strap of each bump's own net, for the drop analysis
+# bump feed points on the M9 strap of each bump's own net, for the drop analysis; a bump beyond the
+# end of its strap feeds nothing and is left out
+proc on_strap {net_name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} { continue }
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set sources [open $pnr_dir/bump_sources.toml w]
 foreach net {VDD VSS} {
   set points {}
@@ -76,6 +91,7 @@ foreach net {VDD VSS} {
       if {($net eq "VDD") != $is_vdd} { continue }
       set x [expr {$bump_x0 + $column * $bump_pitch + ($is_vdd ? -$m9_half : $m9_half)}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
+      if {![on_strap $net $x $y]} { continue }
       lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }

@@ -86,6 +86,7 @@ set timing_corners {slow fast}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set port_buffer BUFx4_ASAP7_75t_SL
 set clock_max_skew 40
 set clock_max_slew 60
 set cts_setup_margin 15
