@@ -151,6 +151,16 @@ diagnosis and the fix.
      - 0
      - 10,539
      - this table
+   * - top
+     - 044c28c
+     - sign-off, clean build with input buffers
+     - met
+     - 0
+     - met
+     -
+     - 0
+     - 10,589
+     - signoff_cluster.rst
 
 A dash in the commit column marks a run whose record does not name its commit. The last row is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
 minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI

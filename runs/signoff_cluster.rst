@@ -1,0 +1,69 @@
+Top sign-off
+============
+
+The top was built from a clean checkout together with the tile, from synthesis to the top's GDS,
+and the sign-off command was run on it in its four modes (functional, shift, capture and BIST) at
+the slow, typical and fast corners. The tile's own run on the same build gave SIGNOFF PASS, so the
+top's levels check could compare the tile's GDS and RTL with that run.
+
+First run, commit fca0bfa
+-------------------------
+
+The run was stopped after 22 of its checks had reported, once five faults were known. Setup and
+hold passed in every mode and corner (84 items), as did the RTL and equivalence proofs, coverage,
+the testbench, power, the grid and the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Finding
+     - Fix
+   * - structure
+     - ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` unread
+     - listed under ``[[allow]]``: every register is a word on a word address
+   * - lvs
+     - ``u_tile4`` to ``u_tile7`` not at their places in the GDS (1.08 um off)
+     - the GDS merge read the tile's LEF relative to the DEF's folder, found none and built a dummy
+       macro, so the mirrored tiles were placed from a wrong outline. LEF paths are now absolute
+   * - crossings
+     - 11 crossings in ``func`` and ``mbist`` and 321 in ``capture`` with no entry
+     - both resets listed as reset schemes into their synchronizers and port gates; the divider and
+       the reset synchronizers on ``clk`` listed as static in capture, where ``clk`` is stopped
+   * - electrical
+     - 148 inputs meet logic with no buffer (``axi_araddr[10]`` and 143 more)
+     - a kept buffer behind every input that meets logic, as in the tile
+   * - ir
+     - feed points ``["M9", 23.128, 334.68]`` (VDD) and ``["M9", 81.128, 34.68]`` (VSS) lie on no wire
+     - the power grid stage keeps only the bumps that lie on their own strap (66 of 77)
+
+With the port buffers the routed top meets setup with 8.0 ps and hold with 3.9 ps by the flow's own
+timing, and keeps no router violation (commit 044c28c, ``scripts/check_routed.py``).
+
+Second run, commit 044c28c
+--------------------------
+
+The top was rebuilt with its input buffers and the filtered feed points, and routed with 8.0 ps of
+setup and 3.9 ps of hold by the flow's own timing and no router violation. The four faults that the
+first run's fixes addressed are closed: structure, LVS (the mirrored tiles now sit at their places)
+and crossings pass, and the inputs are buffered. Setup and hold pass in every mode and corner again
+(84 items), with size, design, placement, the testbench, equivalence, coverage, the grid, the RTL
+proof, the macros, parasitics, corners and power.
+
+Two checks still fail::
+
+    FAIL  electrical   fail port_buffers: 50 ports meet logic with no buffer or pad between:
+                       axi_awready, axi_bvalid, axi_rvalid, cfg_clk, leader_ready[0] and 45 more
+    FAIL  ir           fail drop/VDD: 31.548 % (at most 1.6), 221 mV at u_tile5 (233.415, 37.53)
+                       fail drop/VSS: 9.9083 % (at most 1.6), 69.4 mV at u_tile5 (233.415, 42.93)
+
+The outputs are the ready and valid outputs that the port enable gates, and ``cfg_clk``. The top's
+flow buffers its inputs only, so the same stage must also put a kept buffer before every output
+that logic drives. The drop peaks over the lower row of tiles. These tiles are mirrored, and the
+shift-IR check found the M6 to M7 vias of the tile grid over them 1.08 um off their M6 supply pins,
+while over the upper row they line up. The macro grid must follow the mirrored pin shapes. Both are
+listed in ``signoff/pending``.
+
+The run's DRC, gate simulation, mutants, clocks, levels and record checks had not reported when this
+record was written, so their results are not given here.

@@ -9,29 +9,32 @@ full scan shifted on four staggered phases.
 
 ![Top level, 554 x 369 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The design is not signed off.** The tile gives SIGNOFF PASS. The top is routed with no violation and
-positive slack, but its sign-off run is not clean; the open items are listed in `signoff/pending` and
-below.
+**The design is not signed off.** The tile gives SIGNOFF PASS. The top is routed with no router
+violation and meets setup and hold in every mode and corner at sign-off, but its run is not clean: 50
+output ports still meet logic with no buffer, the static drop over the mirrored lower-row tiles is far over
+its limit, and the other items in `signoff/pending` are open.
 
 ## Targets
 
-Figures come from the clean build of both levels at commit fca0bfa (`make signoff` in a fresh
-checkout), unless the row names another run. `runs/index.rst` lists every deciding run.
+Tile figures come from the clean build of both levels at commit fca0bfa (`make signoff` in a fresh
+checkout) and top figures from the clean build at 044c28c, unless the row names another run.
+`runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst`
+record the sign-off runs.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +3.9 ps | +5.4 ps (the flow's own timing) | sign-off; `final.figures` |
-| Hold at FF | no negative slack | +9.3 ps | +4.7 ps (the flow's own timing) | sign-off; `final.figures` |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +3.9 ps | met in every mode (+8.0 ps by the flow) | sign-off |
+| Hold at FF | no negative slack | +9.3 ps | met in every mode (+3.9 ps by the flow) | sign-off |
 | Router DRC | none | 0 | 0 | sign-off; `scripts/check_routed.py` |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.71% | see `runs/signoff_cluster.rst` | sign-off |
-| SLVT share | at most 32% | 8.1% | 27.4% | `final.figures` |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.71% | 31.5% VDD, 9.9% VSS (missed: lower-row tile vias) | sign-off |
+| SLVT share | at most 32% | 8.1% | 28.6% | the flow's final figures |
 | Hold buffers | under 7% of cell area | 1.1% | 1.4% after the tree | runs/route_tile.rst, runs/route_cluster.rst |
 | Tile utilization | 72% | 75.7% (missed) | | sign-off |
 | Channels between tiles | at most 10 um | | 9.88 um | floorplan check |
 | Scan chains balanced | within 5% | 0.0% | 1.0% | runs/place_cluster_bands.rst |
-| Sign-off | SIGNOFF PASS | PASS | not yet | `make signoff` |
+| Sign-off | SIGNOFF PASS | PASS | not yet (electrical, ir) | `make signoff` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
 
