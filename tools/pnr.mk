@@ -157,7 +157,14 @@ $(CLUSTER_PNR)/cts.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/cts_clust
 $(CLUSTER_PNR)/route.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/route.tcl $(CLUSTER_PNR)/cts.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),route)
 
-$(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish_cluster.tcl $(CLUSTER_PNR)/route.odb)
+# repair on the routed layout, as in the tile; CLUSTER_ROUTED=route leaves it out
+CLUSTER_ROUTED ?= eco
+
+$(CLUSTER_PNR)/eco.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/eco.tcl $(CLUSTER_PNR)/route.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),eco)
+
+$(CLUSTER_PNR)/final.odb: export ROUTED_STAGE = $(CLUSTER_ROUTED)
+$(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish_cluster.tcl $(CLUSTER_PNR)/$(CLUSTER_ROUTED).odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),finish_cluster)
 
 $(CLUSTER_PNR)/final.def: $(CLUSTER_PNR)/final.odb
