@@ -10,8 +10,9 @@ proc clock_wires {} {
 }
 clock_wires
 
-# A buffer behind every input that meets logic, so that the port drives one known load. The clocks
-# and the scan enable, which has a tree of its own, are left out.
+# A buffer behind every input that meets logic, so that the port drives one known load, and one
+# before every output that logic drives. The input clocks and the scan enable, which has a tree of its
+# own, are left out.
 set clock_ports {}
 set port_buffers {}
 foreach clock [all_clocks] {
@@ -29,6 +30,17 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_in \
       -net_name port_in]
   }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} { continue }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver eq "" || [string match BUF* [$driver getName]] || [string match TIE* [$driver getName]]} { continue }
+  lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_out \
+    -net_name port_out]
 }
 set_dont_touch $port_buffers
 detailed_placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage route $timing_corners
+load_stage $::env(ROUTED_STAGE) $timing_corners
 set block [ord::get_db_block]
 
 # The top's supplies enter at the bumps over M9, which are feed points of the drop analysis and not
@@ -22,6 +22,10 @@ foreach master [concat $filler_cells $decap_cells [list $tap_master]] {
 }
 write_verilog -remove_cells $physical $pnr_dir/final.v
 
+# The kit has one set of extraction rules, so every corner gets the same parasitics.
 extract_for_timing $pnr_dir/final_slow.spef
+foreach name {typical fast} {
+  file copy -force $pnr_dir/final_slow.spef $pnr_dir/final_$name.spef
+}
 report_stage final
 report_figures final

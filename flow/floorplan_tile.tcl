@@ -30,12 +30,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
 
-# square core: taps come two a row plus one every tap distance
-set side [expr {sqrt(($cell_area + $scan_growth) / $target_utilization)}]
+# Square core: taps come two a row plus one every tap distance. The target holds for the routed tile,
+# so the area that the tree, hold repair and port buffers add later is counted in.
+set side [expr {sqrt(($cell_area + $scan_growth) * (1 + $layout_growth) / $target_utilization)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set rows [expr {int(ceil($side / $row_height))}]
   set tap_total [expr {$rows * (2 + ceil($side / $tap_distance)) * $tap_area}]
-  set side [expr {sqrt(($cell_area + $scan_growth + $tap_total) / $target_utilization)}]
+  set side [expr {sqrt((($cell_area + $scan_growth) * (1 + $layout_growth) + $tap_total) / $target_utilization)}]
 }
 set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(round($rows * $row_height / $site_width))}]

@@ -21,11 +21,18 @@ set bump_rows [expr {int(floor($die_height / $bump_pitch))}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
-# each bump column and row carries a VDD and a VSS strap, both under the bump
-set m9_width [dict get $strap_m9 width]
-set m9_half [expr {([dict get $strap_m9 spacing] + $m9_width) / 2}]
-set m8_width [dict get $strap_m8 width]
-set m8_half [expr {([dict get $strap_m8 spacing] + $m8_width) / 2}]
+# M8 and M9 are meshes of alternating VDD and VSS straps, eight pairs to a bump pitch, so that each
+# bump pad covers two straps of its own net on M9 wherever it stands. A strap can be at most 2 um wide,
+# and one strap pair under each bump row and column left most of the drop in M9.
+set mesh_width [dict get $strap_mesh width]
+set mesh_pitch [dict get $strap_mesh pitch]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+proc mesh_offset {bump_start core_start} {
+  global mesh_pitch mesh_width
+  set offset [expr {fmod($bump_start + $mesh_pitch / 4 - $core_start, $mesh_pitch)}]
+  if {$offset < $mesh_width} { set offset [expr {$offset + $mesh_pitch}] }
+  return $offset
+}
 
 define_pdn_grid -name core
 foreach layer $rail_layers {
@@ -37,18 +44,19 @@ add_pdn_stripe -layer M6 -width [dict get $strap_m6 width] -pitch [dict get $str
   -offset [dict get $strap_m6 offset]
 add_pdn_stripe -layer M7 -width [dict get $strap_m7 width] -pitch [dict get $strap_m7 pitch] \
   -offset [dict get $strap_m7 offset]
-add_pdn_stripe -layer M8 -width $m8_width -spacing [dict get $strap_m8 spacing] -pitch $bump_pitch \
-  -offset [expr {$bump_y0 - $m8_half - $m8_width / 2 - $core_y}] -starts_with POWER
-add_pdn_stripe -layer M9 -width $m9_width -spacing [dict get $strap_m9 spacing] -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - $m9_half - $m9_width / 2 - $core_x}] -starts_with POWER
+add_pdn_stripe -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [mesh_offset $bump_y0 $core_y] -starts_with POWER
+add_pdn_stripe -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset [mesh_offset $bump_x0 $core_x] -starts_with POWER
 add_pdn_connect -layers [list [lindex $rail_layers 0] [lindex $rail_layers 1]]
 add_pdn_connect -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -layers {M5 M6}
 
-# the deck asks wider via spacing above M6 than the generated arrays give
+# The deck asks wider via spacing above M6 than the generated arrays give. The mesh crossings are
+# many, so their arrays are thinned further.
 add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -layers {M7 M8} -cut_pitch [dict get $strap_mesh cut_pitch_m7]
+add_pdn_connect -layers {M8 M9} -cut_pitch [dict get $strap_mesh cut_pitch_m8]
 
 # tiles: their M6 supply pins meet the M7 straps
 define_pdn_grid -macro -cells $tile_master -name tile_grid -halo {0 0 0 0}
@@ -66,20 +74,25 @@ pdngen
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
-# bump feed points on the M9 strap of each bump's own net, for the drop analysis; a bump beyond the
-# end of its strap feeds nothing and is left out
-proc on_strap {net_name x y} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
+# feed points for the drop analysis: the M9 straps of each bump's own net under its pad, one point
+# for each strap width along them
+proc strap_points {net_name x y} {
+  global block dbu bump_pad mesh_width
+  set half [expr {$bump_pad / 2 - $mesh_width / 2}]
+  set points {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} { continue }
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 1 }
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {abs($centre - $x) > $half} { continue }
+      for {set along [expr {$y - $half}]} {$along <= $y + $half + 1e-6} {set along [expr {$along + $mesh_width}]} {
+        set position [expr {round($along * $dbu)}]
+        if {$position < [$box yMin] || $position > [$box yMax]} { continue }
+        lappend points [format {["M9", %.3f, %.3f]} $centre $along]
+      }
     }
   }
-  return 0
+  return $points
 }
 
 set sources [open $pnr_dir/bump_sources.toml w]
@@ -89,10 +102,8 @@ foreach net {VDD VSS} {
     for {set row 0} {$row < $bump_rows} {incr row} {
       set is_vdd [expr {($column + $row) % 2 == 0}]
       if {($net eq "VDD") != $is_vdd} { continue }
-      set x [expr {$bump_x0 + $column * $bump_pitch + ($is_vdd ? -$m9_half : $m9_half)}]
-      set y [expr {$bump_y0 + $row * $bump_pitch}]
-      if {![on_strap $net $x $y]} { continue }
-      lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      lappend points {*}[strap_points $net [expr {$bump_x0 + $column * $bump_pitch}] \
+        [expr {$bump_y0 + $row * $bump_pitch}]]
     }
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"

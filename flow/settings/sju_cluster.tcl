@@ -48,10 +48,10 @@ set rail_layers {M1 M2}
 set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
 set strap_m6 {width 0.288 pitch 10.8 offset 5.4}
 set strap_m7 {width 0.544 pitch 10.0 offset 2.5}
-set strap_m8 {width 1.6 spacing 6.4}
-set strap_m9 {width 1.6 spacing 6.4}
+set strap_mesh {width 1.6 pitch 6.25 cut_pitch_m7 {0.156 0.156} cut_pitch_m8 {0.228 0.228}}
 set sram_strap_m5 {width 0.12 pitch 3.0 offset 1.0}
 set bump_pitch 50.0
+set bump_pad 16.0
 set upper_layer_rc {M8 0.0084 0.147 M9 0.0089 0.147}
 
 # scan
@@ -104,6 +104,13 @@ set route_setup_floor -15
 set route_hold_floor -20
 set route_time_limit 3600
 set antenna_diode {}
+
+# repair on the routed layout
+set eco_setup_margin 8
+set eco_hold_margin 6
+set eco_setup_target 3
+set eco_hold_target 3
+set eco_rounds 3
 
 # fill
 set decap_cells {}

@@ -6,6 +6,7 @@ set ocv_derate 0.05
 
 # floorplan
 set target_utilization 0.72
+set layout_growth 0.05
 set utilization_tolerance 0.03
 set core_margin 1.08
 set site_name asap7sc7p5t
