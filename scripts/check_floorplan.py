@@ -283,7 +283,7 @@ def loads_through_buffers(design, pin_net, net, depth=64):
         seen.add(net)
         for instance, pin in design["nets"].get(net, []):
             if instance != "PIN" and pin == "A" and level < depth and \
-                    re.match(r"(BUF|INV|HB)", design["components"][instance]["master"]):
+                    re.match(r"(BUF|INV|HB|CKINV)", design["components"][instance]["master"]):
                 pending.append((pin_net.get((instance, "Y")), level + 1))
             else:
                 loads.append((instance, pin))
