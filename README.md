@@ -9,10 +9,12 @@ full scan shifted on four staggered phases.
 
 ![Top level, 554 x 369 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The design is not signed off.** The tile gives SIGNOFF PASS. The top is routed with no router
-violation and meets setup and hold in every mode and corner at sign-off, but its run is not clean: 50
-output ports still meet logic with no buffer, the static drop over the mirrored lower-row tiles is far over
-its limit, and the other items in `signoff/pending` are open.
+**The design is not signed off.** On the clean build at 5ff3ebe the tile passes every check except its
+record, whose areas changed because the floorplan now counts post-route growth (utilization 72.0%). The
+top passes 24 checks, DRC and the output port buffers among them. Static drop is still over its limit
+(2.78% VDD and 2.64% VSS against 1.6%), mutants catch 83.3% against 85%, and the memory BIST simulation
+on the final netlist fails. `signoff/pending` lists each open item with its figure and cause, and the
+targets table below still gives the figures of the earlier builds.
 
 ## Targets
 
