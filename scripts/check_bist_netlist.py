@@ -36,7 +36,7 @@ def main():
         for number, plusargs in enumerate(runs):
             log = os.path.join(arguments.work, f"bist_{number}.log")
             status, output = run(arguments.simulator, files, "sju_tb", arguments.work, log, arguments.timeout,
-                                 plusargs + [f"+period_ns={arguments.period}"])
+                                 plusargs + ["+chains_inserted", f"+period_ns={arguments.period}"])
             lines = [line for line in output.splitlines() if line.strip()]
             passed = status == 0 and lines[-1:] == ["BENCH PASS"] and "BENCH FAIL" not in output
             errors = [line for line in lines if line.startswith("ERROR")][:2]

@@ -137,6 +137,9 @@ module sju_tb;
   real scan_period_ns;
   real sample_lead_ns;
   longint timeout_cycles;
+  // +chains_inserted: the design is a netlist with the layout's scan chains, whose scan_out carries each
+  // chain's last register; functional mode resets none of them, so scan_out is not held to known values
+  bit chains_inserted;
 
   // bench state
   longint cycle;
@@ -486,7 +489,7 @@ module sju_tb;
   function automatic void check_known();
     if ($isunknown(leader_ready) || $isunknown(tuple_valid) || $isunknown(fill_ready)) fail("unknown value on leader_ready, tuple_valid or fill_ready");
     if ($isunknown(cfg_clk)) fail("cfg_clk unknown");
-    if ($isunknown(scan_out)) fail("scan_out unknown");
+    if (!chains_inserted && $isunknown(scan_out)) fail("scan_out unknown");
     if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid})) fail("unknown value on an AXI ready or valid");
     for (int lane = 0; lane < LANES; lane++) begin
       if (tuple_valid[lane] === 1'b1 && $isunknown({tuple_last[lane], tuple_data[32 * lane +: 32]})) fail($sformatf("lane %0d: unknown tuple", lane));
@@ -1908,6 +1911,7 @@ module sju_tb;
     scan_period_ns = 1.0;
     sample_lead_ns = period_ns / 10.0;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 200000;
+    chains_inserted = $test$plusargs("chains_inserted");
     random_state = 32'h2545F491 ^ seed;
     if (random_state == 0) random_state = 1;
 
