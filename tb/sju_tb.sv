@@ -1501,6 +1501,7 @@ module sju_tb;
     logic [31:0] leaders [$];
     bit together;
     logic [11:0] unmapped [6];
+    logic [31:0] request_before;
 
     start_up();
     axi_back_pressure_percent = 30;
@@ -1639,6 +1640,32 @@ module sju_tb;
     end
     expect_register(ADDR_STATUS, 32'h0, 32'h000FFFFF);
     expect_register(ADDR_BIST_CONTROL, 32'h0);
+
+    // counts past 2^20. Every leader hits in a line of
+    // its own, so a lane fetches at least one line per leader, less the four lines fetched before the clear
+    axi_back_pressure_percent = 0;
+    set_count(ENTRIES);
+    values.delete();
+    for (int i = 0; i < ENTRIES; i++) values.push_back(32'(3 * i + 1));
+    fill_and_wait(values);
+    clear_counters();
+    timeout_cycles = cycle + 400000;
+    request_before = 0;
+    while (hits_total < (1 << 20) + 4 * LANES && !finishing) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        leaders.delete();
+        for (int line = 0; line < LINES; line++) leaders.push_back(values[4 * line + lane % 4]);
+        offer_stream(lane, leaders);
+      end
+      wait_idle("line per leader");
+      read_register(ADDR_REQUEST_COUNT, data);
+      if (data < request_before) fail($sformatf("REQUEST_COUNT fell from %h to %h with no clear", request_before, data));
+      request_before = data;
+    end
+    if (longint'(request_before) < hits_total - 4 * LANES) begin
+      fail($sformatf("REQUEST_COUNT %0d after %0d hits, each in a line of its own", request_before, hits_total));
+    end
+    check_counters("past 2^20");
   endtask
 
   task automatic test_reset();
@@ -1819,6 +1846,165 @@ module sju_tb;
     end
   endtask
 
+  // test modes
+
+  // lane i sits in tile i/2, and phase k clocks tiles k and k+4
+  function automatic int lane_phase(input int lane);
+    return (lane / 2) % 4;
+  endfunction
+
+  // outputs of the leader, fill, tuple and AXI ports, in a form that can be compared between samples
+  function automatic void sample_port_outputs(ref logic [15:0] ready, ref logic [15:0] valid, ref logic [15:0] last,
+                                              ref logic [511:0] data, ref logic fill, ref logic [40:0] axi);
+    ready = leader_ready;
+    valid = tuple_valid;
+    last = tuple_last;
+    data = tuple_data;
+    fill = fill_ready;
+    axi = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata};
+  endfunction
+
+  // in capture every port register is clocked by its own phase, which pulses once every four scan_clk
+  // periods, phase k on the rise after phase k-1. Ports are judged at scan_clk rises: each rise is given its
+  // phase from cfg_clk, which carries phase 2, and a lane's handshakes happen only at rises of its phase.
+  // Outputs are sampled a quarter period after each rise and a quarter period before the next, so a change
+  // between two rises must come from the first of them and belong to a register of that rise's phase
+  task automatic capture_traffic(input int periods_limit);
+    logic [15:0] ready_before;
+    logic [15:0] valid_before;
+    logic [15:0] last_before;
+    logic [511:0] data_before;
+    logic fill_before;
+    logic [40:0] axi_before;
+    logic [15:0] ready_after;
+    logic [15:0] valid_after;
+    logic [15:0] last_after;
+    logic [511:0] data_after;
+    logic fill_after;
+    logic [40:0] axi_after;
+    int phase;
+    int next_phase;
+    bit phase_known;
+    bit compare_ready;
+    int rises [4];
+    int leaders_taken [4];
+    int records_taken [4];
+    int lane_leaders [LANES];
+    int period;
+    bit changed;
+
+    phase = 0;
+    phase_known = 1'b0;
+    compare_ready = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      rises[k] = 0;
+      leaders_taken[k] = 0;
+      records_taken[k] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) lane_leaders[lane] = 0;
+    sample_port_outputs(ready_before, valid_before, last_before, data_before, fill_before, axi_before);
+
+    for (period = 0; period < periods_limit && (phase_known ? work_outstanding() : 1'b1) && !finishing; period++) begin
+      @(posedge scan_clk);
+      #(scan_period_ns / 4.0);
+
+      // phase of this rise
+      if (phase_known) phase = (phase + 1) % 4;
+      if (cfg_clk === 1'b1) begin
+        if (phase_known && phase != 2) fail($sformatf("capture: cfg_clk pulsed on the rise of phase %0d", phase));
+        phase = 2;
+        phase_known = 1'b1;
+      end else if (phase_known && phase == 2) begin
+        fail("capture: cfg_clk missed the rise of phase 2");
+      end
+
+      // changes since the sample before this rise
+      sample_port_outputs(ready_after, valid_after, last_after, data_after, fill_after, axi_after);
+      if (compare_ready) begin
+        rises[phase]++;
+        for (int lane = 0; lane < LANES; lane++) begin
+          changed = (ready_after[lane] !== ready_before[lane]) || (valid_after[lane] !== valid_before[lane])
+                    || (last_after[lane] !== last_before[lane]) || (data_after[32 * lane +: 32] !== data_before[32 * lane +: 32]);
+          if (changed && lane_phase(lane) != phase) begin
+            fail($sformatf("capture: lane %0d outputs changed at a scan_clk rise of phase %0d, its tile is on phase %0d (leader_ready %b to %b, tuple_valid %b to %b)",
+                           lane, phase, lane_phase(lane), ready_before[lane], ready_after[lane], valid_before[lane], valid_after[lane]));
+          end
+        end
+        if (fill_after !== fill_before && phase != 0) fail($sformatf("capture: fill_ready changed at a scan_clk rise of phase %0d", phase));
+        if (axi_after !== axi_before && phase != 2) fail($sformatf("capture: an AXI4-Lite output changed at a scan_clk rise of phase %0d", phase));
+      end
+
+      // leaders of this phase's lanes, driven after its rise
+      if (phase_known) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_phase(lane) == phase) begin
+            if (may_offer(lane)) begin
+              leader_valid[lane] = 1'b1;
+              leader_data[32 * lane +: 32] = source_queue[lane][0][31:0];
+              leader_last[lane] = source_queue[lane][0][32];
+              presenting_leader[lane] = 1'b1;
+            end else begin
+              leader_valid[lane] = 1'b0;
+              leader_data[32 * lane +: 32] = 32'hDEAD0000 | lane;
+              leader_last[lane] = 1'b1;
+            end
+          end
+        end
+        tuple_ready = (random_below(100) >= 25);
+      end
+
+      // nothing may change away from a rise
+      #(scan_period_ns / 2.0);
+      sample_port_outputs(ready_before, valid_before, last_before, data_before, fill_before, axi_before);
+      if (compare_ready && {ready_before, valid_before, last_before, data_before, fill_before, axi_before}
+                           !== {ready_after, valid_after, last_after, data_after, fill_after, axi_after}) begin
+        fail("capture: a port output changed between scan_clk rises");
+      end
+      compare_ready = phase_known;
+
+      // handshakes at the next rise, for the lanes of its phase
+      if (phase_known) begin
+        next_phase = (phase + 1) % 4;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_phase(lane) == next_phase) begin
+            if (leader_valid[lane] === 1'b1 && leader_ready[lane] === 1'b1) begin
+              take_leader(lane);
+              leaders_taken[next_phase]++;
+              lane_leaders[lane]++;
+            end
+            if (tuple_ready === 1'b1 && tuple_valid[lane] === 1'b1) begin
+              take_record(lane, tuple_last[lane], tuple_data[32 * lane +: 32]);
+              records_taken[next_phase]++;
+            end
+          end
+        end
+      end
+    end
+
+    if (!phase_known) fail("capture: cfg_clk never pulsed");
+    if (work_outstanding()) begin
+      fail($sformatf("capture: traffic not finished after %0d scan_clk periods", period));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (source_queue[lane].size() != 0 || expected_queue[lane].size() != 0) begin
+          $display("  lane %0d: %0d leaders waiting, %0d records expected", lane, source_queue[lane].size(), expected_queue[lane].size());
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      note($sformatf("capture: phase %0d: %0d rises, %0d leaders and %0d records taken", k, rises[k], leaders_taken[k], records_taken[k]));
+      if (leaders_taken[k] == 0 || records_taken[k] == 0) fail($sformatf("capture: phase %0d moved no leader or no record", k));
+      if (rises[k] < rises[(k + 1) % 4] - 1 || rises[k] > rises[(k + 1) % 4] + 1) fail("capture: phases do not take turns");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_leaders[lane] > rises[lane_phase(lane)]) fail($sformatf("capture: lane %0d took %0d leaders in %0d pulses of its phase", lane, lane_leaders[lane], rises[lane_phase(lane)]));
+    end
+
+    // idle inputs again, for the functional clock
+    leader_valid = '0;
+    tuple_ready = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) presenting_leader[lane] = 1'b0;
+  endtask
+
   task automatic test_modes();
     logic [31:0] values [$];
     logic [31:0] leaders [$];
@@ -1836,14 +2022,21 @@ module sju_tb;
     long_streams(40, 1, 32'hE100);
     wait_idle("before the test modes");
 
-    // shift: both clocks stop low before test_mode changes
+    // capture: both clocks stop low before test_mode changes, then one stream a lane runs on the four phases.
+    // The leaders stay within lines 0 to 3, which every lane fetched ahead in functional mode
     core_clock_held = 1'b1;
     scan_clock_held = 1'b1;
     #(4 * scan_period_ns);
     test_mode = 1'b1;
-    scan_en = 1'b1;
+    scan_en = 1'b0;
     #(scan_period_ns);
     scan_clock_held = 1'b0;
+    long_streams(12, 1, 32'hE180);
+    capture_traffic(2400);
+
+    // shift
+    @(negedge scan_clk);
+    scan_en = 1'b1;
 
     // cfg_clk carries one shift phase: a pulse of half a reference period every four periods
     shift_period = 4 * scan_period_ns;
@@ -1870,10 +2063,6 @@ module sju_tb;
       end
     end
     note($sformatf("test mode: %0d cfg_clk pulses seen", rises.size()));
-
-    // capture: one pulse per phase
-    scan_en = 1'b0;
-    #(2 * shift_period);
 
     // back to function, with both domains reset since shift left arbitrary state
     scan_clock_held = 1'b1;
