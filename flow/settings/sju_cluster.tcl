@@ -45,8 +45,8 @@ set clock_layers M4-M7
 
 # power grid
 set rail_layers {M1 M2}
-set strap_m5 {width 0.12 pitch 10.8 offset 2.7}
-set strap_m6 {width 0.288 pitch 10.8 offset 5.4}
+set strap_m5 {width 0.12 pitch 3.6 offset 0.9}
+set strap_m6 {width 0.288 pitch 5.4 offset 2.7}
 set strap_m7 {width 0.544 pitch 10.0 offset 2.5}
 set strap_mesh {width 1.6 pitch 6.25 cut_pitch_m7 {0.156 0.156} cut_pitch_m8 {0.228 0.228}}
 set sram_strap_m5 {width 0.12 pitch 3.0 offset 1.0}
