@@ -197,7 +197,7 @@ doc/images/sju_tile.png: $(TILE_PNR)/final.def flow/image.tcl
 	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_PNR)/final.def IMAGE_LEFS= \
 	  IMAGE_WIDTH=400 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
 
-doc/images/sju_cluster.png: $(CLUSTER_PNR)/place.odb flow/image.tcl
-	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CLUSTER_PNR)/place.def \
+doc/images/sju_cluster.png: $(CLUSTER_PNR)/final.def flow/image.tcl
+	cd $(PNR_ROOT) && QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CLUSTER_PNR)/final.def \
 	  IMAGE_LEFS="$(TILE_VIEWS)/sju_tile.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 	  IMAGE_WIDTH=900 IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl > /dev/null
