@@ -283,13 +283,44 @@ spoiled inputs show that the limit itself fires: the phase check on arrivals tha
 the IR check on a tile that passes until its drop is raised, and the flat check on a failing
 count that grows from 1 to 5,068.
 
-Not yet run
------------
+Routed levels
+-------------
 
-* Phase offsets, flat timing and the top's hold buffers need the top's clock tree, hold repair
-  and parasitics. The flat timing script reads each level's ``final_CORNER.spef`` by instance path
-  once both exist, and only then propagates clocks.
-* The scan shift at the top ran on the placed top with the routed tile, and the BIST on the top's
-  synthesized netlist. Both move to the final netlists when the top is routed.
-* The shift drop has no functional drop of the top beside it yet, since the sign-off command
-  judges that only on the routed top.
+``make own-checks`` ran on a clean checkout at 8277a1b, built from synthesis to both levels' GDS
+with four threads, on the final netlists, SPEF and DEF of both levels. Eight of the nine groups
+pass::
+
+    PASS scan shift sju_tile: 4 of 4 chains shift 128 bits through 1586 to 1586 registers (0 inverting)
+    PASS scan shift sju_cluster: 36 of 36 chains shift 128 bits through 1586 to 3050 registers (1 inverting)
+    PASS chain balance sju_cluster: 4 chains of 2956 to 3050 registers, spread 3.1%, limit 5%
+    PASS SLVT share sju_cluster: 17841 of 74104 cells, 24.1%, limit 32% (24 macros and blocks left out)
+    PASS hold buffers sju_cluster: 4811 buffers, 415.5 of 10526.3 um2, 3.95%, limit 7%
+    PASS utilization 72.0% of the rows (4353 of 6047 um2), target 72% within 3 points
+    PASS channels between tiles 9.94 to 9.94 um, limit 10 um
+    PASS phase offsets: worst 18.0 ps from 1000 ps (slow, blocks of phases 2 and 3: 982.0 ps), limit 100 ps, 3 corners
+    PASS shift IR drop, levels together: 1.11% on VDD and 0.86% on VSS, limit 3% a rail
+    FAIL flat timing: worst -0.8 ps (setup in func at slow), 18 failing endpoints over 8 mode and corner runs
+    PASS memory BIST on the netlist: 2 of 2 BIST runs pass on build/sju_cluster/pnr/final.v
+
+The tile's SLVT share is 8.2% and its hold buffers take 1.25% of its cell area. No control output
+of either level is unknown after reset.
+
+The flat timing misses are top-level input paths from ``fill_data`` to the fill registers (nine in
+``func`` and nine in ``mbist`` at the slow corner), for example::
+
+    failing top -0.769531 from fill_data[203] to u_memory.u_fill.g_data[6].data_register[11]$_DFF_P_/D
+
+Every path inside a tile and across a tile's edge meets (worst 12.4 ps inside, 43.4 ps across). The
+SDC counts the port budgets from the register whose clock arrival lies nearest the mean over the
+clock's registers. With the tiles as blocks, as in the flow and in sign-off, that register is
+``u_memory.g_bank[0].u_bank.check_pending`` (386.1 ps) and the path meets by 8.4 ps. In the flat
+netlist the tiles' registers join the mean, the reference becomes a register in ``u_tile4`` (395.3 ps)
+and the input delay moves 9.2 ps later. The row ``sju_cluster_flat_timing`` in ``signoff/pending``
+lists it. Counting the reference over the top's own registers in the flat run, or fixing these
+paths with more margin in the routed-database repair, was not done in this run.
+
+The BIST check on the netlist passes ``+chains_inserted`` to the testbench, which then leaves
+``scan_out`` unchecked: the inserted chains end on registers that functional mode does not reset, while
+the RTL ties ``scan_out`` low. The unknown AXI4-Lite ready outputs that an earlier netlist showed at
+the fourth ``cfg_clk`` edge after reset did not appear on this build; the cause described under
+Findings above is still in the RTL.
