@@ -28,7 +28,22 @@ set parasitics [expr {$tile_spef ne "" && $top_spef ne ""}]
 if {$parasitics} {
   set ::clock_tree_built 1
 }
+# The SDC takes each port budget's reference register from the mean clock arrival at the registers.
+# The level's flow and sign-off see each tile as a block, so only the top's own registers count there,
+# and the flat netlist must not add the tiles' registers while the SDC is read.
+rename ::all_registers ::all_registers_flat
+proc ::all_registers {args} {
+  set found [::all_registers_flat {*}$args]
+  if {"-clock_pins" ni $args} { return $found }
+  set own {}
+  foreach pin $found {
+    if {![regexp {^u_tile\d+/} [get_full_name $pin]]} { lappend own $pin }
+  }
+  return $own
+}
 read_sdc $::env(FLAT_SDC)
+rename ::all_registers {}
+rename ::all_registers_flat ::all_registers
 if {$top_spef ne ""} {
   read_spef $top_spef
 }

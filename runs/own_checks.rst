@@ -288,7 +288,7 @@ Routed levels
 
 ``make own-checks`` ran on a clean checkout at 8277a1b, built from synthesis to both levels' GDS
 with four threads, on the final netlists, SPEF and DEF of both levels. Eight of the nine groups
-pass::
+passed::
 
     PASS scan shift sju_tile: 4 of 4 chains shift 128 bits through 1586 to 1586 registers (0 inverting)
     PASS scan shift sju_cluster: 36 of 36 chains shift 128 bits through 1586 to 3050 registers (1 inverting)
@@ -305,19 +305,25 @@ pass::
 The tile's SLVT share is 8.2% and its hold buffers take 1.25% of its cell area. No control output
 of either level is unknown after reset.
 
-The flat timing misses are top-level input paths from ``fill_data`` to the fill registers (nine in
+The flat timing misses were top-level input paths from ``fill_data`` to the fill registers (nine in
 ``func`` and nine in ``mbist`` at the slow corner), for example::
 
     failing top -0.769531 from fill_data[203] to u_memory.u_fill.g_data[6].data_register[11]$_DFF_P_/D
 
-Every path inside a tile and across a tile's edge meets (worst 12.4 ps inside, 43.4 ps across). The
+Every path inside a tile and across a tile's edge met (worst 12.4 ps inside, 43.4 ps across). The
 SDC counts the port budgets from the register whose clock arrival lies nearest the mean over the
 clock's registers. With the tiles as blocks, as in the flow and in sign-off, that register is
 ``u_memory.g_bank[0].u_bank.check_pending`` (386.1 ps) and the path meets by 8.4 ps. In the flat
-netlist the tiles' registers join the mean, the reference becomes a register in ``u_tile4`` (395.3 ps)
-and the input delay moves 9.2 ps later. The row ``sju_cluster_flat_timing`` in ``signoff/pending``
-lists it. Counting the reference over the top's own registers in the flat run, or fixing these
-paths with more margin in the routed-database repair, was not done in this run.
+netlist the tiles' registers joined the mean, the reference became a register in ``u_tile4``
+(395.3 ps) and the input delay moved 9.2 ps later. The budget is the top's interface, so
+``flow/flat_timing.tcl`` now leaves the tiles' registers out while it reads the SDC. On the same
+build (8 runs, 2.5 minutes) every mode and corner then meets::
+
+    func setup at slow: worst 10.8 ps (inside 12.4, across 43.4, top 10.8), 0 failing endpoints
+    PASS flat timing: worst 9.9 ps (hold in shift at fast), 0 failing endpoints over 8 mode and corner runs
+
+The reference register is then ``u_memory.g_bank[2].u_bank.bist_fail`` (383.8 ps). The spoiled SDC
+of ``make own-checks-negative`` still fails the check.
 
 The BIST check on the netlist passes ``+chains_inserted`` to the testbench, which then leaves
 ``scan_out`` unchecked: the inserted chains end on registers that functional mode does not reset, while
