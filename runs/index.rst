@@ -161,8 +161,38 @@ diagnosis and the fix.
      - 0
      - 10,589
      - signoff_cluster.rst
+   * - tile
+     - 8277a1b
+     - sign-off, clean build, record rewritten
+     - +7.0
+     - 0
+     - +5.0
+     -
+     - 0
+     - 4,324
+     - signoff_cluster.rst
+   * - top
+     - 3b2240f
+     - final, denser M5 and M6 straps
+     - +8.4
+     - 0
+     - +9.9
+     -
+     - 0
+     - 10,526
+     - ir_cluster.rst
+   * - top
+     - 8277a1b
+     - sign-off, clean build
+     - +5.3
+     - 0
+     - +9.7
+     -
+     - 0
+     - 10,526
+     - signoff_cluster.rst
 
-A dash in the commit column marks a run whose record does not name its commit. The last row is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
+A dash in the commit column marks a run whose record does not name its commit. The row of ede0971 is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
 minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI
 (``scripts/check_routed.py``), which was seen to fail on a copy of the top's figures with -12.5 ps
 of setup and on an earlier top report with 1,756 router violations.

@@ -67,3 +67,74 @@ listed in ``signoff/pending``.
 
 The run's DRC, gate simulation, mutants, clocks, levels and record checks had not reported when this
 record was written, so their results are not given here.
+
+Third run, commit 8277a1b
+-------------------------
+
+Both levels were built from a clean checkout at 3b2240f with four threads, and the checkout was moved
+to 8277a1b, which changes only ``signoff/pending`` and this folder, before the top's run. The tile's
+run gave SIGNOFF PASS with setup +7.0 ps, hold +5.0 ps and a drop of 0.76% (VDD) and 0.67% (VSS).
+The top ran with ``--record``.
+
+The top's M5 and M6 straps are now 3.6 um and 5.4 um apart for each net (``runs/ir_cluster.rst``),
+and the testbench checks capture on the shift phases and counts past 2^20. Every check that had
+reported when this record was written passed::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  ir           2 of 2 items passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Clean build at 5ff3ebe
+     - Third run
+   * - setup, worst mode at SS
+     - 0
+     - +14.7 ps
+     - +5.3 ps
+   * - hold, worst mode at FF
+     - 0
+     - +5.0 ps
+     - +9.7 ps
+   * - drop, VDD
+     - 1.6%
+     - 2.78%
+     - 1.50%, 10.5 mV at ``u_tile5``
+   * - drop, VSS
+     - 1.6%
+     - 2.64%
+     - 1.20%, 8.4 mV in the spine
+   * - power
+     - none
+     - 283 mW
+     - 283.2 mW
+
+The drop now peaks where the lower row's tiles draw their current, 0.1 points under the limit, so the
+top's grid has little margin left for a change in the tiles' power.
+
+Mutants
+~~~~~~~
+
+The mutant check on the top of 34a0507 caught 26 of 30 drawn mutants and passed at its bar. Three of
+its five survivors are now caught by the testbench of 3b0524a, which a run of the mutant check on
+that testbench scored at 28 of 30 over all modules and 20 of 20 in control logic:
+
+* ``u_clock_reset.phase_enable[1]`` inverted and the phase 0 clock gate's enable stuck at 1 fail the
+  capture part of ``+test=modes``, where a lane's outputs then change at another phase's rise.
+* ``u_counters.u_request.middle_carry`` stuck at 0 fails ``+test=axi``, where ``REQUEST_COUNT`` falls
+  from ``000f0000`` to 0 past 2^20 fetched lines.
+
+Two survive. Bit 3 of bank 11's grant tag marks tags 8 to 15 of a lane, whose entries hold only the
+lines 0 to 3 fetched ahead for the next stream, and line n sits in bank n mod 16, so only banks 0 to 3
+ever see that bit set. Bit 29 of the held leader count needs 2^29 leaders, about 33.5 million cycles.
+Neither is reached by a short run. A trial with two streams a lane in capture left some lanes without
+their next stream's first leader; the interface promises no join in capture, so the testbench sends
+one stream a lane there, and that behaviour was not examined further.

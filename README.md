@@ -7,36 +7,38 @@ crossbar, the leader distributor, the tuple collector, AXI4-Lite registers and a
 in the top level between the two rows of tiles. The cluster is built in ASAP7 for a 714 ps clock, with
 full scan shifted on four staggered phases.
 
-![Top level, 554 x 369 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
+![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The design is not signed off.** On the clean build at 5ff3ebe the tile passes every check except its
-record, whose areas changed because the floorplan now counts post-route growth (utilization 72.0%). The
-top passes 24 checks, DRC and the output port buffers among them. Static drop is still over its limit
-(2.78% VDD and 2.64% VSS against 1.6%), mutants catch 83.3% against 85%, and the memory BIST simulation
-on the final netlist fails. `signoff/pending` lists each open item with its figure and cause, and the
-targets table below still gives the figures of the earlier builds.
+**The design is not signed off yet.** On a clean build at 8277a1b the tile gives SIGNOFF PASS. The
+top's run, started with `--record`, had passed every check that reported when this was written, DRC,
+LVS, timing in all four modes, the drop (1.50% on VDD against 1.6%) and the mutants among them, and
+its verdict and record row were still to come. The project's own checks pass on the same build, flat
+timing after the fix of 656c5e9. `signoff/pending` lists what is open.
 
 ## Targets
 
-Tile figures come from the clean build of both levels at commit fca0bfa (`make signoff` in a fresh
-checkout) and top figures from the clean build at 044c28c, unless the row names another run.
-`runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst`
-record the sign-off runs.
+Figures come from the clean build of both levels at commit 8277a1b (`make signoff` in a fresh
+checkout, four threads), unless the row names another run. `runs/index.rst` lists every deciding run,
+and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst` record the sign-off runs.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +3.9 ps | met in every mode (+8.0 ps by the flow) | sign-off |
-| Hold at FF | no negative slack | +9.3 ps | met in every mode (+3.9 ps by the flow) | sign-off |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +7.0 ps | +5.3 ps (worst mode) | sign-off |
+| Hold at FF | no negative slack | +5.0 ps | +9.7 ps (worst mode) | sign-off |
+| Flat timing, top with eight tiles | no negative slack | | +10.8 ps setup, +9.9 ps hold | `make own-checks`, after 656c5e9 |
 | Router DRC | none | 0 | 0 | sign-off; `scripts/check_routed.py` |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.71% | 31.5% VDD, 9.9% VSS (missed: lower-row tile vias) | sign-off |
-| SLVT share | at most 32% | 8.1% | 28.6% | the flow's final figures |
-| Hold buffers | under 7% of cell area | 1.1% | 1.4% after the tree | runs/route_tile.rst, runs/route_cluster.rst |
-| Tile utilization | 72% | 75.7% (missed) | | sign-off |
-| Channels between tiles | at most 10 um | | 9.88 um | floorplan check |
-| Scan chains balanced | within 5% | 0.0% | 1.0% | runs/place_cluster_bands.rst |
-| Sign-off | SIGNOFF PASS | PASS | not yet (electrical, ir) | `make signoff` |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.50% VDD, 1.20% VSS | sign-off |
+| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.35% | 1.11% VDD, 0.86% VSS (together) | `make own-checks` |
+| SLVT share | at most 32% | 8.2% | 24.1% | `make own-checks` |
+| Hold buffers | under 7% of cell area | 1.25% | 3.95% | `make own-checks` |
+| Tile utilization | 72% | 72.0% | | `make own-checks` |
+| Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
+| Scan chains balanced | within 5% | 0.0% | 3.1% | `make own-checks` |
+| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 18.0 ps off | `make own-checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | | 28 of 30, 20 of 20 | sign-off (mutants), commit 3b0524a |
+| Sign-off | SIGNOFF PASS | PASS | see the paragraph above | `make signoff` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
 
