@@ -120,6 +120,36 @@ reported when this record was written passed::
 The drop now peaks where the lower row's tiles draw their current, 0.1 points under the limit, so the
 top's grid has little margin left for a change in the tiles' power.
 
+Fourth run, commit 1c714d3
+--------------------------
+
+Both levels were built again from a clean checkout at 1c714d3 with four threads. Both levels' final
+figures files came out byte-identical to those of the third run's build. The tile's run gave
+SIGNOFF PASS (26 checks) in 17 minutes. The top then ran with ``--record`` on twelve cores and took
+3 hours 52 minutes. Most of that time went to the four constraint audits and the timing runs, which
+ran one at a time. All 29 of its checks that apply passed, among them routing, clocks, the constraint
+checks and the levels check, which had not reported in the third run::
+
+    PASS  lock         2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  clocks       50 of 50 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          39 of 39 items passed
+    PASS  ir           2 of 2 items passed   (VDD 1.5009 %, 10.5 mV at u_tile5; VSS 1.1973 %, 8.38 mV)
+    PASS  levels       1 of 1 items passed
+    FAIL  record       0 of 1 items passed
+          fail pending/run: nothing fails under the pending row sju_cluster:record:run: remove the row
+    SIGNOFF FAIL sju_cluster (not signed off): 29 passed; failed: record
+
+The only failure is the checkout's own pending row for this record, which the run itself made stale.
+The run wrote the top's 20 figures to ``runs/signoff.csv`` (setup +5.3 ps, hold +9.7 ps, 283.2 mW,
+115,968 timed endpoints), and the commit that adds them removes the pending row. A run with
+``--record`` on the committed state, with no pending row, has not been made yet. Until one gives
+SIGNOFF PASS, the top is not signed off.
+
 Mutants
 ~~~~~~~
 
