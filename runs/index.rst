@@ -201,6 +201,16 @@ diagnosis and the fix.
      - 0
      - 10,526
      - signoff_cluster.rst
+   * - top
+     - 4ac2cab
+     - SIGNOFF PASS with record, clean build
+     - +5.3
+     - 0
+     - +9.7
+     -
+     - 0
+     - 10,526
+     - signoff_cluster.rst
 
 A dash in the commit column marks a run whose record does not name its commit. The row of ede0971 is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
 minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI

@@ -168,3 +168,33 @@ ever see that bit set. Bit 29 of the held leader count needs 2^29 leaders, about
 Neither is reached by a short run. A trial with two streams a lane in capture left some lanes without
 their next stream's first leader; the interface promises no join in capture, so the testbench sends
 one stream a lane there, and that behaviour was not examined further.
+
+Fifth run, commit 4ac2cab
+-------------------------
+
+A clean checkout of 4ac2cab, the commit that emptied ``signoff/pending``, was built again with four
+threads (``make pnr-tile pnr-cluster-final``, 7 minutes). Both levels' final DEF files came out
+byte-identical to those of the third and fourth runs' builds. The tile's run gave SIGNOFF PASS
+(27 checks) in 16 minutes. The top then ran with ``--record`` on twelve cores, from 05:00 to 09:03
+UTC (4 hours 2 minutes), and gave SIGNOFF PASS::
+
+    PASS  lock         2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  clocks       50 of 50 items passed
+    PASS  sdc          39 of 39 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed   (VDD 1.5009 %, 10.5 mV at u_tile5; VSS 1.1973 %, 8.38 mV)
+    PASS  routing      6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        1 of 1 items passed
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sju_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The 20 figures that the run wrote to ``runs/signoff.csv`` equal the committed ones byte for byte
+(setup +5.269 ps, hold +9.746 ps, 283.18 mW, 115,968 timed endpoints, 28 exceptions). The drop on
+VDD leaves 0.1 points of margin, at the lower row of tiles; no change was made for it.

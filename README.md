@@ -9,14 +9,13 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The top is not signed off yet.** On a clean build at 1c714d3 the tile gives SIGNOFF PASS. The top's
-run with `--record` on the same build passed all 29 of its checks that apply, DRC, LVS, routing,
-timing in all four modes, clocks, the constraint checks, the levels check and the drop (1.50% on VDD
-against 1.6%) among them. Its verdict was SIGNOFF FAIL on the record check alone, because
-`signoff/pending` still held a row for that record. The run made the row stale, and it is now
-removed. No run on the committed state has given the top SIGNOFF PASS yet (such a run takes about
-four hours). The project's own checks pass on the build at 8277a1b, which has the same flow,
-flat timing after the fix of 656c5e9. `signoff/pending` is empty.
+**Both levels are signed off.** On a clean checkout of commit 4ac2cab, with both levels built again
+(four threads), the tile's sign-off run gave SIGNOFF PASS (27 checks) and the top's run with
+`--record` gave SIGNOFF PASS (29 checks), with DRC, LVS, routing, timing in all four modes at SS and
+FF, clocks, the constraint checks, the levels check and the drop (1.50% on VDD against 1.6%) among
+them. `signoff/pending` is empty, and the recorded figures in `runs/signoff.csv` came out unchanged.
+The top's run took 4 hours 2 minutes on twelve cores. The project's own checks pass on the build at
+8277a1b, whose layouts are byte-identical to this build's; they were not run again on 4ac2cab.
 
 ## Targets
 
@@ -41,7 +40,7 @@ and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst` record the sign-off r
 | Scan chains balanced | within 5% | 0.0% | 3.1% | `make own-checks` |
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 18.0 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | | 28 of 30, 20 of 20 | sign-off (mutants), commit 3b0524a |
-| Sign-off | SIGNOFF PASS | PASS (1c714d3) | 29 checks pass; verdict FAIL on a stale pending row (1c714d3), see above | `make signoff` |
+| Sign-off | SIGNOFF PASS | PASS (4ac2cab, 27 checks) | PASS (4ac2cab, 29 checks) | `make signoff` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
 
