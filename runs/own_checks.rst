@@ -330,3 +330,9 @@ The BIST check on the netlist passes ``+chains_inserted`` to the testbench, whic
 the RTL ties ``scan_out`` low. The unknown AXI4-Lite ready outputs that an earlier netlist showed at
 the fourth ``cfg_clk`` edge after reset did not appear on this build; the cause described under
 Findings above is still in the RTL.
+
+``make own-checks`` ran again on a clean checkout at 4ac2cab, on the build of the fifth top sign-off
+run (``runs/signoff_cluster.rst``), in 31 minutes. All nine groups passed, with the figures above
+(flat timing worst 9.9 ps, hold in ``shift`` at fast; shift drop 1.11% on VDD and 0.86% on VSS)::
+
+    own checks: 0 of 9 groups failed

@@ -14,8 +14,8 @@ full scan shifted on four staggered phases.
 `--record` gave SIGNOFF PASS (29 checks), with DRC, LVS, routing, timing in all four modes at SS and
 FF, clocks, the constraint checks, the levels check and the drop (1.50% on VDD against 1.6%) among
 them. `signoff/pending` is empty, and the recorded figures in `runs/signoff.csv` came out unchanged.
-The top's run took 4 hours 2 minutes on twelve cores. The project's own checks pass on the build at
-8277a1b, whose layouts are byte-identical to this build's; they were not run again on 4ac2cab.
+The top's run took 4 hours 2 minutes on twelve cores. `make own-checks` on the same
+build passed all nine groups (31 minutes), with the same figures as on the build at 8277a1b.
 
 ## Targets
 
