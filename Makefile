@@ -20,10 +20,14 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sju_cluster scripts/lint_waivers.vlt $(RTL_TOP) $(wildcard tb/models/*.v)
 
 # function checks of both levels
-.PHONY: check-function
-check-function:
-	signoff run signoff/sju_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_tile
-	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function_cluster
+.PHONY: check-function check-function-tile check-function-cluster
+check-function: check-function-tile check-function-cluster
+
+check-function-tile:
+	signoff run signoff/sju_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_tile
+
+check-function-cluster:
+	signoff run signoff/sju_cluster.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_cluster
 
 # constraints and taps on the placed levels
 .PHONY: check-early
@@ -43,7 +47,12 @@ check-routed: pnr-tile pnr-cluster-final
 equiv-final: pnr-tile pnr-cluster-final
 	$(MAKE) equiv EQUIV_CLUSTER_STAGE=final
 
-ci: lint model-test check-function pnr pnr-cluster-final check-early pnr-check check-bumps check-routed equiv-final
+# The function checks need only the sources, so they run beside the layout: three jobs of four threads.
+CI_JOBS ?= 3
+CI_STEPS = lint model-test check-function pnr pnr-cluster-final check-early pnr-check check-bumps check-routed equiv-final
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_STEPS)
 
 # the top's bump feed points, committed for the sign-off configuration
 BUMPS_HEADER = "\# generated: the bump feed points that the top's power grid stage (flow/pdn_cluster.tcl) writes to\n\# build/sju_cluster/pnr/bump_sources.toml, copied here under [power] by make signoff-bumps\n[power]"
