@@ -16,12 +16,6 @@ drt::check_drc -output_file $pnr_dir/final_drc.rpt
 
 # database and DEF ahead of extraction, which drops the router's patches
 save_stage final
-set physical {}
-foreach master [concat $filler_cells $decap_cells [list $tap_master]] {
-  lappend physical [get_lib_cells $master]
-}
-write_verilog -remove_cells $physical $pnr_dir/final.v
-
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
 extract_for_timing $pnr_dir/final_slow.spef
 foreach name {typical fast} {
@@ -29,3 +23,13 @@ foreach name {typical fast} {
 }
 report_stage final
 report_figures final
+
+# Netlist without the physical-only cells, written last since it deletes them from the block. The kit's
+# fillers and taps have no timing view, so write_verilog -remove_cells cannot find them.
+set physical [concat $filler_cells $decap_cells [list $tap_master]]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $physical [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $pnr_dir/final.v
