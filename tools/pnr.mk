@@ -2,9 +2,11 @@
 #
 #   make -f tools/pnr.mk pnr            both levels, the tile first
 #   make -f tools/pnr.mk pnr-tile       floorplan, power grid, scan, placement, tree, routing, GDS, views
-#   make -f tools/pnr.mk handoff-tile   netlist, SPEF, SDC, LEF, Liberty and GDS of the tile in one folder
+#   make -f tools/pnr.mk handoff-tile   netlist, SPEF, SDC, LEF, Liberty, GDS and chains of the tile in one folder
 #   make -f tools/pnr.mk pnr-cluster    floorplan, power grid, scan and placement of the top, on the tile's views
 #   make -f tools/pnr.mk pnr-cluster-final  the top's tree, routing and final database
+#   make -f tools/pnr.mk pnr-cluster-views  LEF and Liberty of the top
+#   make -f tools/pnr.mk handoff-cluster    the top's views with the tile's hand-off in one folder
 #   make -f tools/pnr.mk pnr-check      floorplan and scan targets on both placed levels
 #   make -f tools/pnr.mk pnr-images     layout pictures in doc/images
 #
@@ -24,7 +26,9 @@ TILE_VIEWS ?= build/sju_tile/abstract
 CLUSTER_NETLIST ?= build/sju_cluster/synth/netlist.v
 CLUSTER_SDC ?= constraints/sju_cluster/func.sdc
 CLUSTER_PNR ?= build/sju_cluster/pnr
+CLUSTER_VIEWS ?= build/sju_cluster/abstract
 PNR_STAMPS ?= build/pnr_stamps
+PNR_CORNERS = slow typical fast
 
 pnr_stamp = $(addprefix $(PNR_STAMPS)/,$(addsuffix .sha,$(1)))
 
@@ -35,12 +39,12 @@ $(PNR_STAMPS)/%.sha: % FORCE
 .PHONY: FORCE
 FORCE:
 
-# DESIGN NETLIST SDC PNR_DIR STAGE [CORNER]
+# DESIGN NETLIST SDC PNR_DIR STAGE [CORNER] [VIEWS]
 define pnr_stage
 	@mkdir -p $(4)
 	@echo "layout: $(1) $(5) $(6)"
 	@cd $(PNR_ROOT) && DESIGN=$(1) NETLIST=$(2) SDC=$(3) PNR_DIR=$(4) TILE_VIEWS=$(TILE_VIEWS) \
-	  ABSTRACT_DIR=$(TILE_VIEWS) CORNER=$(if $(6),$(6),slow) \
+	  $(if $(7),ABSTRACT_DIR=$(7)) CORNER=$(if $(6),$(6),slow) \
 	  $(PNR_RUN) -log $(4)/$(5)$(if $(6),_$(6)).log flow/$(5).tcl > /dev/null \
 	  || { tail -n 30 $(4)/$(5)$(if $(6),_$(6)).log; exit 1; }
 endef
@@ -101,36 +105,58 @@ $(CLUSTER_PNR)/final.gds: $(call pnr_stamp,$(CLUSTER_PNR)/final.def $(TILE_PNR)/
 	  --out $@ > $(CLUSTER_PNR)/gds.log 2>&1 || { cat $(CLUSTER_PNR)/gds.log; exit 1; }
 
 # one session a corner, so that each view keeps its own clock-to-output
-TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract_tile.tcl $(TILE_PNR)/final.odb)
+TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract.tcl $(TILE_PNR)/final.odb)
 
 $(TILE_VIEWS)/sju_tile_slow.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_slow.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,slow)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,slow,$(TILE_VIEWS))
 
 $(TILE_VIEWS)/sju_tile.lef: $(TILE_VIEWS)/sju_tile_slow.lib
 
 $(TILE_VIEWS)/sju_tile_typical.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_typical.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,typical)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,typical,$(TILE_VIEWS))
 
 $(TILE_VIEWS)/sju_tile_fast.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_fast.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract_tile,fast)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,fast,$(TILE_VIEWS))
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/sju_tile.lef $(addprefix $(TILE_VIEWS)/sju_tile_,slow.lib typical.lib fast.lib)
 
 .PHONY: pnr-tile
 pnr-tile: $(TILE_PNR)/final.gds $(TILE_VIEW_FILES)
 
+# chain definitions, traced in a level's final layout
+# LEVEL DEF FOLDER LEFS
+define trace_chains
+	@mkdir -p $(3)
+	@echo "chains: $(1)"
+	@cd $(PNR_ROOT) && LEVEL=$(1) CHAIN_DIR=$(3) CHAIN_DEF=$(2) CHAIN_LEFS="$(4)" \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/write_chains.tcl > $(3)/write_chains.log 2>&1 \
+	  || { tail -n 30 $(3)/write_chains.log; exit 1; }
+endef
+
+TILE_CHAINS ?= build/sju_tile/chains
+
+$(TILE_CHAINS)/chains.json: $(call pnr_stamp,flow/write_chains.tcl $(TILE_PNR)/final.def)
+	$(call trace_chains,sju_tile,$(TILE_PNR)/final.def,$(TILE_CHAINS),)
+
 # everything the top and its checks take from the tile
 TILE_HANDOFF ?= build/sju_tile/handoff
 TILE_MODES = func shift capture
+TILE_HANDOFF_FILES = $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(TILE_PNR)/final.v \
+  $(foreach corner,$(PNR_CORNERS),$(TILE_PNR)/final_$(corner).spef) \
+  $(foreach mode,$(TILE_MODES),constraints/sju_tile/$(mode).sdc) $(TILE_CHAINS)/chains.json
+
+$(TILE_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(TILE_HANDOFF_FILES))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(@D)/
+	cp $(TILE_PNR)/final.v $(@D)/sju_tile.v
+	$(foreach corner,$(PNR_CORNERS),cp $(TILE_PNR)/final_$(corner).spef $(@D)/sju_tile_$(corner).spef;)
+	$(foreach mode,$(TILE_MODES),cp constraints/sju_tile/$(mode).sdc $(@D)/sju_tile_$(mode).sdc;)
+	cp $(TILE_CHAINS)/chains.json $(@D)/sju_tile_chains.json
+	cd $(@D) && sha256sum * > manifest.sha256
 
 .PHONY: handoff-tile
-handoff-tile: pnr-tile
-	mkdir -p $(TILE_HANDOFF)
-	cp $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(TILE_HANDOFF)/
-	cp $(TILE_PNR)/final.v $(TILE_HANDOFF)/sju_tile.v
-	$(foreach corner,slow typical fast,cp $(TILE_PNR)/final_$(corner).spef $(TILE_HANDOFF)/sju_tile_$(corner).spef;)
-	$(foreach mode,$(TILE_MODES),cp constraints/sju_tile/$(mode).sdc $(TILE_HANDOFF)/sju_tile_$(mode).sdc;)
-	cd $(TILE_HANDOFF) && sha256sum * > manifest.sha256
+handoff-tile: $(TILE_HANDOFF)/manifest.sha256
 
 # top, on the tile's LEF and slow view
 CLUSTER_INPUTS = flow/common.tcl flow/settings/sju_cluster.tcl $(CLUSTER_NETLIST) $(CLUSTER_SDC) \
@@ -167,12 +193,58 @@ $(CLUSTER_PNR)/final.odb: export ROUTED_STAGE = $(CLUSTER_ROUTED)
 $(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish_cluster.tcl $(CLUSTER_PNR)/$(CLUSTER_ROUTED).odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),finish_cluster)
 
-$(CLUSTER_PNR)/final.def: $(CLUSTER_PNR)/final.odb
+$(CLUSTER_PNR)/final.def $(CLUSTER_PNR)/final.v $(foreach corner,$(PNR_CORNERS),$(CLUSTER_PNR)/final_$(corner).spef): \
+  $(CLUSTER_PNR)/final.odb
 
 .PHONY: pnr-cluster pnr-cluster-final pnr
 pnr-cluster: $(CLUSTER_PNR)/place.odb
 pnr-cluster-final: $(CLUSTER_PNR)/final.odb $(CLUSTER_PNR)/final.gds
 pnr: pnr-tile pnr-cluster
+
+# The top's views, one corner a session on the tile's view of the same corner. With several corners
+# loaded, the fast view would take the slow clock-to-output and hide hold misses in the chip.
+CLUSTER_VIEW_INPUTS = $(call pnr_stamp,$(CLUSTER_INPUTS) flow/abstract.tcl $(CLUSTER_PNR)/final.odb)
+CLUSTER_VIEW_LIBS = $(foreach corner,$(PNR_CORNERS),$(CLUSTER_VIEWS)/sju_cluster_$(corner).lib)
+
+$(CLUSTER_VIEW_LIBS): $(CLUSTER_VIEWS)/sju_cluster_%.lib: $(CLUSTER_VIEW_INPUTS) \
+  $(call pnr_stamp,$(CLUSTER_PNR)/final_%.spef $(TILE_VIEWS)/sju_tile_%.lib)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),abstract,$*,$(CLUSTER_VIEWS))
+
+$(CLUSTER_VIEWS)/sju_cluster.lef: $(CLUSTER_VIEWS)/sju_cluster_slow.lib
+
+CLUSTER_VIEW_FILES = $(CLUSTER_VIEWS)/sju_cluster.lef $(CLUSTER_VIEW_LIBS)
+
+.PHONY: pnr-cluster-views
+pnr-cluster-views: $(CLUSTER_VIEW_FILES)
+
+CLUSTER_CHAINS ?= build/sju_cluster/chains
+CLUSTER_CHAIN_LEFS = $(TILE_VIEWS)/sju_tile.lef $(TILE_PLATFORM)/lef/fakeram_256x128.lef
+
+$(CLUSTER_CHAINS)/chains.json: $(call pnr_stamp,flow/write_chains.tcl $(CLUSTER_PNR)/final.def $(TILE_VIEWS)/sju_tile.lef)
+	$(call trace_chains,sju_cluster,$(CLUSTER_PNR)/final.def,$(CLUSTER_CHAINS),$(CLUSTER_CHAIN_LEFS))
+
+# the top's own files, with the tile's hand-off beside them in sju_tile
+CLUSTER_HANDOFF ?= build/sju_cluster/handoff
+CLUSTER_MODES = func shift capture mbist
+CLUSTER_HANDOFF_FILES = $(CLUSTER_VIEW_FILES) $(CLUSTER_PNR)/final.gds $(CLUSTER_PNR)/final.v \
+  $(foreach corner,$(PNR_CORNERS),$(CLUSTER_PNR)/final_$(corner).spef) \
+  $(foreach mode,$(CLUSTER_MODES),constraints/sju_cluster/$(mode).sdc) $(CLUSTER_CHAINS)/chains.json \
+  $(TILE_HANDOFF)/manifest.sha256
+
+$(CLUSTER_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(CLUSTER_HANDOFF_FILES))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(CLUSTER_VIEW_FILES) $(@D)/
+	cp $(CLUSTER_PNR)/final.gds $(@D)/sju_cluster.gds
+	cp $(CLUSTER_PNR)/final.v $(@D)/sju_cluster.v
+	$(foreach corner,$(PNR_CORNERS),cp $(CLUSTER_PNR)/final_$(corner).spef $(@D)/sju_cluster_$(corner).spef;)
+	$(foreach mode,$(CLUSTER_MODES),cp constraints/sju_cluster/$(mode).sdc $(@D)/sju_cluster_$(mode).sdc;)
+	cp $(CLUSTER_CHAINS)/chains.json $(@D)/sju_cluster_chains.json
+	cp -r $(TILE_HANDOFF) $(@D)/sju_tile
+	cd $(@D) && sha256sum sju_cluster* sju_tile/* > manifest.sha256
+
+.PHONY: handoff-cluster
+handoff-cluster: $(CLUSTER_HANDOFF)/manifest.sha256
 
 # checks on the placed levels
 .PHONY: pnr-check pnr-check-tile pnr-check-cluster
