@@ -65,6 +65,10 @@ check-bumps: $(CLUSTER_PNR)/pdn.odb
 	{ printf '%b\n' $(BUMPS_HEADER); cat $(CLUSTER_PNR)/bump_sources.toml; } | diff -q - signoff/sju_cluster.bumps.toml \
 	  || { echo "signoff/sju_cluster.bumps.toml is older than the floorplan: run make signoff-bumps"; exit 1; }
 
+# the top's hand-off folder, with the tile's inside it
+.PHONY: handoff
+handoff: handoff-cluster
+
 # both levels from their RTL to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff
 signoff: pnr-tile pnr-cluster-final

@@ -6,28 +6,57 @@ The cluster is delivered as one hard block, ``sju_cluster``, with the eight ``sj
 Hand-off views
 --------------
 
-.. list-table:: Views
+The block is handed over in ``build/sju_cluster/handoff``, which ``make handoff`` fills from the routed top and from the tile's own hand-off. ``manifest.sha256`` in that folder lists the SHA-256 checksum of every file, those of the tile included.
+
+.. list-table:: Files of the top
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``sju_cluster.gds``
+     - the routed top with the tile layout merged in. The SRAM macros are the kit's abstract ``fakeram_256x128`` and carry their outline and pins only, so the chip's own SRAM layout must be merged in their place
+   * - ``sju_cluster.lef``
+     - the abstract: outline, signal pins on M4 to M7 at their edges, the supply pins VDD and VSS, and a blockage over the whole block on M1 to M9. The top's grid names no pin layer, so the supply pins carry every shape of the grid from the M1 rails to the M9 straps
+   * - ``sju_cluster_slow.lib``, ``sju_cluster_typical.lib``, ``sju_cluster_fast.lib``
+     - one timing view per corner, slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C). Each is written in a session of its own corner from the routed block, its SPEF and the tile views of the same corner, with the functional constraints less the port driver
+   * - ``sju_cluster.v``
+     - the final Verilog netlist, with the scan chains stitched and without the tap, filler and decap cells
+   * - ``sju_cluster_slow.spef``, ``sju_cluster_typical.spef``, ``sju_cluster_fast.spef``
+     - parasitics of the top's own nets. The kit has one set of extraction rules, so the three files are the same
+   * - ``sju_cluster_func.sdc``, ``_shift``, ``_capture``, ``_mbist``
+     - one constraint file per mode
+   * - ``sju_cluster_chains.json``
+     - the scan chains as traced in the final layout
+   * - ``sju_tile``
+     - the tile's hand-off, a folder with its own manifest
+
+The tile's folder holds the same views of ``sju_tile``, with the constraints of ``func``, ``shift`` and ``capture`` and the routed layout as ``final.gds`` and ``final.def``. The tile's LEF has its supply pins on M6 alone.
+
+Each chain file has one entry per ``scan_in`` bit with the fields below. A chain of the top may pass a tile chain, run through top registers, or both.
+
+.. list-table:: Chain entry
    :header-rows: 1
    :widths: 24 76
 
-   * - View
+   * - Field
      - Content
-   * - GDS
-     - the routed top with the tile layout merged in. The SRAM macros are the kit's abstract ``fakeram_256x128`` and carry their outline and pins only, so the chip's own SRAM layout must be merged in their place
-   * - LEF
-     - the abstract of ``sju_cluster``: outline, signal pins on their edges, supply pins, and blockages on M1 to M7
-   * - Liberty
-     - one timing view per corner, slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C), made from the routed block with the functional constraints
-   * - netlist
-     - the final Verilog netlist of the top and of the tile, with scan chains stitched
-   * - SPEF
-     - parasitics of the top and of the tile, for the slow, typical and fast corners
-   * - SDC
-     - one constraint file per mode, ``func``, ``shift``, ``capture`` and ``mbist`` for the top and the first three for the tile
-   * - scan
-     - the definition of every chain, with its ports, phase, registers in order and inversions, traced in each level's final layout
+   * - ``bit``, ``scan_in``, ``scan_out``
+     - chain number and its ports
+   * - ``registers``
+     - the level's own registers in shift order, from ``scan_in`` to ``scan_out``
+   * - ``blocks``
+     - at the top, each tile chain that the chain passes, with its tile instance, the tile chain number, the count of top registers ahead of it and its shift phase
+   * - ``phase``
+     - the shift phase that clocks the first of the level's own registers, empty where there is none. The tile's chains have none, because the phase gates are in the top
+   * - ``inversions``
+     - inversions in the level's own part of the chain, one for each register and one for each inverter. Those inside a tile chain are counted in the tile's file
+   * - ``fault``
+     - empty, or where the trace stopped
 
-Each level's views are collected in one hand-off folder with a checksum manifest. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
+The timing views cover ``clk`` alone, because ``test_mode`` and ``scan_en`` are held low by the functional constraints. Those two inputs have no arc, nor do ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``, which the block does not use. ``rst_n`` and ``cfg_rst_n`` have a setup arc and no hold arc. The ``cfg_clk`` output has no arc either, because it is driven by the clock network, and the views model no clock path to an output. The delay from ``clk`` to ``cfg_clk`` must therefore be taken from the netlist and SPEF.
+
+Every constraint file takes its port budgets from the mean clock arrival at the registers, through the procedure ``at_mean_arrival`` that it sources from ``/opt/signoff/sdc.tcl``, so the chip's timer needs that file. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
 
 Clocks
 ------
