@@ -71,7 +71,8 @@
       "+test=reset",
       "+test=bist",
       "+test=bist +fault_bank=9 +fault_row=77 +fault_bit=100 +fault_value=1 +fault2_bank=3 +fault2_row=200 +fault2_bit=5 +fault2_value=0",
-      "+test=modes"
+      "+test=modes",
+      "+test=counters"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0"

@@ -195,6 +195,12 @@ module sju_tb;
   longint ends_total;
   longint last_progress_cycle;
 
+  // the totals after each of the last edges, for a count cleared in mid-traffic
+  localparam int HISTORY = 64;
+  longint leaders_after [HISTORY];
+  longint hits_after [HISTORY];
+  longint ends_after [HISTORY];
+
   // fill source
   logic [256:0] fill_queue [$];
   bit presenting_fill;
@@ -532,6 +538,10 @@ module sju_tb;
         if (tuple_valid[lane] === 1'b1) take_record(lane, tuple_last[lane], tuple_data[32 * lane +: 32]);
       end
     end
+
+    leaders_after[(cycle + 1) % HISTORY] = leaders_total;
+    hits_after[(cycle + 1) % HISTORY] = hits_total;
+    ends_after[(cycle + 1) % HISTORY] = ends_total;
 
     // loads: a fill held across a reset is seen from the third edge, when the logic has left reset
     if (fill_queue.size() != 0 && !load_requested && presenting_fill && rst_n === 1'b1 && core_release_edges >= 3) begin
@@ -1154,6 +1164,38 @@ module sju_tb;
     end
   endtask
 
+  // both lanes of a tile miss into one bank in one cycle, after one of them has sent the tile's last request
+  task automatic lane_alternation(input logic [31:0] miss_leader);
+    longint solo [LANES];
+    longint pair [LANES];
+    int first;
+    int second;
+
+    // A stream of one leader in line 4 makes the lane request line 4 and then lines 0 to 3 again, so the lane
+    // that ran alone sent the tile's last request. The other lane must win the pair at the request port and
+    // see its own uncontended latency, while the lane that ran alone waits for the bank's credit.
+    for (int tile = 0; tile < LANES / 2; tile++) begin
+      for (int order = 0; order < 2; order++) begin
+        first = 2 * tile + order;
+        second = 2 * tile + 1 - order;
+        measure_first_leader(1 << first, miss_leader, solo);
+        measure_first_leader(1 << second, miss_leader, solo);
+        measure_first_leader((1 << first) | (1 << second), miss_leader, pair);
+        if (stream_start_cycle[first] != stream_start_cycle[second]) begin
+          fail($sformatf("bench: tile %0d: the pair's leaders were taken at edges %0d and %0d", tile, stream_start_cycle[first], stream_start_cycle[second]));
+        end
+        if (solo[first] < 0 || solo[second] < 0 || pair[first] < 0 || pair[second] < 0) begin
+          fail($sformatf("tile %0d: a latency probe gave no hit", tile));
+        end else if (pair[first] != solo[first] || pair[second] <= solo[second]) begin
+          fail($sformatf("tile %0d: lane %0d sent the last request, yet in a pair lane %0d took %0d cycles (alone %0d) and lane %0d %0d (alone %0d)",
+                         tile, second, first, pair[first], solo[first], second, pair[second], solo[second]));
+        end
+      end
+    end
+    note($sformatf("tile 0: one miss alone %0d cycles, in a pair %0d for the lane that goes first and %0d for the other",
+                   solo[1], pair[1], pair[0]));
+  endtask
+
   task automatic test_gallop();
     longint hit_latency [LANES];
     longint miss_latency [LANES];
@@ -1235,6 +1277,9 @@ module sju_tb;
       wait_idle("gallop near the count's end");
     end
     set_count(case_config[0]);
+
+    // the two lanes of each tile take turns at the tile's request port
+    lane_alternation(line_leader[4]);
     check_counters("gallop");
   endtask
 
@@ -1846,6 +1891,110 @@ module sju_tb;
     end
   endtask
 
+  // short streams whose leaders all hit in lines 0 to 2, of a length that differs by lane, so that
+  // leaders, hits and end records pass the ports on nearly every edge
+  task automatic dense_streams(input int streams);
+    logic [31:0] leaders [$];
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stream = 0; stream < streams; stream++) begin
+        leaders.delete();
+        for (int j = 0; j < 2 + (lane + stream) % 8; j++) leaders.push_back(shadow[j + (lane + stream) % 3]);
+        offer_stream(lane, leaders);
+      end
+    end
+  endtask
+
+  function automatic longint total_after(input int counter, input longint clock_edge);
+    case (counter)
+      0: return leaders_after[clock_edge % HISTORY];
+      1: return hits_after[clock_edge % HISTORY];
+      default: return ends_after[clock_edge % HISTORY];
+    endcase
+  endfunction
+
+  task automatic test_counters();
+    logic [31:0] values [$];
+    logic [11:0] address [3];
+    string name [3];
+    logic [31:0] data;
+    longint write_edge;
+    longint earlier [6];
+    longint now;
+    logic [5:0] fits;
+    logic [5:0] shared;
+    logic [5:0] cut [3];
+
+    start_up();
+    set_count(64);
+    values.delete();
+    for (int i = 0; i < 64; i++) values.push_back(32'(3 * i + 1));
+    fill_and_wait(values);
+    starts_allowed = 1'b1;
+    address = '{ADDR_LEADER_COUNT, ADDR_TUPLE_COUNT, ADDR_END_COUNT};
+    name = '{"LEADER_COUNT", "TUPLE_COUNT", "END_COUNT"};
+
+    // clears written in mid-traffic
+    // With the write taken at clk edge W, the clear acts at W+1 and an event reaches its count five edges after
+    // the port. Events up to edge W-4 have reached the count by then and are cleared, events from W+3 on come
+    // after the clear, and the ones between are in flight. The first counted edge W+k is therefore read as k
+    // in -3 to 2, and every counter must give the same k.
+    shared = '1;
+    for (int counter = 0; counter < 3; counter++) begin
+      cut[counter] = '1;
+      for (int trial = 0; trial < 6; trial++) begin
+        dense_streams(40);
+        wait_cycles(120 + trial);
+        write_register(address[counter], 32'hFFFFFFFF);
+        write_edge = axi_write_accept_cycle;
+        if (cycle - write_edge > HISTORY - 8) fail($sformatf("bench: %s write answered after %0d cycles", name[counter], cycle - write_edge));
+        for (int k = -3; k <= 2; k++) earlier[k + 3] = total_after(counter, write_edge + k - 1);
+        wait_idle("counter cleared in traffic");
+        now = (counter == 0) ? leaders_total : (counter == 1) ? hits_total : ends_total;
+        read_register(address[counter], data);
+        fits = '0;
+        for (int k = -3; k <= 2; k++) fits[k + 3] = (data === 32'(now - earlier[k + 3]));
+        if (fits == '0) begin
+          fail($sformatf("%s cleared at edge %0d in traffic reads %0d, which fits no edge from %0d to %0d (%0d to %0d events)",
+                         name[counter], write_edge + 1, data, write_edge - 3, write_edge + 2, now - earlier[0], now - earlier[5]));
+        end
+        cut[counter] &= fits;
+      end
+      if (cut[counter] == '0) fail($sformatf("%s: the clears in traffic agree on no first counted edge", name[counter]));
+      for (int k = -3; k <= 2; k++) begin
+        if (cut[counter][k + 3]) note($sformatf("%s: a clear written at edge W keeps the events from edge W%s%0d on", name[counter], (k < 0) ? "-" : "+", (k < 0) ? -k : k));
+      end
+      shared &= cut[counter];
+    end
+    if ($countones(cut[0]) != 1 || $countones(cut[1]) != 1) fail("bench: leader and hit traffic did not fix the first counted edge, so the clears went unchecked");
+    if (shared == '0) fail($sformatf("the counters start counting at different edges after a clear (masks %b %b %b for k = 2 down to -3)", cut[0], cut[1], cut[2]));
+    clear_counters();
+    check_counters("counters");
+  endtask
+
+  // A lane alone whose only leader lies in line 1,000 of a full array must gallop after eight slides. The
+  // rounds of growing and narrowing steps then reach the line with well under 100 requests, where a scan of
+  // every line takes over 1,000.
+  task automatic test_gallop_alone();
+    logic [31:0] values [$];
+    logic [31:0] data;
+    longint latency [LANES];
+
+    start_up();
+    set_count(ENTRIES);
+    for (int i = 0; i < ENTRIES; i++) values.push_back(32'(3 * i + 1));
+    fill_and_wait(values);
+    starts_allowed = 1'b1;
+    wait_cycles(100);
+    clear_counters();
+
+    measure_first_leader(1, values[4 * 1000 + 1], latency);
+    wait_cycles(100);
+    read_register(ADDR_REQUEST_COUNT, data);
+    if (latency[0] < 0) fail("lane 0: the leader in line 1000 gave no hit");
+    if (data > 100) fail($sformatf("lane 0 alone sent %0d requests and took %0d cycles to a leader in line 1000, so it did not gallop", data, latency[0]));
+    note($sformatf("lane 0 alone: %0d requests and %0d cycles to a leader in line 1000", data, latency[0]));
+  endtask
+
   // test modes
 
   // lane i sits in tile i/2, and phase k clocks tiles k and k+4
@@ -2205,6 +2354,11 @@ module sju_tb;
       shadow[i] = 32'h0;
       shadow_written[i] = 1'b0;
     end
+    for (int i = 0; i < HISTORY; i++) begin
+      leaders_after[i] = 0;
+      hits_after[i] = 0;
+      ends_after[i] = 0;
+    end
     $display("sju_tb: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
     // both resets asserted with a falling edge
@@ -2226,6 +2380,8 @@ module sju_tb;
       "reset": test_reset();
       "bist": test_bist();
       "modes": test_modes();
+      "counters": test_counters();
+      "gallop_alone": test_gallop_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
