@@ -9,7 +9,7 @@ BENCH_SOURCES := tb/sju_tb.sv $(wildcard tb/models/*.v)
 BENCH_CASES := $(wildcard tests/cases/*.hex)
 POPPY ?= poppy
 
-.PHONY: bench bench-poppy bench-build
+.PHONY: bench bench-poppy bench-build bench-misses
 
 bench-build: $(BENCH_DIR)/verilator/sim
 
@@ -36,6 +36,22 @@ bench: $(BENCH_DIR)/verilator/sim $(BENCH_CASES)
 	done < tb/runs.list; \
 	echo "bench: $$failed failing runs, $$total ms in all"; \
 	[ $$failed -eq 0 ]
+
+# runs of tb/misses.list, each of which fails on a listed miss; the target fails if one of them no longer
+# ends in BENCH FAIL, so that the list stays true
+bench-misses: $(BENCH_DIR)/verilator/sim
+	@changed=0; \
+	while read -r run; do \
+	  case "$$run" in ''|'#'*) continue ;; esac; \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  $(BENCH_DIR)/verilator/sim $$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/miss,$$name.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/miss,$$name.log | tail -n 1); \
+	  printf '%-8s %s\n' "$$last" "$$run" | sed 's/^BENCH //'; \
+	  grep -m 3 '^ERROR' $(BENCH_DIR)/miss,$$name.log | sed 's/^/           /'; \
+	  [ "$$last" = "BENCH FAIL" ] || changed=$$((changed + 1)); \
+	done < tb/misses.list; \
+	echo "bench-misses: $$changed listed misses did not fail as listed"; \
+	[ $$changed -eq 0 ]
 
 # the same runs in four states; poppy compiles and runs in one step
 bench-poppy: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CASES)
