@@ -49,7 +49,7 @@ equiv-final: pnr-tile pnr-cluster-final
 
 # The function checks need only the sources, so they run beside the layout: three jobs of four threads.
 CI_JOBS ?= 3
-CI_STEPS = lint model-test check-function pnr pnr-cluster-final check-early pnr-check check-bumps check-routed equiv-final
+CI_STEPS = lint model-test check-function bench-misses pnr pnr-cluster-final check-early pnr-check check-bumps check-routed equiv-final
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target $(CI_STEPS)

@@ -212,6 +212,8 @@ diagnosis and the fix.
      - 10,526
      - signoff_cluster.rst
 
+The function checks after RTL freeze, which change no layout, are recorded in function.rst.
+
 A dash in the commit column marks a run whose record does not name its commit. The row of ede0971 is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
 minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI
 (``scripts/check_routed.py``), which was seen to fail on a copy of the top's figures with -12.5 ps

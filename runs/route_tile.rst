@@ -160,6 +160,12 @@ Hand-off views
        port driver
    * - ``final.def``, ``final.gds``
      - routed layout, the GDS with the cells as instances
+   * - ``sju_tile_chains.json``
+     - the four chains as traced in the routed layout
+
+The netlist held every filler and tap until commit 170d83a, because those cells have no timing
+view and ``write_verilog -remove_cells`` could not find them by name. The finish stage now deletes
+them from the block after the database, DEF and SPEF are written.
 
 The same LEF and Liberty files replace the placed views in ``build/sju_tile/abstract``. Clock to
 ``tuple_valid[0]`` at the smallest load reads 183 ps in the slow view, 137 ps in the typical and

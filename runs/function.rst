@@ -1,0 +1,78 @@
+Function checks after RTL freeze
+================================
+
+From RTL freeze on, CI runs the sign-off command's design, bench, coverage and mutants checks on both
+levels. Coverage joined them at commit 398c787, and the two levels' checks now run beside the layout
+as separate make jobs. A clean checkout ran the whole of ``make ci`` in 11 minutes 37 seconds, where
+the serial run without coverage had taken 32 to 35.
+
+Surviving mutants
+-----------------
+
+The mutant draw does not depend on the bench, so the same mutants were judged before and after the
+new runs. Before, tile mutant 101 (the turn bit of the tile's request port inverted) survived every
+run, and top mutant 17 (the tuple counter cleared on both cycles of a clear) survived in CI and was
+caught in the full sign-off run. Mutant 17 loses an event only when a hit reaches the counter one
+edge after the clear, which the earlier runs did by chance.
+
+Two runs were added:
+
+* ``counters`` writes each counter's clear during dense traffic, six times a counter, and checks that
+  LEADER_COUNT, TUPLE_COUNT and END_COUNT all start counting again at one edge (interface, section
+  Registers: an event reaches its count five cycles after the port, and a clear acts at the
+  first edge after the write).
+* ``gallop`` now also sends one miss from both lanes of each tile into one bank, after one lane has
+  sent the tile's last request, and checks that the other lane goes first with its uncontended
+  latency.
+
+The sign-off command's design check admits twelve bench runs, and these make twelve.
+
+.. list-table:: Mutants caught, sign-off command at commit 6536754 against e225584
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - All, before
+     - All, after
+     - Control, before and after
+   * - tile
+     - 28 of 30
+     - 28 of 30
+     - 16 of 20, then 17 of 20
+   * - top
+     - 27 or 28 of 30
+     - 28 of 30
+     - 20 of 20
+
+Coverage stayed at 100% of lines and branches in the tile and 99.3% of both at the top. The bench
+figures (15.927 leaders a cycle, 3,187 cycles, misses of 7 and 22 cycles) did not move, and gatesim
+passed its 24 items at each level. Tile mutants 7, 26, 96, 100 and 103 and top mutants 1 and 21
+survive; the README gives the reason for each.
+
+The lone lane's gallop
+----------------------
+
+A probe for mutants 7, 96 and 103 found that a lane running alone never starts a gallop. The gallop
+starts only in a cycle in which the offset is 4, eight slides have been counted and the next line is
+missing. After a slide the offset holds 3, and a lone lane's returns arrive one line every two
+cycles, so the next line is never missing in a cycle with offset 4. In a probe run, not kept, with all
+sixteen lanes on one leader in line 1,000, the lanes galloped after 8 to 12 slides.
+
+.. list-table:: Lane 0 alone, one leader in line 1,000 of a full array (``+test=gallop_alone``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Design
+     - Gallop section
+   * - requests
+     - 1,004
+     - about 60
+   * - cycles from leader to tuple
+     - 2,008
+     -
+
+The run stays in ``tb/misses.list`` and the miss in ``signoff/pending``. The RTL was not changed,
+because the condition sits next to the compare-and-advance path, which limits the tile's clock, and
+the change would call for another layout and sign-off of both levels. The throughput target, measured
+with every lane busy, is met.

@@ -13,9 +13,15 @@ full scan shifted on four staggered phases.
 (four threads), the tile's sign-off run gave SIGNOFF PASS (27 checks) and the top's run with
 `--record` gave SIGNOFF PASS (29 checks), with DRC, LVS, routing, timing in all four modes at SS and
 FF, clocks, the constraint checks, the levels check and the drop (1.50% on VDD against 1.6%) among
-them. `signoff/pending` is empty, and the recorded figures in `runs/signoff.csv` came out unchanged.
+them. `signoff/pending` had no row, and the recorded figures in `runs/signoff.csv` came out unchanged.
 The top's run took 4 hours 2 minutes on twelve cores. `make own-checks` on the same
 build passed all nine groups (31 minutes), with the same figures as on the build at 8277a1b.
+
+Later commits leave the RTL and the layout as signed off. They add two bench runs, a third that
+fails on a listed miss (below), the top's hand-off views and netlists without fillers and taps. At
+commit 6536754 the sign-off command's lock, design, bench, coverage, mutants and gatesim checks pass
+on both levels, and the own checks pass on the netlists of commit 170d83a. `runs/function.rst` records
+these runs.
 
 ## Targets
 
@@ -39,10 +45,31 @@ and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst` record the sign-off r
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 3.1% | `make own-checks` |
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 18.0 ps off | `make own-checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | | 28 of 30, 20 of 20 | sign-off (mutants), commit 3b0524a |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 20 of 20 | sign-off (mutants), commit 6536754 |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.3%, 99.3% | sign-off (coverage), commit 6536754 |
 | Sign-off | SIGNOFF PASS | PASS (4ac2cab, 27 checks) | PASS (4ac2cab, 29 checks) | `make signoff` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
+
+## Open items
+
+`signoff/pending` lists one miss against the specification, which no sign-off check measures. A lane
+running alone never starts a gallop (specification, section Gallop). It starts one only in a cycle in
+which the next line is missing, and a lone lane's returns keep pace with its slides, so it scans line
+by line. A leader in line 1,000 took 1,004 requests and 2,008 cycles, where the rounds of the gallop
+need well under 100 requests. Results are correct, and lanes that share the banks do gallop. The run
+`+test=gallop_alone` shows the miss and stays in `tb/misses.list`; `make bench-misses`, part of
+`make ci`, fails if it stops failing.
+
+Seven mutants survive the sign-off command's draw, within its limits, with these reasons:
+
+| Mutant | Reason it survives |
+|---|---|
+| tile 7, 96, 103: gallop round timing, start count, first step | gallop speed only, with no figure in the specification to test; 103 changes the steps at the tile's request port, which the cluster bench does not watch |
+| tile 26: `return_write` not reset | the return port and banks leave reset one edge before the tile, so no return can arrive while the register holds an old value |
+| tile 100: ring entry 1 pending term | a pending entry turns into a dropped one, which is counted too, one cycle after its stream closes |
+| top 1: tag bit 3 at bank 11 | tag bit 3 marks reorder entries 8 to 11, which only ask for lines 0 to 3, in banks 0 to 3 |
+| top 21: bit 29 of the held leader count | needs 2^29 leaders, about 33 million cycles, beyond a bench run's 40 s |
 
 ## RTL freeze
 
@@ -71,9 +98,11 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 OpenROAD, KLayout, Python 3 and the tools that `tools/README.rst` names. `build/` holds every output and
 is not committed.
 
-    make ci            # the test command: lint, function checks, both levels to GDS, early sign-off,
-                       # floorplan, routed-level and equivalence checks
+    make ci            # the test command: lint, bench, coverage and mutants, both levels to GDS, early
+                       # sign-off, floorplan, routed-level and equivalence checks
     make signoff       # both levels to GDS, the sign-off command on each, then the own checks
+    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and scan chains of the
+                       # top, with the tile's, in build/sju_cluster/handoff
     make bench         # the testbench runs under Verilator
     make model         # the protocol models (outside CI; needs the rumur package)
     make own-checks    # the project's own checks on the latest layout of each level
