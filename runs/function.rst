@@ -4,7 +4,8 @@ Function checks after RTL freeze
 From RTL freeze on, CI runs the sign-off command's design, bench, coverage and mutants checks on both
 levels. Coverage joined them at commit 398c787, and the two levels' checks now run beside the layout
 as separate make jobs. A clean checkout ran the whole of ``make ci`` in 11 minutes 37 seconds, where
-the serial run without coverage had taken 32 to 35.
+the serial run without coverage had taken 32 to 35. With the new runs and ``make bench-misses``,
+a clean checkout of commit 97dff57 passed in 16 minutes 36 seconds.
 
 Surviving mutants
 -----------------
