@@ -12,9 +12,10 @@ Surviving mutants
 
 The mutant draw does not depend on the bench, so the same mutants were judged before and after the
 new runs. Before, tile mutant 101 (the turn bit of the tile's request port inverted) survived every
-run, and top mutant 17 (the tuple counter cleared on both cycles of a clear) survived in CI and was
-caught in the full sign-off run. Mutant 17 loses an event only when a hit reaches the counter one
-edge after the clear, which the earlier runs did by chance.
+run, and top mutant 17 survived in CI. The draws in CI and in the full sign-off run differ at that
+one number: in CI it is the tuple counter cleared on both cycles of a clear, and in the full run the
+end counter's reset stuck at 1, which the interlock run already catches. Why the two draws differ was
+not looked into. Both versions are caught now.
 
 Two runs were added:
 
