@@ -7,6 +7,14 @@ as separate make jobs. A clean checkout ran the whole of ``make ci`` in 11 minut
 the serial run without coverage had taken 32 to 35. With the new runs and ``make bench-misses``,
 a clean checkout of commit 97dff57 passed in 16 minutes 36 seconds.
 
+A later CI run on a clean checkout of commit bdff86c failed after 1,034 seconds, and the part of its
+output that was kept does not show the failing step. The disk then had 0.8 GB free. A clean checkout
+of the same commit, run at once on the same machine, stopped at the top's finish stage because it
+could not write its database (no space left on device). Old clean checkouts in the build cache had
+filled the disk. Once they were removed, a clean checkout of the same commit passed ``make ci`` in
+21 minutes 3 seconds, with 7.3 GB in ``build/`` at the end. ``.ci/run`` now stops at once, with a
+message, when ``build/`` has less than 12 GB free. It was seen to stop with ``CI_MIN_FREE_GB=100000``.
+
 Surviving mutants
 -----------------
 

@@ -96,7 +96,8 @@ finding or failing test that calls for it.
 
 The project needs the installed `signoff` command, which is its sign-off, together with Verilator,
 OpenROAD, KLayout, Python 3 and the tools that `tools/README.rst` names. `build/` holds every output and
-is not committed.
+is not committed. `make ci` fills about 7.5 GB of it, and `.ci/run` stops at once when less than 12 GB is
+free (`CI_MIN_FREE_GB` sets that figure).
 
     make ci            # the test command: lint, bench, coverage and mutants, both levels to GDS, early
                        # sign-off, floorplan, routed-level and equivalence checks
