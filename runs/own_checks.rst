@@ -336,3 +336,6 @@ run (``runs/signoff_cluster.rst``), in 31 minutes. All nine groups passed, with 
 (flat timing worst 9.9 ps, hold in ``shift`` at fast; shift drop 1.11% on VDD and 0.86% on VSS)::
 
     own checks: 0 of 9 groups failed
+
+On the clean checkout of 81b5073 used for the sixth top sign-off run, ``make own-checks`` ran beside
+the tile's sign-off run and took 35 minutes. All nine groups passed with the same figures.

@@ -198,3 +198,16 @@ UTC (4 hours 2 minutes), and gave SIGNOFF PASS::
 The 20 figures that the run wrote to ``runs/signoff.csv`` equal the committed ones byte for byte
 (setup +5.269 ps, hold +9.746 ps, 283.18 mW, 115,968 timed endpoints, 28 exceptions). The drop on
 VDD leaves 0.1 points of margin, at the lower row of tiles; no change was made for it.
+
+Sixth run, commit 81b5073
+-------------------------
+
+A clean checkout of 81b5073 was built again with ``make -j 3 pnr-tile pnr-cluster-final`` (7 minutes).
+Both levels' final DEF files came out byte-identical to those of the fifth run. The tile's run with
+``--record`` gave SIGNOFF PASS (26 checks, record not applicable) in 13 minutes, with its figures
+equal to the committed ones. The top's run with ``--record`` started at 16:54 UTC on twelve cores.
+At 21:11 it had passed 24 checks (lock, size, structure, design, bench, equiv, coverage, gatesim,
+rtl, mutants, drc, power, grid, crossings, parasitics, electrical, slack, corners, lvs, macros,
+placement, exceptions, clocks, constrained and sdc) and failed none. Routing, ir, levels, goals and
+record had not reported, so this run gives no verdict for the top.
+

@@ -21,7 +21,10 @@ Later commits leave the RTL and the layout as signed off. They add two bench run
 fails on a listed miss (below), the top's hand-off views and netlists without fillers and taps. At
 commit 6536754 the sign-off command's lock, design, bench, coverage, mutants and gatesim checks pass
 on both levels, and the own checks pass on the netlists of commit 170d83a. `runs/function.rst` records
-these runs.
+these runs. A clean checkout of 81b5073 built both levels' final DEF files byte-identical to those of
+4ac2cab. On it the tile's full sign-off run with `--record` gave SIGNOFF PASS (26 checks) and
+`make own-checks` passed all nine groups. The top's full run had passed 24 checks, none failing, after
+4 hours, with routing, ir, levels, goals and record still to report, when this record was written.
 
 ## Targets
 
