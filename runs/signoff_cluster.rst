@@ -206,7 +206,7 @@ A clean checkout of 81b5073 was built again with ``make -j 3 pnr-tile pnr-cluste
 Both levels' final DEF files came out byte-identical to those of the fifth run. The tile's run with
 ``--record`` gave SIGNOFF PASS (26 checks, record not applicable) in 13 minutes, with its figures
 equal to the committed ones. The top's run with ``--record`` started at 16:54 UTC on twelve cores.
-At 21:11 it had passed 24 checks (lock, size, structure, design, bench, equiv, coverage, gatesim,
+At 21:11 it had passed 25 checks (lock, size, structure, design, bench, equiv, coverage, gatesim,
 rtl, mutants, drc, power, grid, crossings, parasitics, electrical, slack, corners, lvs, macros,
 placement, exceptions, clocks, constrained and sdc) and failed none. Routing, ir, levels, goals and
 record had not reported, so this run gives no verdict for the top.

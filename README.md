@@ -23,7 +23,7 @@ commit 6536754 the sign-off command's lock, design, bench, coverage, mutants and
 on both levels, and the own checks pass on the netlists of commit 170d83a. `runs/function.rst` records
 these runs. A clean checkout of 81b5073 built both levels' final DEF files byte-identical to those of
 4ac2cab. On it the tile's full sign-off run with `--record` gave SIGNOFF PASS (26 checks) and
-`make own-checks` passed all nine groups. The top's full run had passed 24 checks, none failing, after
+`make own-checks` passed all nine groups. The top's full run had passed 25 checks, none failing, after
 4 hours, with routing, ir, levels, goals and record still to report, when this record was written.
 
 ## Targets
