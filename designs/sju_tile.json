@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=random +case=random_a +seed=1",
       "+test=random +case=random_b +seed=2",
-      "+test=gallop",
+      "+test=gallop,gallop_alone",
       "+test=interlock",
       "+test=limits",
       "+test=axi",

@@ -142,12 +142,14 @@ The window slides forward by one line when the offset is above 0 and the next li
 Gallop
 ~~~~~~
 
-A leader that stays beyond the window for eight slides in a row, with more than eleven lines left before the last line that the count allows, starts a gallop. The search interval runs from the window's last line to that last line.
+A leader that stays beyond the window for eight slides in a row, with more than eleven lines left before the last line that the count allows, starts a gallop. After the eighth such slide the window holds still while its new last line is compared, and a leader that passes that line too starts the gallop in the next cycle, whether or not the next line has returned. The rule therefore holds whatever the timing of the returns, for a lane alone as for lanes that share the banks. The search interval runs from the window's last line, its low end, to that last line of the count, its high end. Its span is the high end less the low end.
 
-#. Each round sends up to four line requests at one step apart from the low end of the interval. The first step is 5 lines, and while every probe lies below the leader the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
-#. When all probes of a round have returned, the first probe whose entry 3 is not smaller than the leader becomes the high end, and the probe before it the low end.
-#. Once the interval is bounded, each round uses a step of about a fifth of the interval.
-#. When the interval is eight lines or fewer, the lane continues with ordinary slides from the low end.
+#. Each round sends up to four line requests at one step apart from the low end, and only for lines below the high end. The first step is 5 lines, and while every probe of the last round lay below the leader, that round sent four probes and the step is smaller than the span, the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
+#. When all probes of a round have returned, the first probe whose entry 3 is not smaller than the leader becomes the high end, and the probe before it, or the old low end for the first probe, the low end. The span is then the round's step. When every probe lies below the leader, the last probe becomes the low end.
+#. Once a round has bounded the interval, or a growing round has sent fewer than four probes or met a span no larger than its step, each round uses the narrow step: 13 times the span divided by 64, rounded down, with bit 0 set (69 for a span of 341, 15 for 69, 1 for 9).
+#. When the span is eight lines or fewer, the lane continues with ordinary slides from the low end: the window holds the low end and the three lines below it, all masked, and the next line to slide in is the low end plus one.
+
+For a lane alone on idle banks the specification bounds the time of a gallop from the figures under Miss latency: the lane sends at most one request every second cycle and the tile's request port may add one cycle more, so the four probes of a round go out within 9 cycles of the round's step; the last returns 7 cycles after it was chosen, and the decision and the next step take 3 cycles, so a round lasts at most 20 cycles. The eight slides before the gallop and the compare after them take at most 40 cycles from the leader's entry at the leader port, with lines 0 to 3 already fetched, and each line slid in after the gallop at most 4 cycles, with 7 more for the last line's miss and the tuple port. A leader reached by *R* rounds and *S* slides after the gallop therefore reaches the tuple port at most 47 + 20\ *R* + 4\ *S* cycles after it enters the leader port. A leader in line 1,000 of a full array of coordinates 3\ *i* + 1 takes 7 rounds of 28 probes and 2 slides, within 195 cycles, where a scan of every line takes about 2,000.
 
 Every step is odd, so the four probes of a round fall in four different banks. Probe lines stay in the reorder queue only until the round is decided, and are then dropped. The gallop finds the same line as the forward-only search when the valid followers do not decrease, because entry 3 then grows with the line index. For a follower array that decreases somewhere, the gallop can pass a line at which the forward-only search stops, so the result is only defined for non-decreasing follower arrays.
 

@@ -277,6 +277,32 @@ def workload_files(folder):
     print(f"workload: {leaders} leaders, {hits_total} hits")
 
 
+# a lane alone gallops to a leader in line 1,000 of a full array of coordinates 3i+1
+GALLOP_ALONE_FIRST = 1
+GALLOP_ALONE_STEP = 3
+GALLOP_ALONE_LINE = 1000
+GALLOP_ALONE_BASE = 8
+
+
+def gallop_alone_files(folder):
+    """Configuration: count, enable, fill length, first coordinate, step, leader index, leader, window base
+    at the gallop start, rounds, probes, low end, slides, leader's line, cycle bound. Probes: one word per
+    probe, {round, line}, in the order in which the lane sends them."""
+    count = model.ENTRIES
+    values = [GALLOP_ALONE_FIRST + GALLOP_ALONE_STEP * i for i in range(count)]
+    leader_index = 4 * GALLOP_ALONE_LINE + 1
+    result = model.gallop(values, count, values[leader_index], GALLOP_ALONE_BASE)
+    assert result.leader_line == GALLOP_ALONE_LINE
+    config = [count, 0x0001, count, GALLOP_ALONE_FIRST, GALLOP_ALONE_STEP, leader_index, values[leader_index],
+              GALLOP_ALONE_BASE, len(result.rounds), len(result.probes), result.low, result.slides,
+              result.leader_line, result.bound_cycles, 0, 0]
+    probes = [(number << 16) | line for number, lines in enumerate(result.rounds) for line in lines]
+    write_words(folder / "gallop_alone_config.hex", config, 8)
+    write_words(folder / "gallop_alone_probes.hex", probes, 8)
+    print(f"gallop_alone: {len(result.rounds)} rounds, {len(result.probes)} probes, low end {result.low}, "
+          f"{result.slides} slides, at most {result.bound_cycles} cycles")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
@@ -289,6 +315,7 @@ def main():
     gallop_case().write(folder)
     full_case().write(folder)
     workload_files(folder)
+    gallop_alone_files(folder)
 
 
 if __name__ == "__main__":

@@ -160,3 +160,87 @@ def generated_sequence(seed, length, gap_mask, base=0):
 
 def stream_seed(phase, lane, stream):
     return (((phase << 16) + (lane << 8) + stream) * 0x9E3779B1 + 0x7F4A7C15) & MASK32 | 1
+
+
+# gallop, as the specification's section Gallop defines it
+
+GALLOP_FIRST_STEP = 5
+GALLOP_PROBES = 4
+GALLOP_SLIDE_SPAN = 8
+GALLOP_ROOM = 11
+GALLOP_FIXED_CYCLES = 47
+GALLOP_ROUND_CYCLES = 20
+GALLOP_SLIDE_CYCLES = 4
+
+
+@dataclass(frozen=True)
+class Gallop:
+    rounds: list          # probe lines of each round, in the order they are sent
+    low: int              # the low end when the span has fallen to eight lines or fewer
+    high: int             # the high end then
+    slides: int           # slides after the gallop until the leader's line is the window's last line
+    leader_line: int      # the line that the forward-only search selects
+    bound_cycles: int     # 47 + 20 R + 4 S, from the leader port to the tuple port
+
+    @property
+    def probes(self):
+        return [line for round_lines in self.rounds for line in round_lines]
+
+
+def narrow_step(span):
+    return ((13 * span) // 64) | 1
+
+
+def gallop(values, count, leader, base):
+    """The rounds of a gallop that starts with the window at lines base to base+3.
+
+    values[i] is follower coordinate i, valid when i < count. Entry 3 of a probe line is compared with the
+    leader, and an invalid entry is not smaller than any leader. Raises ValueError when the rules give no
+    gallop: the leader within the window, or eleven lines or fewer left before the count's last line.
+    """
+    leader &= MASK32
+    # the high end: the line at which the forward-only search stops at the latest, the least n with 4n+3 >= C
+    high = min(count // 4, LINES - 1)
+
+    def below(line):
+        # entry 3 of the line is valid and smaller than the leader
+        index = 4 * line + 3
+        return index < count and values[index] < leader
+
+    low = base + 3
+    if high - base <= GALLOP_ROOM:
+        raise ValueError(f"window base {base}: {high - base} lines left before line {high}, no gallop")
+    if not below(low):
+        raise ValueError(f"the leader lies within the window at base {base}")
+
+    rounds = []
+    step = GALLOP_FIRST_STEP
+    growing = True
+    while high - low > GALLOP_SLIDE_SPAN:
+        span = high - low
+        if growing and step >= span:
+            growing = False
+        if not growing:
+            step = narrow_step(span)
+        probes = [low + step * k for k in range(1, GALLOP_PROBES + 1) if low + step * k < high]
+        rounds.append(probes)
+        passed = [line for line in probes if not below(line)]
+        if passed:
+            first = probes.index(passed[0])
+            high = probes[first]
+            low = probes[first - 1] if first else low
+            growing = False
+        else:
+            low = probes[-1]
+            if growing and len(probes) == GALLOP_PROBES:
+                step = GALLOP_PROBES * step + 1
+            else:
+                growing = False
+
+    # ordinary slides from the low end: the lane compares each line that slides in
+    line = low + 1
+    while line < LINES - 1 and below(line):
+        line += 1
+    slides = line - low
+    bound = GALLOP_FIXED_CYCLES + GALLOP_ROUND_CYCLES * len(rounds) + GALLOP_SLIDE_CYCLES * slides
+    return Gallop(rounds, low, high, slides, line, bound)

@@ -125,6 +125,60 @@ def test_prng_reference_values():
     assert [prng.next() for _ in range(3)] == [270369, 67634689, 2647435461]
 
 
+def test_gallop_alone_to_line_1000():
+    # a lane alone, leader in line 1,000 of coordinates 3i+1, window at lines 8 to 11 after eight slides
+    values = [3 * i + 1 for i in range(model.ENTRIES)]
+    result = model.gallop(values, model.ENTRIES, values[4 * 1000 + 1], 8)
+    assert result.rounds == [[16, 21, 26, 31], [52, 73, 94, 115], [200, 285, 370, 455], [796, 1137, 1478, 1819],
+                             [865, 934, 1003, 1072], [949, 964, 979, 994], [995, 996, 997, 998]]
+    assert len(result.rounds) == 7 and len(result.probes) == 28
+    assert (result.low, result.high, result.slides, result.leader_line) == (998, 1003, 2, 1000)
+    assert result.bound_cycles == 47 + 20 * 7 + 4 * 2 == 195
+    array = array_of(values)
+    assert model.search_line(array, model.ENTRIES, 0, values[4001]) == result.leader_line
+
+
+def test_gallop_narrow_steps():
+    # the specification's examples of the narrow step
+    assert [model.narrow_step(span) for span in (341, 69, 9)] == [69, 15, 1]
+    assert all(model.narrow_step(span) % 2 == 1 for span in range(9, 4096))
+
+
+def test_gallop_short_round_at_count_end():
+    # 48 valid lines: after one round of four probes the low end 31 lies 17 lines below the high end 48, the
+    # grown step 21 is no smaller than that span, so the next round takes the narrow step 3
+    values = [3 * i + 1 for i in range(model.ENTRIES)]
+    count = 4 * 48
+    result = model.gallop(values, count, values[4 * 46 + 2], 8)
+    assert result.rounds[0] == [16, 21, 26, 31]
+    assert result.rounds[1] == [34, 37, 40, 43]
+    assert result.leader_line == 46
+    assert result.high == 48 and all(line < 48 for line in result.probes)
+
+
+def test_gallop_leader_past_the_count():
+    # every probe lies below the leader, so the low end climbs to within eight lines of the high end, line
+    # 1,000, the first with entry 3 invalid; no probe reaches it, and the slides end there
+    values = [2 * i for i in range(model.ENTRIES)]
+    result = model.gallop(values, 4000, model.MASK32, 0)
+    assert result.high == 1000
+    assert 0 < result.high - result.low <= 8
+    assert all(line < result.high for line in result.probes)
+    assert result.leader_line == result.high
+    array = array_of(values)
+    assert model.search_line(array, 4000, 0, model.MASK32) == result.leader_line
+
+
+def test_gallop_refuses_a_leader_in_the_window():
+    values = [3 * i + 1 for i in range(model.ENTRIES)]
+    for base, leader in ((8, values[4 * 10]), (4090, model.MASK32)):
+        try:
+            model.gallop(values, model.ENTRIES, leader, base)
+        except ValueError:
+            continue
+        raise AssertionError(f"base {base}: no gallop expected")
+
+
 def test_committed_cases_match_model():
     with tempfile.TemporaryDirectory() as folder:
         subprocess.run([sys.executable, str(ROOT / "model" / "generate_cases.py"), "--out", folder],

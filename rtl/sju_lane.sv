@@ -285,14 +285,19 @@ module sju_lane
   assign slide_possible = open && enabled && (mode == MODE_SCAN) && (offset != 3'd0)
                           && (((queue_count != '0) && (queue_head_ready || queue_head_returning)) || next_local);
 
-  // leader still past the window after a run of slides, and the next line not there
+  // After eight slides in a row past the leader the window holds still while its new last line is compared
+  // (gallop_hold), and a leader that passes it too starts the gallop in the next cycle, with the offset at 4,
+  // whether or not the next line is there. The hold and the start come from registers only, so the compare
+  // result does not reach the slide.
   // The room test compares base with a limit latched at the start, since base never passes last_line.
+  logic gallop_hold;
+
   assign gallop_room = last_line - base;
   assign gallop_fits = room_possible && (base < room_line);
-  assign gallop_start = open && enabled && head_valid && (mode == MODE_SCAN) && (offset == 3'd4) && !slide_possible
-                        && (scan_count == GALLOP_SCANS) && gallop_fits;
+  assign gallop_hold = (mode == MODE_SCAN) && (scan_count == GALLOP_SCANS) && gallop_fits;
+  assign gallop_start = open && enabled && head_valid && (offset == 3'd4) && gallop_hold;
 
-  assign slide = slide_possible;
+  assign slide = slide_possible && !gallop_hold;
   assign slide_from_queue = slide && !next_local;
 
   logic [LINE_COORDS-1:0][LINE_BITS-1:0] start_lines;

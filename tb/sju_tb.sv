@@ -137,6 +137,7 @@ module sju_tb;
   real scan_period_ns;
   real sample_lead_ns;
   longint timeout_cycles;
+  longint timeout_base;
   // +chains_inserted: the design is a netlist with the layout's scan chains, whose scan_out carries each
   // chain's last register; functional mode resets none of them, so scan_out is not held to known values
   bit chains_inserted;
@@ -264,13 +265,17 @@ module sju_tb;
     $display("NOTE %0.3f ns cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
-  task automatic finish_run();
-    finishing = 1'b1;
+  function automatic void check_leftovers();
     for (int lane = 0; lane < LANES; lane++) begin
       if (expected_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d expected records never sent", lane, expected_queue[lane].size()));
       if (use_file_expected && file_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d records of the case file never seen", lane, file_queue[lane].size()));
       if (source_queue[lane].size() != 0) fail($sformatf("lane %0d: %0d leaders never taken", lane, source_queue[lane].size()));
     end
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    check_leftovers();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -280,6 +285,100 @@ module sju_tb;
     end
     $finish;
   endtask
+
+  // bench state as at time 0; the cycle count and the errors carry over from one test of a list to the next
+  function automatic void init_bench_state();
+    random_state = 32'h2545F491 ^ seed;
+    if (random_state == 0) random_state = 1;
+    core_clock_running = 1'b0;
+    core_clock_held = 1'b0;
+    scan_clock_held = 1'b0;
+    ports_checked = 1'b0;
+    count_now = 0;
+    enable_now = 16'hFFFF;
+    config_busy = 0;
+    config_guard_until = 0;
+    last_first_leader_cycle = -GUARD_CYCLES;
+    starts_allowed = 1'b0;
+    leader_gap_percent = 0;
+    use_file_expected = 1'b0;
+    leaders_total = 0;
+    hits_total = 0;
+    ends_total = 0;
+    last_progress_cycle = 0;
+    presenting_fill = 1'b0;
+    fill_beat = 0;
+    fill_active = 1'b0;
+    fill_beats_total = 0;
+    fill_start_cycle = -1;
+    tuple_stall_percent = 0;
+    tuple_stall_left = 0;
+    load_requested = 1'b0;
+    load_is_bist = 1'b0;
+    load_blocked = 1'b0;
+    load_request_cycle = 0;
+    load_blocked_cycle = 0;
+    core_release_edges = 0;
+    cfg_release_edges = 0;
+    cfg_release_cycle = -1;
+    axi_back_pressure_percent = 0;
+    axi_write_accept_cycle = -1;
+    axi_read_accept_cycle = -1;
+    writes_outstanding = 0;
+    reads_outstanding = 0;
+    held_bvalid = 1'b0;
+    held_bresp = 2'b00;
+    held_rvalid = 1'b0;
+    held_rdata = 32'h0;
+    held_rresp = 2'b00;
+    cfg_edges = 0;
+    snap_awvalid = 1'b0;
+    snap_awready = 1'b0;
+    snap_wvalid = 1'b0;
+    snap_wready = 1'b0;
+    snap_bvalid = 1'b0;
+    snap_bready = 1'b0;
+    snap_bresp = 2'b00;
+    snap_arvalid = 1'b0;
+    snap_arready = 1'b0;
+    snap_rvalid = 1'b0;
+    snap_rready = 1'b0;
+    snap_rdata = 32'h0;
+    snap_rresp = 2'b00;
+    snap_cfg_rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      presenting_leader[lane] = 1'b0;
+      lane_hold[lane] = 1'b0;
+      next_is_first[lane] = 1'b1;
+      leader_index[lane] = 0;
+      position[lane] = 0;
+      latched_count[lane] = 0;
+      latched_enable[lane] = 1'b0;
+      open_streams[lane] = 0;
+      stream_hits[lane] = 0;
+      stream_checksum[lane] = 32'h0;
+      stream_start_cycle[lane] = -1;
+      last_hit_cycle[lane] = -1;
+      last_end_cycle[lane] = -1;
+      leaders_by_lane[lane] = 0;
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      shadow[i] = 32'h0;
+      shadow_written[i] = 1'b0;
+    end
+    for (int i = 0; i < HISTORY; i++) begin
+      leaders_after[i] = 0;
+      hits_after[i] = 0;
+      ends_after[i] = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      source_queue[lane].delete();
+      expected_queue[lane].delete();
+      file_queue[lane].delete();
+      summary_queue[lane].delete();
+    end
+    fill_queue.delete();
+  endfunction
 
   // random numbers of the bench, the same in every simulator
 
@@ -1971,28 +2070,77 @@ module sju_tb;
     check_counters("counters");
   endtask
 
-  // A lane alone whose only leader lies in line 1,000 of a full array must gallop after eight slides. The
-  // rounds of growing and narrowing steps then reach the line with well under 100 requests, where a scan of
-  // every line takes over 1,000.
+  // A lane alone whose only leader lies in line 1,000 of a full array of coordinates 3i+1 must gallop after
+  // eight slides, whatever the timing of the returns. The case file gives the model's gallop (specification,
+  // section Gallop): its rounds of probe lines, the low end, the slides after it to the leader's line and the
+  // bound of 47 + 20R + 4S cycles from the leader port to the tuple port for a lane alone on idle banks.
+  logic [31:0] alone_config [16];
+  logic [31:0] alone_probes [64];
+
   task automatic test_gallop_alone();
     logic [31:0] values [$];
     logic [31:0] data;
     longint latency [LANES];
+    int count;
+    int rounds;
+    int probes;
+    int low;
+    int slides;
+    int line;
+    int bound;
+    int least;
+    int most;
+
+    for (int i = 0; i < 16; i++) alone_config[i] = 32'hx;
+    for (int i = 0; i < 64; i++) alone_probes[i] = 32'hx;
+    $readmemh("tests/cases/gallop_alone_config.hex", alone_config);
+    $readmemh("tests/cases/gallop_alone_probes.hex", alone_probes);
+    if ($isunknown(alone_config[13])) begin
+      fail("case gallop_alone: no configuration read from tests/cases/gallop_alone_config.hex");
+      return;
+    end
+    count = alone_config[0];
+    rounds = alone_config[8];
+    probes = alone_config[9];
+    low = alone_config[10];
+    slides = alone_config[11];
+    line = alone_config[12];
+    bound = alone_config[13];
+    if (probes > 64 || $isunknown(alone_probes[probes - 1])) fail($sformatf("case gallop_alone: %0d probes, not all read", probes));
 
     start_up();
-    set_count(ENTRIES);
-    for (int i = 0; i < ENTRIES; i++) values.push_back(32'(3 * i + 1));
+    set_count(count);
+    for (int i = 0; i < alone_config[2]; i++) values.push_back(alone_config[3] + alone_config[4] * i);
     fill_and_wait(values);
+    if (values[alone_config[5]] !== alone_config[6]) fail($sformatf("bench: leader %h, case file says %h", values[alone_config[5]], alone_config[6]));
     starts_allowed = 1'b1;
     wait_cycles(100);
-    clear_counters();
 
-    measure_first_leader(1, values[4 * 1000 + 1], latency);
-    wait_cycles(100);
-    read_register(ADDR_REQUEST_COUNT, data);
-    if (latency[0] < 0) fail("lane 0: the leader in line 1000 gave no hit");
-    if (data > 100) fail($sformatf("lane 0 alone sent %0d requests and took %0d cycles to a leader in line 1000, so it did not gallop", data, latency[0]));
-    note($sformatf("lane 0 alone: %0d requests and %0d cycles to a leader in line 1000", data, latency[0]));
+    // each lane of tile 0 alone in turn, with the other lane idle; every request of a turn is that lane's
+    for (int lane = 0; lane < 2; lane++) begin
+      clear_counters();
+      measure_first_leader(1 << lane, alone_config[6], latency);
+      wait_cycles(100);
+      read_register(ADDR_REQUEST_COUNT, data);
+
+      // the hit, and the time from the leader port to the tuple port within the specification's bound
+      if (latency[lane] < 0) fail($sformatf("lane %0d: the leader in line %0d gave no hit", lane, line));
+      else if (latency[lane] > bound) fail($sformatf("lane %0d alone took %0d cycles to a leader in line %0d, more than the bound of %0d for %0d rounds and %0d slides",
+                                                     lane, latency[lane], line, bound, rounds, slides));
+
+      // It is not fixed by the rules how far the lane prefetches while the window slides. Before the gallop the
+      // eight slides need lines 4 to 11 and the queue holds at most eight lines past the window at lines 8 to 11,
+      // so 8 to 16 lines; then the probes; after the gallop the slides need lines low+1 to low+S and the queue
+      // may hold up to eight lines past the window, so S to S+8 lines; and lines 0 to 3 again for the next stream.
+      least = 8 + probes + slides + 4;
+      most = 16 + probes + slides + 8 + 4;
+      if (data < least || data > most) fail($sformatf("lane %0d alone sent %0d requests to a leader in line %0d, outside %0d to %0d for %0d probes in %0d rounds and %0d slides",
+                                                      lane, data, line, least, most, probes, rounds, slides));
+      $display("FIGURE gallop_alone_lane%0d_cycles %0d", lane, latency[lane]);
+      $display("FIGURE gallop_alone_lane%0d_requests %0d", lane, data);
+      note($sformatf("lane %0d alone: %0d requests and %0d cycles to a leader in line %0d (bound %0d); the model gallops in %0d rounds of %0d probes in all to low end %0d, then %0d slides",
+                     lane, data, latency[lane], line, bound, rounds, probes, low, slides));
+    end
   endtask
 
   // test modes
@@ -2237,10 +2385,61 @@ module sju_tb;
     wait_idle("after the test modes");
   endtask
 
+  // test lists
+
+  function automatic void split_tests(input string text, ref string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) names.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    if (names.size() == 0) names.push_back("workload");
+  endfunction
+
+  task automatic run_test(input string name);
+    note($sformatf("test %s", name));
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "gallop": test_gallop();
+      "interlock": test_interlock();
+      "limits": test_limits();
+      "axi": test_axi();
+      "reset": test_reset();
+      "bist": test_bist();
+      "modes": test_modes();
+      "counters": test_counters();
+      "gallop_alone": test_gallop_alone();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // the next test of a list starts as the first did: both resets asserted after a falling edge, the bench's
+  // state as at time 0, and the test's own start-up releasing the resets
+  task automatic restart_bench();
+    wait_idle("before the next test");
+    if (finishing) return;
+    check_leftovers();
+    @(negedge clk);
+    #(period_ns / 8.0);
+    init_bench_state();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    leader_valid = '0;
+    fill_valid = 1'b0;
+    tuple_ready = 1'b1;
+    timeout_cycles = cycle + timeout_base;
+  endtask
+
   // run
 
   initial begin
     string period_text;
+    string test_list [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = "random_a";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2250,8 +2449,7 @@ module sju_tb;
     sample_lead_ns = period_ns / 10.0;
     if (!$value$plusargs("timeout_cycles=%d", timeout_cycles)) timeout_cycles = 200000;
     chains_inserted = $test$plusargs("chains_inserted");
-    random_state = 32'h2545F491 ^ seed;
-    if (random_state == 0) random_state = 1;
+    timeout_base = timeout_cycles;
 
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -2278,87 +2476,7 @@ module sju_tb;
     cycle = 0;
     errors = 0;
     finishing = 1'b0;
-    core_clock_running = 1'b0;
-    core_clock_held = 1'b0;
-    scan_clock_held = 1'b0;
-    ports_checked = 1'b0;
-    count_now = 0;
-    enable_now = 16'hFFFF;
-    config_busy = 0;
-    config_guard_until = 0;
-    last_first_leader_cycle = -GUARD_CYCLES;
-    starts_allowed = 1'b0;
-    leader_gap_percent = 0;
-    use_file_expected = 1'b0;
-    leaders_total = 0;
-    hits_total = 0;
-    ends_total = 0;
-    last_progress_cycle = 0;
-    presenting_fill = 1'b0;
-    fill_beat = 0;
-    fill_active = 1'b0;
-    fill_beats_total = 0;
-    fill_start_cycle = -1;
-    tuple_stall_percent = 0;
-    tuple_stall_left = 0;
-    load_requested = 1'b0;
-    load_is_bist = 1'b0;
-    load_blocked = 1'b0;
-    load_request_cycle = 0;
-    load_blocked_cycle = 0;
-    core_release_edges = 0;
-    cfg_release_edges = 0;
-    cfg_release_cycle = -1;
-    axi_back_pressure_percent = 0;
-    axi_write_accept_cycle = -1;
-    axi_read_accept_cycle = -1;
-    writes_outstanding = 0;
-    reads_outstanding = 0;
-    held_bvalid = 1'b0;
-    held_bresp = 2'b00;
-    held_rvalid = 1'b0;
-    held_rdata = 32'h0;
-    held_rresp = 2'b00;
-    cfg_edges = 0;
-    snap_awvalid = 1'b0;
-    snap_awready = 1'b0;
-    snap_wvalid = 1'b0;
-    snap_wready = 1'b0;
-    snap_bvalid = 1'b0;
-    snap_bready = 1'b0;
-    snap_bresp = 2'b00;
-    snap_arvalid = 1'b0;
-    snap_arready = 1'b0;
-    snap_rvalid = 1'b0;
-    snap_rready = 1'b0;
-    snap_rdata = 32'h0;
-    snap_rresp = 2'b00;
-    snap_cfg_rst_n = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      presenting_leader[lane] = 1'b0;
-      lane_hold[lane] = 1'b0;
-      next_is_first[lane] = 1'b1;
-      leader_index[lane] = 0;
-      position[lane] = 0;
-      latched_count[lane] = 0;
-      latched_enable[lane] = 1'b0;
-      open_streams[lane] = 0;
-      stream_hits[lane] = 0;
-      stream_checksum[lane] = 32'h0;
-      stream_start_cycle[lane] = -1;
-      last_hit_cycle[lane] = -1;
-      last_end_cycle[lane] = -1;
-      leaders_by_lane[lane] = 0;
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      shadow[i] = 32'h0;
-      shadow_written[i] = 1'b0;
-    end
-    for (int i = 0; i < HISTORY; i++) begin
-      leaders_after[i] = 0;
-      hits_after[i] = 0;
-      ends_after[i] = 0;
-    end
+    init_bench_state();
     $display("sju_tb: test %s, case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
 
     // both resets asserted with a falling edge
@@ -2370,20 +2488,12 @@ module sju_tb;
       scan_clock();
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "gallop": test_gallop();
-      "interlock": test_interlock();
-      "limits": test_limits();
-      "axi": test_axi();
-      "reset": test_reset();
-      "bist": test_bist();
-      "modes": test_modes();
-      "counters": test_counters();
-      "gallop_alone": test_gallop_alone();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // +test= names one test or a comma-separated list, run one after another, each from a fresh start-up
+    split_tests(test_name, test_list);
+    for (int i = 0; i < test_list.size() && !finishing; i++) begin
+      if (i > 0) restart_bench();
+      run_test(test_list[i]);
+    end
     finish_run();
   end
 
