@@ -93,3 +93,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_leaders_per_cycle"
 min = 15.6
+
+# outline at RTL freeze: eight tiles at 72% utilization, 10 um channels, the spine as routed, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 211000

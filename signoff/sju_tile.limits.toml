@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift", "capture"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze: the tile at 72% utilization, with room for closure
+[[goal]]
+figure = "die_area_um2"
+max = 6500
