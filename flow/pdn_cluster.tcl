@@ -34,7 +34,7 @@ proc mesh_offset {bump_start core_start} {
   return $offset
 }
 
-define_pdn_grid -name core
+define_pdn_grid -name core -pins $supply_pin_layer
 foreach layer $rail_layers {
   add_pdn_stripe -layer $layer -width 0.018 -followpins
 }

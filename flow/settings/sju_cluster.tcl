@@ -44,6 +44,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # power grid
+set supply_pin_layer M9
 set rail_layers {M1 M2}
 set strap_m5 {width 0.12 pitch 3.6 offset 0.9}
 set strap_m6 {width 0.288 pitch 5.4 offset 2.7}
