@@ -104,19 +104,29 @@ $(CLUSTER_PNR)/final.gds: $(call pnr_stamp,$(CLUSTER_PNR)/final.def $(TILE_PNR)/
 	cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/gds_merge.py --def $(CLUSTER_PNR)/final.def $(CLUSTER_GDS_ARGS) \
 	  --out $@ > $(CLUSTER_PNR)/gds.log 2>&1 || { cat $(CLUSTER_PNR)/gds.log; exit 1; }
 
-# one session a corner, so that each view keeps its own clock-to-output
+# one session a corner, so that each view keeps its own clock-to-output; its log goes beside the views, since
+# the layout folder may be shared with a sign-off run
+# DESIGN NETLIST SDC PNR_DIR CORNER VIEWS [ENVIRONMENT]
+define view_stage
+	@mkdir -p $(6)
+	@echo "views: $(1) $(5)"
+	@cd $(PNR_ROOT) && DESIGN=$(1) NETLIST=$(2) SDC=$(3) PNR_DIR=$(4) TILE_VIEWS=$(TILE_VIEWS) ABSTRACT_DIR=$(6) \
+	  CORNER=$(5) $(7) $(PNR_RUN) -log $(6)/abstract_$(5).log flow/abstract.tcl > /dev/null \
+	  || { tail -n 30 $(6)/abstract_$(5).log; exit 1; }
+endef
+
 TILE_VIEW_INPUTS = $(call pnr_stamp,$(TILE_INPUTS) flow/abstract.tcl $(TILE_PNR)/final.odb)
 
 $(TILE_VIEWS)/sju_tile_slow.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_slow.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,slow,$(TILE_VIEWS))
+	$(call view_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),slow,$(TILE_VIEWS))
 
 $(TILE_VIEWS)/sju_tile.lef: $(TILE_VIEWS)/sju_tile_slow.lib
 
 $(TILE_VIEWS)/sju_tile_typical.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_typical.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,typical,$(TILE_VIEWS))
+	$(call view_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),typical,$(TILE_VIEWS))
 
 $(TILE_VIEWS)/sju_tile_fast.lib: $(TILE_VIEW_INPUTS) $(call pnr_stamp,$(TILE_PNR)/final_fast.spef)
-	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),abstract,fast,$(TILE_VIEWS))
+	$(call view_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),fast,$(TILE_VIEWS))
 
 TILE_VIEW_FILES = $(TILE_VIEWS)/sju_tile.lef $(addprefix $(TILE_VIEWS)/sju_tile_,slow.lib typical.lib fast.lib)
 
@@ -138,12 +148,45 @@ TILE_CHAINS ?= build/sju_tile/chains
 $(TILE_CHAINS)/chains.json: $(call pnr_stamp,flow/write_chains.tcl $(TILE_PNR)/final.def)
 	$(call trace_chains,sju_tile,$(TILE_PNR)/final.def,$(TILE_CHAINS),)
 
+# Hand-off constraints: the project's SDC source the sign-off procedures for their port budgets, which an
+# integrator's timer lacks. Each mode's SDC is read by sta on the final netlist and SPEF of one corner and
+# written out as the timer holds it, with the budgets as numbers; the written file is then read back in a
+# fresh session and must give no warning and the same worst setup and hold slack.
+HANDOFF_SDC_CORNER ?= slow
+HANDOFF_STA ?= sta
+
+# LEVEL MODE NETLIST SPEF FOLDER
+define handoff_sdc
+	@mkdir -p $(5)
+	@echo "hand-off sdc: $(1) $(2)"
+	@cd $(PNR_ROOT) && DESIGN=$(1) NETLIST=$(3) SPEF=$(4) CORNER=$(HANDOFF_SDC_CORNER) TILE_VIEWS=$(TILE_VIEWS) \
+	  SDC=constraints/$(1)/$(2).sdc SDC_OUT=$(5)/$(1)_$(2).sdc.tmp FIGURES=$(5)/$(1)_$(2)_project.figures \
+	  $(HANDOFF_STA) -no_splash -exit flow/handoff_sdc.tcl > $(5)/$(1)_$(2)_project.log 2>&1 \
+	  || { tail -n 30 $(5)/$(1)_$(2)_project.log; exit 1; }
+	@cd $(PNR_ROOT) && DESIGN=$(1) NETLIST=$(3) SPEF=$(4) CORNER=$(HANDOFF_SDC_CORNER) TILE_VIEWS=$(TILE_VIEWS) \
+	  SDC=$(5)/$(1)_$(2).sdc.tmp FIGURES=$(5)/$(1)_$(2)_readback.figures \
+	  $(HANDOFF_STA) -no_splash -exit flow/handoff_sdc.tcl > $(5)/$(1)_$(2)_readback.log 2>&1 \
+	  || { tail -n 30 $(5)/$(1)_$(2)_readback.log; exit 1; }
+	@cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/check_handoff_sdc.py --sdc $(5)/$(1)_$(2).sdc.tmp \
+	  --project $(5)/$(1)_$(2)_project.figures --readback $(5)/$(1)_$(2)_readback.figures \
+	  --log $(5)/$(1)_$(2)_readback.log
+	@mv $(5)/$(1)_$(2).sdc.tmp $(5)/$(1)_$(2).sdc
+endef
+
+HANDOFF_SDC_TOOLS = flow/handoff_sdc.tcl scripts/check_handoff_sdc.py
+
 # everything the top and its checks take from the tile
 TILE_HANDOFF ?= build/sju_tile/handoff
 TILE_MODES = func shift capture
+TILE_HANDOFF_SDC = $(foreach mode,$(TILE_MODES),$(TILE_VIEWS)/sju_tile_$(mode).sdc)
+
+$(TILE_HANDOFF_SDC): $(TILE_VIEWS)/sju_tile_%.sdc: $(call pnr_stamp,constraints/sju_tile/%.sdc $(HANDOFF_SDC_TOOLS) \
+  $(TILE_PNR)/final.v $(TILE_PNR)/final_$(HANDOFF_SDC_CORNER).spef)
+	$(call handoff_sdc,sju_tile,$*,$(TILE_PNR)/final.v,$(TILE_PNR)/final_$(HANDOFF_SDC_CORNER).spef,$(TILE_VIEWS))
+
 TILE_HANDOFF_FILES = $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(TILE_PNR)/final.v \
   $(foreach corner,$(PNR_CORNERS),$(TILE_PNR)/final_$(corner).spef) \
-  $(foreach mode,$(TILE_MODES),constraints/sju_tile/$(mode).sdc) $(TILE_CHAINS)/chains.json
+  $(TILE_HANDOFF_SDC) $(TILE_CHAINS)/chains.json
 
 $(TILE_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(TILE_HANDOFF_FILES))
 	rm -rf $(@D)
@@ -151,7 +194,7 @@ $(TILE_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(TILE_HANDOFF_FILES))
 	cp $(TILE_VIEW_FILES) $(TILE_PNR)/final.gds $(TILE_PNR)/final.def $(@D)/
 	cp $(TILE_PNR)/final.v $(@D)/sju_tile.v
 	$(foreach corner,$(PNR_CORNERS),cp $(TILE_PNR)/final_$(corner).spef $(@D)/sju_tile_$(corner).spef;)
-	$(foreach mode,$(TILE_MODES),cp constraints/sju_tile/$(mode).sdc $(@D)/sju_tile_$(mode).sdc;)
+	cp $(TILE_HANDOFF_SDC) $(@D)/
 	cp $(TILE_CHAINS)/chains.json $(@D)/sju_tile_chains.json
 	cd $(@D) && sha256sum * > manifest.sha256
 
@@ -206,9 +249,14 @@ pnr: pnr-tile pnr-cluster
 CLUSTER_VIEW_INPUTS = $(call pnr_stamp,$(CLUSTER_INPUTS) flow/abstract.tcl $(CLUSTER_PNR)/final.odb)
 CLUSTER_VIEW_LIBS = $(foreach corner,$(PNR_CORNERS),$(CLUSTER_VIEWS)/sju_cluster_$(corner).lib)
 
+# write_timing_model gives the forwarded cfg_clk no arc, so abstract.tcl writes the timer's figures for it
+# (port, clock, source port) and add_clock_arc.py adds them to the Liberty, marked as generated.
+CLUSTER_FORWARDED_CLOCKS = cfg_clk cfg_clk clk
 $(CLUSTER_VIEW_LIBS): $(CLUSTER_VIEWS)/sju_cluster_%.lib: $(CLUSTER_VIEW_INPUTS) \
-  $(call pnr_stamp,$(CLUSTER_PNR)/final_%.spef $(TILE_VIEWS)/sju_tile_%.lib)
-	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),abstract,$*,$(CLUSTER_VIEWS))
+  $(call pnr_stamp,$(CLUSTER_PNR)/final_%.spef $(TILE_VIEWS)/sju_tile_%.lib scripts/add_clock_arc.py)
+	$(call view_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),$*,$(CLUSTER_VIEWS),FORWARDED_CLOCKS="$(CLUSTER_FORWARDED_CLOCKS)")
+	cd $(PNR_ROOT) && $(TILE_PYTHON) scripts/add_clock_arc.py --lib $@ \
+	  --figures $(CLUSTER_VIEWS)/sju_cluster_$*_clock_arcs.txt || { rm -f $@; exit 1; }
 
 $(CLUSTER_VIEWS)/sju_cluster.lef: $(CLUSTER_VIEWS)/sju_cluster_slow.lib
 
@@ -226,9 +274,16 @@ $(CLUSTER_CHAINS)/chains.json: $(call pnr_stamp,flow/write_chains.tcl $(CLUSTER_
 # the top's own files, with the tile's hand-off beside them in sju_tile
 CLUSTER_HANDOFF ?= build/sju_cluster/handoff
 CLUSTER_MODES = func shift capture mbist
+CLUSTER_HANDOFF_SDC = $(foreach mode,$(CLUSTER_MODES),$(CLUSTER_VIEWS)/sju_cluster_$(mode).sdc)
+
+$(CLUSTER_HANDOFF_SDC): $(CLUSTER_VIEWS)/sju_cluster_%.sdc: $(call pnr_stamp,constraints/sju_cluster/%.sdc \
+  $(HANDOFF_SDC_TOOLS) $(CLUSTER_PNR)/final.v $(CLUSTER_PNR)/final_$(HANDOFF_SDC_CORNER).spef \
+  $(TILE_VIEWS)/sju_tile_$(HANDOFF_SDC_CORNER).lib)
+	$(call handoff_sdc,sju_cluster,$*,$(CLUSTER_PNR)/final.v,$(CLUSTER_PNR)/final_$(HANDOFF_SDC_CORNER).spef,$(CLUSTER_VIEWS))
+
 CLUSTER_HANDOFF_FILES = $(CLUSTER_VIEW_FILES) $(CLUSTER_PNR)/final.gds $(CLUSTER_PNR)/final.v \
   $(foreach corner,$(PNR_CORNERS),$(CLUSTER_PNR)/final_$(corner).spef) \
-  $(foreach mode,$(CLUSTER_MODES),constraints/sju_cluster/$(mode).sdc) $(CLUSTER_CHAINS)/chains.json \
+  $(CLUSTER_HANDOFF_SDC) $(CLUSTER_CHAINS)/chains.json \
   $(TILE_HANDOFF)/manifest.sha256
 
 $(CLUSTER_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(CLUSTER_HANDOFF_FILES))
@@ -238,7 +293,7 @@ $(CLUSTER_HANDOFF)/manifest.sha256: $(call pnr_stamp,$(CLUSTER_HANDOFF_FILES))
 	cp $(CLUSTER_PNR)/final.gds $(@D)/sju_cluster.gds
 	cp $(CLUSTER_PNR)/final.v $(@D)/sju_cluster.v
 	$(foreach corner,$(PNR_CORNERS),cp $(CLUSTER_PNR)/final_$(corner).spef $(@D)/sju_cluster_$(corner).spef;)
-	$(foreach mode,$(CLUSTER_MODES),cp constraints/sju_cluster/$(mode).sdc $(@D)/sju_cluster_$(mode).sdc;)
+	cp $(CLUSTER_HANDOFF_SDC) $(@D)/
 	cp $(CLUSTER_CHAINS)/chains.json $(@D)/sju_cluster_chains.json
 	cp -r $(TILE_HANDOFF) $(@D)/sju_tile
 	cd $(@D) && sha256sum sju_cluster* sju_tile/* > manifest.sha256
