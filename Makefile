@@ -65,9 +65,13 @@ check-bumps: $(CLUSTER_PNR)/pdn.odb
 	{ printf '%b\n' $(BUMPS_HEADER); cat $(CLUSTER_PNR)/bump_sources.toml; } | diff -q - signoff/sju_cluster.bumps.toml \
 	  || { echo "signoff/sju_cluster.bumps.toml is older than the floorplan: run make signoff-bumps"; exit 1; }
 
-# the top's hand-off folder, with the tile's inside it
+# the top's hand-off folder, with the tile's inside it and the IR reports in ir
 .PHONY: handoff
-handoff: handoff-cluster
+handoff: handoff-cluster handoff-ir
+	rm -rf $(CLUSTER_HANDOFF)/ir
+	mkdir -p $(CLUSTER_HANDOFF)/ir
+	cd $(HANDOFF_IR_DIR) && cp $(HANDOFF_IR_RESULTS) ir_summary.txt $(abspath $(CLUSTER_HANDOFF))/ir/
+	cd $(CLUSTER_HANDOFF) && sha256sum sju_cluster* sju_tile/* ir/* > manifest.sha256
 
 # both levels from their RTL to GDS, the sign-off command on each, then the project's own checks
 .PHONY: signoff

@@ -17,7 +17,7 @@ The block is handed over in ``build/sju_cluster/handoff``, which ``make handoff`
    * - ``sju_cluster.gds``
      - the routed top with the tile layout merged in. The SRAM macros are the kit's abstract ``fakeram_256x128`` and carry their outline and pins only, so the chip's own SRAM layout must be merged in their place
    * - ``sju_cluster.lef``
-     - the abstract: outline, signal pins on M4 to M7 at their edges, the supply pins VDD and VSS, and a blockage over the whole block on M1 to M9. The top's grid names no pin layer, so the supply pins carry every shape of the grid from the M1 rails to the M9 straps
+     - the abstract: outline, signal pins on M4 to M7 at their edges, the supply pins VDD and VSS on the M9 straps where the bumps land, and a blockage over the whole block on M1 to M9
    * - ``sju_cluster_slow.lib``, ``sju_cluster_typical.lib``, ``sju_cluster_fast.lib``
      - one timing view per corner, slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C) and fast (FF, 0.77 V, 0 C). Each is written in a session of its own corner from the routed block, its SPEF and the tile views of the same corner, with the functional constraints less the port driver
    * - ``sju_cluster.v``
@@ -25,7 +25,7 @@ The block is handed over in ``build/sju_cluster/handoff``, which ``make handoff`
    * - ``sju_cluster_slow.spef``, ``sju_cluster_typical.spef``, ``sju_cluster_fast.spef``
      - parasitics of the top's own nets. The kit has one set of extraction rules, so the three files are the same
    * - ``sju_cluster_func.sdc``, ``_shift``, ``_capture``, ``_mbist``
-     - one constraint file per mode
+     - one constraint file per mode, written by the timer after the project's constraints were read on ``sju_cluster.v`` and the slow SPEF, so that every port budget stands as a number. They need no other file
    * - ``sju_cluster_chains.json``
      - the scan chains as traced in the final layout
    * - ``sju_tile``
@@ -54,9 +54,145 @@ Each chain file has one entry per ``scan_in`` bit with the fields below. A chain
    * - ``fault``
      - empty, or where the trace stopped
 
-The timing views cover ``clk`` alone, because ``test_mode`` and ``scan_en`` are held low by the functional constraints. Those two inputs have no arc, nor do ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``, which the block does not use. ``rst_n`` and ``cfg_rst_n`` have a setup arc and no hold arc. The ``cfg_clk`` output has no arc either, because it is driven by the clock network, and the views model no clock path to an output. The delay from ``clk`` to ``cfg_clk`` must therefore be taken from the netlist and SPEF.
+Scan test protocol
+------------------
 
-Every constraint file takes its port budgets from the mean clock arrival at the registers, through the procedure ``at_mean_arrival`` that it sources from ``/opt/signoff/sdc.tcl``, so the chip's timer needs that file. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
+A tester uses the chain file as follows. Each chain shifts one bit every 4 ns on its own phase of ``scan_clk``, and the four phases rise 1.0 ns apart, so one load of every chain takes as many 4 ns shift cycles as the longest chain has registers.
+
+#. Stop ``clk`` and ``scan_clk`` low, and hold ``scan_en`` high.
+#. Raise ``test_mode``. It may change only while both clocks are stopped low.
+#. Start ``scan_clk`` at 1 GHz with a 50% duty cycle. ``test_mode`` passes a two-register synchronizer on ``scan_clk``, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. In the test modes the ``cfg_clk`` output carries phase 2 and can serve as the tester's reference.
+#. Shift with ``scan_en`` high. For a chain on phase *k*, present the next ``scan_in`` bit and strobe ``scan_out`` between two rises of phase *k*, within 1.6 ns (40% of the shift cycle) of the rise. A bit presented and a bit strobed at a time with no rising phase edge, once each 4 ns, serve every chain together, which is how the project's own scan shift simulation drives them.
+#. Capture by lowering ``scan_en`` for one turn of the four phases. Each phase then pulses once in turn, from phase 0 to phase 3, and the functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` is timed against phase 0 with the same 40% budget. Raise ``scan_en`` again before the next rise of phase 0 and unload while the next pattern loads.
+#. To leave test, stop ``scan_clk`` low with ``clk`` stopped, lower ``test_mode``, start ``clk`` and apply both resets. A scan load leaves every register in an arbitrary state.
+
+A bit comes out at ``scan_out`` inverted when the chain holds an odd number of inversions, counting those of the top's part in the top's file and those of each tile chain that it passes in the tile's file. Chain *b* of the top for *b* below 32 is chain *b* mod 4 of tile *b* div 4 and has no top register of its own.
+
+.. list-table:: Chains of the top
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Phase
+     - Registers
+     - Contents
+   * - 0 to 31
+     - tile mod 4
+     - 1,586 each
+     - one tile chain
+   * - 32
+     - 0
+     - 3,041
+     - top registers
+   * - 33
+     - 1
+     - 3,038
+     - top registers
+   * - 34
+     - 2
+     - 2,956
+     - top registers
+   * - 35
+     - 3
+     - 3,050
+     - top registers
+
+A full load therefore takes 3,050 shift cycles, 12.2 us. The lengths are those of the chain files that ``make handoff`` wrote for this build, and the chain files stay the reference.
+
+Timing views
+------------
+
+The timing views cover ``clk`` alone, because ``test_mode`` and ``scan_en`` are held low by the functional constraints. Those two inputs have no arc, nor do ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``, which the block does not use. ``rst_n`` and ``cfg_rst_n`` have a setup arc and no hold arc.
+
+The ``cfg_clk`` output has an arc from ``clk`` in each view: a ``rising_edge`` arc, since ``cfg_clk`` rises and falls after rising edges of ``clk``, with its early figures in the group with ``sdf_cond : "1'b1"`` and its late figures in the other, as the view's other arcs have them. The timing-model writer models no clock path to an output, so these two groups are measured by the timer in the session that writes the view, on the routed block with the SPEF of the view's corner and the functional constraints less the port driver, at eight loads from 1.6 to 184 fF on the port. ``scripts/add_clock_arc.py`` then adds them to the view, and marks each added group and its table template with a comment ``generated by scripts/add_clock_arc.py``. The table index is the load set on the port plus the pin's own capacitance in the view (12.0 fF), because the timer adds the two.
+
+.. list-table:: ``clk`` to ``cfg_clk``, ps, at 11.52 fF on the port (the least load in brackets)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - Rise, early
+     - Rise, late
+     - Fall, early
+     - Fall, late
+     - Rise slew, late
+     - Fall slew, late
+   * - slow
+     - 307.6 (293.2)
+     - 355.7 (339.7)
+     - 310.7 (298.0)
+     - 362.0 (347.9)
+     - 92.5
+     - 81.8
+   * - typical
+     - 224.7 (212.9)
+     - 259.5 (246.5)
+     - 225.5 (214.4)
+     - 263.0 (250.7)
+     - 75.3
+     - 70.8
+   * - fast
+     - 179.2 (168.8)
+     - 206.7 (195.2)
+     - 178.8 (168.6)
+     - 208.5 (197.2)
+     - 66.9
+     - 64.9
+
+Early and late differ by the 5% derates of the constraints and by the spread of the tree. The chip times logic clocked from the port with a generated clock on the block's pin, for instance ``create_generated_clock -name cfg_clk -source [get_pins U/clk] -divide_by 2 [get_pins U/cfg_clk]`` for an instance ``U``, with clocks propagated. Its latency then comes from the arc: at the slow corner the timer gives 291.0 ps early and 337.7 ps late for the rise at the least load. The AXI4-Lite arcs of the view are given from ``clk`` as well, so the master's paths to and from the AXI ports are timed between the generated clock and ``clk``.
+
+Constraint files
+----------------
+
+The project's own constraint files take their port budgets from the mean clock arrival at the registers, through the procedure ``at_mean_arrival`` of the sign-off installation. The hand-off does not carry them. Its files ``sju_cluster_MODE.sdc`` and ``sju_tile/sju_tile_MODE.sdc`` are written instead by OpenSTA (``flow/handoff_sdc.tcl``): the project's file of the mode is read on the final netlist with the slow SPEF, clocks propagated, and the constraints are written back as the timer holds them. Every budget is then a number, with ``-reference_pin`` naming the register whose clock arrival the budget counts from, which the procedure chose at the slow corner. The top's files are written with the tile's slow view in place of the tile. ``make handoff`` reads each written file back in a fresh session without the procedure file, and fails where it gives a warning or where its worst setup or hold slack differs from that of the project's file:
+
+.. list-table:: Worst slack, ps, slow corner, project's file and written file read back
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level and mode
+     - Setup
+     - Hold
+   * - tile, func
+     - 0.892 / 0.892
+     - 19.236 / 19.236
+   * - tile, shift
+     - 4.228 / 4.228
+     - 19.524 / 19.524
+   * - tile, capture
+     - 0.891 / 0.891
+     - 19.236 / 19.236
+   * - top, func
+     - 10.989 / 10.989
+     - 19.315 / 19.315
+   * - top, shift
+     - 111.115 / 111.115
+     - 19.315 / 19.315
+   * - top, capture
+     - 111.115 / 111.115
+     - 19.315 / 19.315
+   * - top, mbist
+     - 10.989 / 10.989
+     - 19.315 / 19.315
+
+The written files keep no comments of the project's files; those are in ``constraints/`` of the project. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
+
+Shift timing
+------------
+
+The views hold ``test_mode`` and ``scan_en`` and time ``clk`` alone, so the chip times the scan ports in shift from the netlists and parasitics of the hand-off, flat, with the block's own shift constraints. Its timer:
+
+#. reads the cell Liberty of the corner (the ASAP7 R, L and SL libraries) and ``fakeram_256x128.lib``, but not ``sju_tile_*.lib`` or ``sju_cluster_*.lib``, whose arcs cover ``clk`` alone;
+#. reads ``sju_tile/sju_tile.v`` and ``sju_cluster.v`` beside its own netlist and links, so that each block and each of its eight tiles (``u_tile0`` to ``u_tile7``) is a hierarchical instance;
+#. reads ``sju_cluster_CORNER.spef`` with ``-path`` the block's instance, and ``sju_tile/sju_tile_CORNER.spef`` once for each tile with ``-path`` the block's instance and the tile's (``U/u_tile0`` and so on);
+#. takes from ``sju_cluster_shift.sdc`` the clocks ``scan_clk`` and ``shift_clk0`` to ``shift_clk3`` (generated on ``u_clock_reset.g_phase[k].u_shift_gate.u_icg/GCLK`` with the edges given there), the uncertainties, the derates and the case analysis of ``test_mode`` and ``scan_en`` to 1, with each pin name prefixed by the block's instance and each ``get_ports`` of the block turned into ``get_pins`` of the instance. ``scan_clk`` is created on the chip's own source of that pin, and all clocks are propagated;
+#. leaves out the block's ``set_input_delay`` and ``set_output_delay`` lines, which are the block's budgets at its ports, and times the chip's own paths to and from ``scan_in[b]``, ``scan_out[b]`` and ``scan_en`` against the phase that clocks the bit: ``scan_in[4t+c]`` and ``scan_out[4t+c]`` belong to tile *t* on phase *t* mod 4, and ``scan_in[32+k]`` and ``scan_out[32+k]`` to the top's chain on phase *k* (``sju_cluster_chains.json`` gives the same in its ``blocks`` and ``phase`` fields). ``scan_en`` is timed against ``shift_clk0``, in a run with its case analysis removed (``test_mode`` still 1), as the capture file times it.
+
+The paths from ``scan_in`` into the first register of each chain and from the last register to ``scan_out`` then run through the tile's own netlist and SPEF, which no view of the block models. The block's files give the budget that the block was closed against: 40% of the 4 ns shift cycle at its ports, against the mean clock arrival of the phase.
+
+This was tried on the block alone at the slow corner, with ``sju_cluster`` itself as the top, the tiles as netlists with their SPEF and ``sju_cluster_shift.sdc`` read as written: the timer finds 36 endpoints timed from the ``scan_in`` ports, in the tiles and in the top, with a worst setup slack of 2,053 ps and hold slack of 72 ps against the block's budgets, and the block's worst slack overall stays at 111 ps setup and 19 ps hold, as with the tile views.
+
+The kit's sequential Liberty conditions the clock gate's arc from ``CLK`` to ``GCLK`` with ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en``, and so ``SE``, held at 1 by the case analysis, a timer that reads those files as they are disables that arc and carries only a falling edge to the registers behind the lanes' clock gates (``g_lane[i].g_used.u_gate.u_icg``), so it times nothing from or to them in shift. Most registers of a tile sit behind those gates. The sign-off timer reads the sequential files with the ``when`` lines of the clock gates removed, and then finds every endpoint constrained in shift. The chip's timer must read them the same way. The trial above used the files as they are, so in it only 12 of the 36 ``scan_out`` bits had a timed path (``scan_out[4t+1]`` of each tile and ``scan_out[32]`` to ``[35]``, worst setup slack 2,063 ps, hold 121 ps), and the chip must not take the silence of the others as met.
 
 Clocks
 ------
@@ -89,6 +225,98 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with no power switch and no retention. Supply enters from bumps on a square grid of 50 um pitch, centred on the die, with VDD and VSS alternating as a checkerboard (VDD where the column and row numbers add to an even number). Every bump row carries a VDD and a VSS strap on M8, and every bump column a pair on M9, each 1.6 um wide and 6.4 um apart, and each bump lands on the strap of its own net. The block's supply pins are these M9 straps. M7 straps carry the supply over the tiles to the tiles' M6 supply pins, and the SRAM macros take theirs on M4. The static IR budget of the block is 1.6% in the top and 0.8% in the tile at the peak workload, measured from the bumps. The chip's own drop to the bumps is outside these figures.
+
+Static IR drop
+--------------
+
+These figures come from ``make handoff-ir`` (``flow/ir_handoff.tcl`` and ``scripts/ir_handoff_summary.py``), which ``make handoff`` runs, here on a build of the layout that the release notes name. Each level is solved at the typical corner and 0.7 V, the top fed at the 760 bump points that its power grid stage writes and the tile over its M6 supply pins, and each tile instance of the top draws the tile's own power at the same workload. The functional drop is judged by the sign-off command's ir check and the shift drop by ``make own-ir``; these reports are the figures for the chip team.
+
+The flow leaves no SAIF or VCD of the testbench's workload. The functional activity is therefore a
+uniform toggle density on register outputs and data inputs, set for each level so that its power equals
+the power figure of the last sign-off run in ``runs/signoff.csv``: 16.11 mW for the tile and 283.18 mW
+for the top, of which 128.9 mW are the eight tiles and 48 mW the sixteen SRAMs at the 3 mW estimate. The
+drop therefore follows the recorded total but not the workload's distribution over the die: the tile
+needed 0.049 toggles a cycle and the top's own logic 0.40, so the top's own cells carry a share of the
+power that the workload may place elsewhere. The shift activity is that of ``flow/ir_shift.tcl``: half
+the registers and the scan inputs toggle on every edge of their 4 ns phase, and the SRAMs draw only the
+clock pin power of their Liberty model (2.1 mW each). A static drop is linear in the current, so the
+figure at 1.25 times the power is 1.25 times the drop.
+
+The functional figures of the top rest on the 3 mW SRAM estimate; those of the tile and the shift
+figures do not.
+
+.. list-table:: Worst static drop, percent of 0.7 V (mV in brackets)
+   :header-rows: 1
+   :widths: 22 10 16 16 36
+
+   * - Level, workload
+     - Rail
+     - at the power
+     - at 1.25 times
+     - where
+   * - tile, functional (16.11 mW)
+     - VDD
+     - 0.660% (4.62)
+     - 0.825%
+     - (72.44, 2.97) um, ``clkbuf_leaf_28_clk``
+   * - tile, functional
+     - VSS
+     - 0.687% (4.81)
+     - 0.859%
+     - (24.84, 74.52) um, ``clkbuf_leaf_50__06345_``
+   * - top, functional (283.18 mW, SRAM estimate)
+     - VDD
+     - 1.485% (10.40)
+     - 1.856%
+     - (234.79, 39.42) um, supply pin of ``u_tile5``
+   * - top, functional (SRAM estimate)
+     - VSS
+     - 1.257% (8.80)
+     - 1.571%
+     - (298.65, 212.22) um, ``rebuffer13659`` beside bank 8's SRAM
+   * - both levels, functional
+     - VDD / VSS
+     - 2.145% / 1.944%
+     - 2.682% / 2.430%
+     - limit 3% a rail at 1.25 times: within; tile share 31% / 35%
+   * - tile, shift (6.71 mW)
+     - VDD
+     - 0.292% (2.04)
+     - 0.365%
+     - (77.90, 1.35) um, ``g_lane[1].g_used.out_data[25]``
+   * - tile, shift
+     - VSS
+     - 0.249% (1.74)
+     - 0.311%
+     - (26.57, 77.22) um, ``_36331_``
+   * - top, shift (120.41 mW)
+     - VDD
+     - 0.609% (4.26)
+     - 0.761%
+     - (234.79, 39.42) um, supply pin of ``u_tile5``
+   * - top, shift
+     - VSS
+     - 0.505% (3.54)
+     - 0.631%
+     - (298.54, 192.24) um, ``clkbuf_7_0__f__014876_`` beside bank 8's SRAM
+   * - both levels, shift
+     - VDD / VSS
+     - 0.901% / 0.754%
+     - 1.126% / 0.942%
+     - limit 3% a rail at 1.25 times: within; tile share 32% / 33%
+
+At the functional workload the tile's drop (0.66% on VDD, 0.69% on VSS) is within its 0.8% and the
+top's (1.49% and 1.26%) within its 1.6%; the two levels together come to 2.68% on VDD and 2.43% on VSS at
+1.25 times the power, within the 3%, with 0.32 points of margin on VDD. The top's worst VDD node is the
+supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node
+lies in the spine beside bank 8's SRAM. In shift both levels together reach 1.13% on VDD and 0.94% on VSS
+at 1.25 times the power, within the 3%. 
+
+The reports (``sju_tile_func.txt``, ``sju_tile_shift.txt``, ``sju_cluster_func.txt``,
+``sju_cluster_shift.txt``), the summary ``ir_summary.txt`` and the drop maps of the top
+(``sju_cluster_func_VDD.png``, ``sju_cluster_func_VSS.png``, ``sju_cluster_shift_VDD.png``,
+``sju_cluster_shift_VSS.png``) are in the hand-off folder under ``ir``. The heat maps average the drop over bins of a few
+micrometres, so their highest colour can lie below the worst node that the reports give.
 
 Port edges
 ----------

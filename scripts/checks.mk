@@ -185,3 +185,60 @@ own-checks-negative: chains-tile chains-cluster $(CHECKS_DIR)/phases/slow.txt
 	@$(call expect_failure,python3 scripts/check_bist_netlist.py --netlist $(CHECKS_BIST_NETLIST) \
 	  --tile designs/sju_tile.json --bench tb/sju_tb.sv --runs tb/runs.list --model $(NEGATIVE)/fakeram_256x128.v \
 	  --simulator '$(CHECKS_NETLIST_SIM)' --work $(NEGATIVE)/bist,memory BIST)
+
+# IR drop figures for the hand-off (flow/ir_handoff.tcl): each level at the functional workload and in
+# shift, the tile first, whose power each tile instance then draws at the top, with drop maps of the
+# top's rails. The functional activity matches each level's power figure of the last sign-off run
+# (runs/signoff.csv), since the flow leaves no activity file of the workload. The target fails when a
+# report or picture is missing or can't be read; it judges no budget.
+HANDOFF_IR_DIR ?= build/handoff_ir
+HANDOFF_IR_THREADS ?= 2
+HANDOFF_IR_SRAM_MW ?= 3.0
+HANDOFF_IR_WORKLOADS := func shift
+handoff_ir_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" {print $$3}' runs/signoff.csv)
+
+.PHONY: handoff-ir
+# the tile's reports are results too, not intermediate files for make to delete
+.SECONDARY: $(foreach workload,$(HANDOFF_IR_WORKLOADS),$(HANDOFF_IR_DIR)/sju_tile_$(workload).txt)
+$(HANDOFF_IR_DIR)/sju_tile_%.txt: checks-force
+	@test -n "$(CHECKS_TILE_DEF)" || { echo "FAIL hand-off IR: no layout of the tile"; exit 1; }
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/sju_tile_$*.power.txt
+	LEVEL=sju_tile IR_WORKLOAD=$* IR_DIR=$(@D) IR_DEF=$(CHECKS_TILE_DEF) IR_MACROS= \
+	  IR_SDC=constraints/sju_tile/$*.sdc IR_TARGET_MW=$(call handoff_ir_power,sju_tile) \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(HANDOFF_IR_THREADS) -no_splash -exit flow/ir_handoff.tcl \
+	  > $(@D)/sju_tile_$*.log 2>&1 || { tail -n 20 $(@D)/sju_tile_$*.log; exit 1; }
+
+$(HANDOFF_IR_DIR)/sju_cluster_%.txt: $(HANDOFF_IR_DIR)/sju_tile_%.txt
+	@test -n "$(CHECKS_CLUSTER_DEF)" || { echo "FAIL hand-off IR: no layout of the top"; exit 1; }
+	@rm -f $@ $(@D)/sju_cluster_$*_VDD.png $(@D)/sju_cluster_$*_VSS.png
+	LEVEL=sju_cluster IR_WORKLOAD=$* IR_DIR=$(@D) IR_DEF=$(CHECKS_CLUSTER_DEF) \
+	  IR_MACROS="$(CHECKS_SRAM_LEF) $(CHECKS_SRAM_LIB) $(CHECKS_TILE_VIEWS)/sju_tile.lef $(CHECKS_TILE_VIEWS)/sju_tile_typical.lib" \
+	  IR_SDC=constraints/sju_cluster/$*.sdc IR_TARGET_MW=$(call handoff_ir_power,sju_cluster) \
+	  IR_BLOCK_POWER=$(@D)/sju_tile_$*.power.txt IR_BLOCK_MASTER=sju_tile \
+	  IR_SRAM_MASTER=fakeram_256x128 IR_SRAM_MW=$(if $(filter func,$*),$(HANDOFF_IR_SRAM_MW)) \
+	  IR_SOURCES=build/sju_cluster/pnr/bump_sources.toml IR_IMAGES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(HANDOFF_IR_THREADS) -no_splash -exit flow/ir_handoff.tcl \
+	  > $(@D)/sju_cluster_$*.log 2>&1 || { tail -n 20 $(@D)/sju_cluster_$*.log; exit 1; }
+
+handoff-ir: $(foreach workload,$(HANDOFF_IR_WORKLOADS),$(HANDOFF_IR_DIR)/sju_cluster_$(workload).txt)
+	@python3 scripts/ir_handoff_summary.py --dir $(HANDOFF_IR_DIR) --summary $(HANDOFF_IR_DIR)/ir_summary.txt
+
+# the hand-off IR figures on spoiled inputs: a cut tile layout, and the summary on a copy of the results
+# with a report whose VDD drop is unreadable and a cut picture; passes only when each of them fails
+HANDOFF_IR_NEGATIVE = $(HANDOFF_IR_DIR)/negative
+HANDOFF_IR_RESULTS = $(foreach level,sju_tile sju_cluster,$(foreach workload,$(HANDOFF_IR_WORKLOADS),$(level)_$(workload).txt)) \
+  $(foreach workload,$(HANDOFF_IR_WORKLOADS),sju_cluster_$(workload)_VDD.png sju_cluster_$(workload)_VSS.png)
+
+.PHONY: handoff-ir-negative
+handoff-ir-negative:
+	@rm -rf $(HANDOFF_IR_NEGATIVE) && mkdir -p $(HANDOFF_IR_NEGATIVE)/layout $(HANDOFF_IR_NEGATIVE)/results
+	@head -c 2000000 $(CHECKS_TILE_DEF) > $(HANDOFF_IR_NEGATIVE)/layout/cut_tile.def
+	@$(call expect_failure,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  HANDOFF_IR_DIR=$(HANDOFF_IR_NEGATIVE)/layout CHECKS_TILE_DEF=$(HANDOFF_IR_NEGATIVE)/layout/cut_tile.def \
+	  $(HANDOFF_IR_NEGATIVE)/layout/sju_tile_shift.txt,hand-off IR on a cut tile layout)
+	@cd $(HANDOFF_IR_DIR) && cp $(HANDOFF_IR_RESULTS) $(HANDOFF_IR_NEGATIVE)/results/
+	@sed -i 's/^VDD drop_mv: .*/VDD drop_mv: n\/a/' $(HANDOFF_IR_NEGATIVE)/results/sju_cluster_func.txt
+	@head -c 4000 $(HANDOFF_IR_DIR)/sju_cluster_shift_VSS.png > $(HANDOFF_IR_NEGATIVE)/results/sju_cluster_shift_VSS.png
+	@$(call expect_failure,python3 scripts/ir_handoff_summary.py --dir $(HANDOFF_IR_NEGATIVE)/results \
+	  --summary $(HANDOFF_IR_NEGATIVE)/results/ir_summary.txt,hand-off IR summary on a spoiled report and picture)
