@@ -149,7 +149,7 @@ A leader that stays beyond the window for eight slides in a row, with more than 
 #. Once a round has bounded the interval, or a growing round has sent fewer than four probes or met a span no larger than its step, each round uses the narrow step: 13 times the span divided by 64, rounded down, with bit 0 set (69 for a span of 341, 15 for 69, 1 for 9).
 #. When the span is eight lines or fewer, the lane continues with ordinary slides from the low end: the window holds the low end and the three lines below it, all masked, and the next line to slide in is the low end plus one.
 
-For a lane alone on idle banks the specification bounds the time of a gallop from the figures under Miss latency: the lane sends at most one request every second cycle and the tile's request port may add one cycle more, so the four probes of a round go out within 9 cycles of the round's step; the last returns 7 cycles after it was chosen, and the decision and the next step take 3 cycles, so a round lasts at most 20 cycles. The eight slides before the gallop and the compare after them take at most 40 cycles from the leader's entry at the leader port, with lines 0 to 3 already fetched, and each line slid in after the gallop at most 4 cycles, with 7 more for the last line's miss and the tuple port. A leader reached by *R* rounds and *S* slides after the gallop therefore reaches the tuple port at most 47 + 20\ *R* + 4\ *S* cycles after it enters the leader port. A leader in line 1,000 of a full array of coordinates 3\ *i* + 1 takes 7 rounds of 28 probes and 2 slides, within 195 cycles, where a scan of every line takes about 2,000.
+For a lane alone on idle banks the specification bounds the time of a gallop from the figures under Miss latency: the lane sends at most one request every second cycle and the tile's request port may add one cycle more, so the four probes of a round go out within 9 cycles of the round's step; the last returns 7 cycles after it was chosen, and the decision and the next step take 3 cycles, so a round lasts at most 20 cycles. The eight slides before the gallop and the compare after them take at most 40 cycles from the leader's entry at the leader port, with lines 0 to 3 already fetched, and each line slid in after the gallop at most 4 cycles, with 7 more for the last line's miss and the tuple port. At the tile's ports a round's first probe, and after the last round the first line of the slides, reaches the request port 7 cycles after the last line of the round before has reached the return port, when no other line of the queue is out: 2 cycles to the compare, 3 for the decision and the next step, and 2 for the offer and the request port. A leader reached by *R* rounds and *S* slides after the gallop therefore reaches the tuple port at most 47 + 20\ *R* + 4\ *S* cycles after it enters the leader port. A leader in line 1,000 of a full array of coordinates 3\ *i* + 1 takes 7 rounds of 28 probes and 2 slides, within 195 cycles, where a scan of every line takes about 2,000.
 
 Every step is odd, so the four probes of a round fall in four different banks. Probe lines stay in the reorder queue only until the round is decided, and are then dropped. The gallop finds the same line as the forward-only search when the valid followers do not decrease, because entry 3 then grows with the line index. For a follower array that decreases somewhere, the gallop can pass a line at which the forward-only search stops, so the result is only defined for non-decreasing follower arrays.
 

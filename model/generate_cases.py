@@ -284,21 +284,36 @@ GALLOP_ALONE_LINE = 1000
 GALLOP_ALONE_BASE = 8
 
 
+# A lead-in of twenty leaders in line 0 and one in line 1 fills the reorder queue before the far leader. It
+# keeps the window at lines 0 to 3, so the far leader gallops from the same base, but the window then slides
+# in the cycle in which that leader first passes it.
+GALLOP_LEAD_IN = [1] * 20 + [5]
+
+
 def gallop_alone_files(folder):
     """Configuration: count, enable, fill length, first coordinate, step, leader index, leader, window base
-    at the gallop start, rounds, probes, low end, slides, leader's line, cycle bound. Probes: one word per
-    probe, {round, line}, in the order in which the lane sends them."""
+    at the gallop start, rounds, probes, low end, slides, leader's line, cycle bound, leaders, records.
+    Probes: one word per probe, {round, line}, in the order in which the lane sends them. Leaders and
+    records: {stream, last, word} of two streams, the far leader alone and the far leader after the lead-in."""
     count = model.ENTRIES
     values = [GALLOP_ALONE_FIRST + GALLOP_ALONE_STEP * i for i in range(count)]
     leader_index = 4 * GALLOP_ALONE_LINE + 1
     result = model.gallop(values, count, values[leader_index], GALLOP_ALONE_BASE)
     assert result.leader_line == GALLOP_ALONE_LINE
+    array = model.FollowerArray()
+    array.fill_coordinates(values)
+    streams = {0: [values[leader_index]], 1: [values[i] for i in GALLOP_LEAD_IN] + [values[leader_index]]}
+    records = {stream: model.join_stream(array, count, 1, leaders) for stream, leaders in streams.items()}
+    leaders = leader_words({stream: [leaders] for stream, leaders in streams.items()})
+    expected = expected_words(records)
     config = [count, 0x0001, count, GALLOP_ALONE_FIRST, GALLOP_ALONE_STEP, leader_index, values[leader_index],
               GALLOP_ALONE_BASE, len(result.rounds), len(result.probes), result.low, result.slides,
-              result.leader_line, result.bound_cycles, 0, 0]
+              result.leader_line, result.bound_cycles, len(leaders), len(expected)]
     probes = [(number << 16) | line for number, lines in enumerate(result.rounds) for line in lines]
     write_words(folder / "gallop_alone_config.hex", config, 8)
     write_words(folder / "gallop_alone_probes.hex", probes, 8)
+    write_words(folder / "gallop_alone_leaders.hex", leaders, 10)
+    write_words(folder / "gallop_alone_expected.hex", expected, 10)
     print(f"gallop_alone: {len(result.rounds)} rounds, {len(result.probes)} probes, low end {result.low}, "
           f"{result.slides} slides, at most {result.bound_cycles} cycles")
 

@@ -63,3 +63,9 @@ load_ff = 10
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's test clock selection sits in the top's clock unit, so the tile keeps test_mode only for the port list that the top wires"
+
+# tile bench: the gallop's probe lines at the request port, on idle banks and with returns held back
+[[extra_bench]]
+top = "sju_tile_tb"
+files = ["tb/sju_tile_tb.sv"]
+plusargs = ["+test=exact", "+test=delayed +seed=1", "+test=delayed +seed=2"]
