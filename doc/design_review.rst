@@ -100,4 +100,4 @@ The architecture plan was reviewed before any design work, from the requirements
 
 Two changes made during the design touch the architecture and have not had such a review: the lines of the next stream are requested as soon as their entries are free rather than after ``leader_last``, and each lane presents its requests from an offer register, with a slide from the return register that keeps the 7-cycle bound.
 
-A third change came after RTL freeze from a failing bench run, not from a review. A lane started a gallop only in a cycle in which the next line was missing, so a lane alone, whose returns keep pace with its slides, scanned line by line (``+test=gallop_alone``: 1,004 requests and 2,008 cycles to a leader in line 1,000). After the eighth slide past the leader the window now holds while its new last line is compared, and the gallop starts in the next cycle whatever the returns do, as the Gallop section of the specification states. ``+test=gallop_alone`` checks every probe of every round against the reference model and the time against the specification's bound.
+A third change came after RTL freeze from a failing bench run, not from a review. A lane started a gallop only in a cycle in which the next line was missing, so a lane alone, whose returns keep pace with its slides, scanned line by line (``+test=gallop_alone``: 1,004 requests and 2,008 cycles to a leader in line 1,000). After the eighth slide past the leader the window now holds while its new last line is compared, and the gallop starts in the next cycle whatever the returns do, as the Gallop section of the specification states. The tile testbench checks every probe of every round at the tile's request port against the reference model, and ``+test=gallop,gallop_alone`` checks the hit and the time against the specification's bound on the cluster.

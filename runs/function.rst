@@ -82,7 +82,6 @@ sixteen lanes on one leader in line 1,000, the lanes galloped after 8 to 12 slid
      - 2,008
      -
 
-The run stays in ``tb/misses.list`` and the miss in ``signoff/pending``. The RTL was not changed,
-because the condition sits next to the compare-and-advance path, which limits the tile's clock, and
-the change would call for another layout and sign-off of both levels. The throughput target, measured
-with every lane busy, is met.
+The run stayed in ``tb/misses.list`` and the miss in ``signoff/pending`` until commit 2fe9f7b changed
+the start condition, after RTL freeze and for this failing run. The run record Gallop of a lane alone
+gives the fix and its figures: 48 requests and 154 cycles, 7 rounds of 28 probes.

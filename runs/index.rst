@@ -211,6 +211,26 @@ diagnosis and the fix.
      - 0
      - 10,526
      - signoff_cluster.rst
+   * - tile
+     - 2fe9f7b
+     - routed, gallop fix
+     - +0.4
+     - 0
+     - +10.2
+     -
+     - 0
+     - 4,317
+     - gallop_fix.rst
+   * - tile
+     - 223b1b4
+     - SIGNOFF PASS with record, clean build
+     - +1.3
+     - 0
+     - +10.3
+     -
+     - 0
+     - 4,317
+     - signoff_tile.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst.
 

@@ -339,3 +339,21 @@ run (``runs/signoff_cluster.rst``), in 31 minutes. All nine groups passed, with 
 
 On the clean checkout of 81b5073 used for the sixth top sign-off run, ``make own-checks`` ran beside
 the tile's sign-off run and took 35 minutes. All nine groups passed with the same figures.
+
+On the release build of 223b1b4 (the clean build of the seventh top sign-off run), ``make own-checks``
+ran beside the top's sign-off run and took 35 minutes. All nine groups passed::
+
+    PASS scan shift sju_cluster: 36 of 36 chains shift 128 bits through 1586 to 3050 registers (1 inverting)
+    PASS chain balance sju_cluster: 4 chains of 2956 to 3050 registers, spread 3.1%, limit 5%
+    PASS SLVT share sju_cluster: 23994 of 76773 cells, 31.3%, limit 32% (24 macros and blocks left out)
+    PASS hold buffers sju_cluster: 5976 buffers, 513.7 of 10941.1 um2, 4.70%, limit 7%
+    PASS utilization 71.9% of the rows (4347 of 6047 um2), target 72% within 3 points
+    PASS phase offsets: worst 16.9 ps from 1000 ps (slow, registers of phases 1 and 2: 1016.9 ps), limit 100 ps, 3 corners
+    PASS shift IR drop, levels together: 1.12% on VDD and 0.94% on VSS, limit 3% a rail
+    PASS flat timing: worst 8.0 ps (setup in func at slow), 0 failing endpoints over 8 mode and corner runs
+    PASS memory BIST on the netlist: 2 of 2 BIST runs pass on build/sju_cluster/pnr/final.v
+    own checks: 0 of 9 groups failed
+
+The top's SLVT share rose from 24.1% at 8277a1b to 31.3%, 0.7 points under the limit. The top was laid
+out again on the new tile's views; which repair added the SLVT cells was not looked into. The tile's share fell from 8.2% to 6.2% and its hold buffers from 1.25% to
+0.91% of its cell area.

@@ -118,3 +118,59 @@ that removal.
 
 The static drop of 0.71% lies close to the tile's 0.8% share. The top is timed from the tile's
 Liberty views, so flat timing across both levels stays unchecked here.
+
+Run on 223b1b4, after the gallop fix
+------------------------------------
+
+Both levels were built from a clean checkout of 754aeef with ``make -j 3 pnr-tile pnr-cluster-final``
+(four threads a stage, 11 minutes) and then checked out at 223b1b4, which changes no input of the
+layout, so make rebuilt nothing. The final DEF files are byte-identical to those of a separate build of
+the working tree before 2fe9f7b. The tile's run with ``--record`` on four cores took 29 minutes, beside
+the top's run, and gave SIGNOFF PASS::
+
+    PASS  slack        45 of 45 items passed
+    PASS  ir           2 of 2 items passed   (VDD 0.757 %, 5.3 mV at clkbuf_leaf_28_clk; VSS 0.645 %)
+    PASS  mutants      2 of 2 items passed   (all 29 of 30, control 19 of 20)
+    PASS  coverage     3 of 3 items passed   (lines 412 of 412, branches 197 of 197)
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        1 of 1 items passed   (die 6,387.2 um2, at most 6,500)
+    SIGNOFF PASS sju_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Tile sign-off figures, before and after the gallop fix
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 4ac2cab
+     - 223b1b4
+   * - setup slack, worst mode and corner
+     - +7.0 ps
+     - +1.3 ps
+   * - hold slack
+     - +5.0 ps
+     - +10.3 ps
+   * - synthesized cells
+     - 22,967
+     - 23,093
+   * - cell area
+     - 4,323.5 um\ :sup:`2`
+     - 4,317.3 um\ :sup:`2`
+   * - die area
+     - 6,387.2 um\ :sup:`2`
+     - 6,387.2 um\ :sup:`2`
+   * - power at the workload
+     - 16.1 mW
+     - 15.8 mW
+   * - static drop, VDD
+     - 0.71%
+     - 0.76%
+
+The worst setup path is the port path from ``tuple_ready[0]`` to the lane's ``out_full`` register, as
+before, and the compare-and-advance registers keep 25.9 ps or more (run record Gallop of a lane
+alone). The mutant check ran both benches. Two mutants survive: ``return_write`` without its reset,
+which shows only when a line returns in reset or in the first cycle after it, when none can be
+outstanding, and the pending term of entry 1 in ``lines_outstanding``, which cannot change
+``lane_busy`` because ``end_pending`` or the open stream holds it high whenever a queue entry is
+pending. The cluster bench alone catches 90% of all mutants and 85% in control, the figures that bind
+at a release. The run wrote 23 figures to ``runs/signoff.csv``, four of them new (cycles and requests
+of each lane alone).
