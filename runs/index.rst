@@ -231,6 +231,16 @@ diagnosis and the fix.
      - 0
      - 4,317
      - signoff_tile.rst
+   * - top
+     - 223b1b4
+     - sign-off with record, clean build, no verdict (routing not reported)
+     - none negative
+     - 0
+     - none negative
+     -
+     - 0
+     - 10,941
+     - signoff_cluster.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst.
 

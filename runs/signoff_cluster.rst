@@ -211,3 +211,20 @@ rtl, mutants, drc, power, grid, crossings, parasitics, electrical, slack, corner
 placement, exceptions, clocks, constrained and sdc) and failed none. Routing, ir, levels, goals and
 record had not reported, so this run gives no verdict for the top.
 
+
+Seventh run, commit 223b1b4
+---------------------------
+
+A clean checkout of 754aeef was built with ``make -j 3 pnr-tile pnr-cluster-final`` and moved to
+223b1b4, which changes no input of the layout (run record Build of 223b1b4). This layout has the tile
+with the gallop fix and the top's supply pins on M9 alone. The top's run with ``--record`` started at
+23:35 UTC on eleven cores. At 03:43 it had passed 26 checks and failed none, among them bench,
+mutants (29 of 30, control 20 of 20), gatesim, DRC, LVS, slack (84 of 84 items), clocks, the
+constraint checks and ir::
+
+    PASS  ir           2 of 2 items passed   (VDD 1.48 %, 10.3 mV at u_tile5; VSS 1.39 %, 9.7 mV)
+
+The routing check was then in the fourth strip of its second pass over the die, at 25 to 35 minutes a
+strip, and levels, goals and record had not reported. The run gives no verdict. The drop on VDD keeps
+0.12 points of margin and the drop on VSS rose from 1.20% to 1.39%, with the tile's power down from
+16.1 to 15.8 mW.

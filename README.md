@@ -9,70 +9,80 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**Both levels are signed off.** On a clean checkout of commit 4ac2cab, with both levels built again
-(four threads), the tile's sign-off run gave SIGNOFF PASS (27 checks) and the top's run with
-`--record` gave SIGNOFF PASS (29 checks), with DRC, LVS, routing, timing in all four modes at SS and
-FF, clocks, the constraint checks, the levels check and the drop (1.50% on VDD against 1.6%) among
-them. `signoff/pending` had no row, and the recorded figures in `runs/signoff.csv` came out unchanged.
-The top's run took 4 hours 2 minutes on twelve cores. `make own-checks` on the same
-build passed all nine groups (31 minutes), with the same figures as on the build at 8277a1b.
+**The tile is signed off on commit 223b1b4; the top's run on it has no verdict yet.** A clean checkout
+was built from synthesis to both levels' GDS (four threads a stage). On that build the tile's sign-off
+run with `--record` gave SIGNOFF PASS (27 checks), `make own-checks` passed all nine groups and
+`make handoff` wrote the hand-off folder with its IR reports. The top's run with `--record` had passed
+26 checks, among them bench, mutants, gatesim, DRC, LVS, slack in all four modes, clocks, the
+constraint checks and the drop (1.48% on VDD against 1.6%), and failed none after 4 hours 8 minutes,
+with routing, levels, goals and record still to report, when work stopped for landing. It gives no
+verdict, so no release was made. The top's last complete verdict is SIGNOFF PASS at 4ac2cab, on the
+layout before the two changes below. `signoff/pending` has no row. `runs/build_223b1b4.rst` records
+the build.
 
-Later commits leave the RTL and the layout as signed off. They add two bench runs, a third that
-fails on a listed miss (below), the top's hand-off views and netlists without fillers and taps. At
-commit 6536754 the sign-off command's lock, design, bench, coverage, mutants and gatesim checks pass
-on both levels, and the own checks pass on the netlists of commit 170d83a. `runs/function.rst` records
-these runs. A clean checkout of 81b5073 built both levels' final DEF files byte-identical to those of
-4ac2cab. On it the tile's full sign-off run with `--record` gave SIGNOFF PASS (26 checks) and
-`make own-checks` passed all nine groups. The top's full run had passed 25 checks, none failing, after
-4 hours, with routing, ir, levels, goals and record still to report, when this record was written.
+Since 4ac2cab, a lane running alone gallops as the specification's Gallop rule
+says (commit 2fe9f7b, for the failing run `+test=gallop_alone`): a leader in line 1,000 now takes 48
+requests and 154 cycles, where it took 1,004 and 2,008. A tile testbench checks every probe of the
+gallop at the tile's request port against the reference model. The top's supply pins are on M9 alone,
+and the hand-off gains the `cfg_clk` arc, constraint files written by the timer and the IR reports.
 
 ## Targets
 
-Figures come from the clean build of both levels at commit 8277a1b (`make signoff` in a fresh
-checkout, four threads), unless the row names another run. `runs/index.rst` lists every deciding run,
-and `runs/signoff_tile.rst` and `runs/signoff_cluster.rst` record the sign-off runs.
+Figures come from the build of commit 223b1b4 unless the row names another run. `runs/index.rst` lists
+every deciding run, and `runs/signoff_tile.rst`, `runs/signoff_cluster.rst` and `runs/build_223b1b4.rst`
+record the sign-off runs.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +7.0 ps | +5.3 ps (worst mode) | sign-off |
-| Hold at FF | no negative slack | +5.0 ps | +9.7 ps (worst mode) | sign-off |
-| Flat timing, top with eight tiles | no negative slack | | +10.8 ps setup, +9.9 ps hold | `make own-checks`, after 656c5e9 |
-| Router DRC | none | 0 | 0 | sign-off; `scripts/check_routed.py` |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.50% VDD, 1.20% VSS | sign-off |
-| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.35% | 1.11% VDD, 0.86% VSS (together) | `make own-checks` |
-| SLVT share | at most 32% | 8.2% | 24.1% | `make own-checks` |
-| Hold buffers | under 7% of cell area | 1.25% | 3.95% | `make own-checks` |
-| Tile utilization | 72% | 72.0% | | `make own-checks` |
+| Gallop of a lane alone, leader in line 1,000 | at most 195 cycles (Gallop section) | 152, probes as the model | 154, 48 requests | tile testbench, `+test=gallop,gallop_alone` |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +1.3 ps | none negative (84 of 84 items) | sign-off |
+| Hold at FF | no negative slack | +10.3 ps | none negative | sign-off |
+| Flat timing, top with eight tiles | no negative slack | | +8.0 ps (setup in `func` at SS) | `make own-checks` |
+| Router DRC | none | 0 | 0 by the router; the sign-off check had not reported | sign-off; `scripts/check_routed.py` |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.48% VDD, 1.39% VSS | sign-off |
+| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.94% VSS (together) | `make own-checks` |
+| SLVT share | at most 32% | 6.2% | 31.3% | `make own-checks` |
+| Hold buffers | under 7% of cell area | 0.91% | 4.70% | `make own-checks` |
+| Tile utilization | 72% | 71.9% | | `make own-checks` |
+| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (goals not yet reported) | sign-off (goals) |
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 3.1% | `make own-checks` |
-| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 18.0 ps off | `make own-checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 20 of 20 | sign-off (mutants), commit 6536754 |
-| Coverage, lines and branches | 90% each | 100%, 100% | 99.3%, 99.3% | sign-off (coverage), commit 6536754 |
-| Sign-off | SIGNOFF PASS | PASS (4ac2cab, 27 checks) | PASS (4ac2cab, 29 checks) | `make signoff` |
+| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 16.9 ps off | `make own-checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
+| Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
+| Sign-off | SIGNOFF PASS | PASS (27 checks) | no verdict: 26 passed, 4 not reported; PASS at 4ac2cab | sign-off with `--record` |
 
-Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are estimates.
+Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
+estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
+both of its benches. The cluster testbench alone catches 90% of the tile's mutants and 85% in control,
+the figures that bind at a release.
 
 ## Open items
 
-`signoff/pending` lists one miss against the specification, which no sign-off check measures. A lane
-running alone never starts a gallop (specification, section Gallop). It starts one only in a cycle in
-which the next line is missing, and a lone lane's returns keep pace with its slides, so it scans line
-by line. A leader in line 1,000 took 1,004 requests and 2,008 cycles, where the rounds of the gallop
-need well under 100 requests. Results are correct, and lanes that share the banks do gallop. The run
-`+test=gallop_alone` shows the miss and stays in `tb/misses.list`; `make bench-misses`, part of
-`make ci`, fails if it stops failing.
-
-Seven mutants survive the sign-off command's draw, within its limits, with these reasons:
+The top's sign-off on 223b1b4 must be run to its end, and the release made from it. `signoff/pending`
+has no row. Three mutants survive the sign-off command's draw, within its limits:
 
 | Mutant | Reason it survives |
 |---|---|
-| tile 7, 96, 103: gallop round timing, start count, first step | gallop speed only, with no figure in the specification to test; 103 changes the steps at the tile's request port, which the cluster bench does not watch |
-| tile 26: `return_write` not reset | the return port and banks leave reset one edge before the tile, so no return can arrive while the register holds an old value |
-| tile 100: ring entry 1 pending term | a pending entry turns into a dropped one, which is counted too, one cycle after its stream closes |
-| top 1: tag bit 3 at bank 11 | tag bit 3 marks reorder entries 8 to 11, which only ask for lines 0 to 3, in banks 0 to 3 |
+| tile 28: `return_write` not reset | it shows only when a line returns in reset or in the first cycle after it, and the return port and banks leave reset one edge before the tile, so no line can be outstanding then |
+| tile 100: entry 1's pending term in `lines_outstanding` | a queue entry is pending only while its stream is open or its end record waits (`end_pending`), and both hold `busy` high, so neither `lane_busy` nor `STATUS` can differ |
 | top 21: bit 29 of the held leader count | needs 2^29 leaders, about 33 million cycles, beyond a bench run's 40 s |
+
+The top's mutant 1 (tag bit 3 at bank 11) was set aside by the command's rule and redrawn. Tag bit 3
+marks reorder entries 8 to 11, which only ask for lines 0 to 3, in banks 0 to 3.
+
+Noticed and left as they are:
+
+- The kit's sequential Liberty conditions the clock gate's arc with `SE`, so a timer that reads it
+  unchanged times nothing behind the lanes' clock gates in shift. The sign-off timer reads it with the
+  condition removed, and the integration notes tell the chip to do the same.
+- The top's VDD drop at the workload stands 0.12 points under its limit, over the lower tile row.
+- The top's SLVT share is 31.3%, 0.7 points under its limit.
+- The reset synchronizers ahead of the AXI port gate have no reset.
+- The top's sign-off run takes over four hours on eleven cores, most of it in the routing check, which
+  checks the die strip by strip on four threads.
 
 ## RTL freeze
 
@@ -85,7 +95,7 @@ finding or failing test that calls for it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | the self-checking cluster testbench, its runs and the generated test inputs |
+| `tb/`, `tests/cases/` | the self-checking cluster and tile testbenches, their runs and the generated test inputs |
 | `model/` | reference model of the forward-only search, the case generator and the protocol models |
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout stages: floorplan, power grid, scan, placement, clock tree, routing, ECO, views |
@@ -105,8 +115,8 @@ free (`CI_MIN_FREE_GB` sets that figure).
     make ci            # the test command: lint, bench, coverage and mutants, both levels to GDS, early
                        # sign-off, floorplan, routed-level and equivalence checks
     make signoff       # both levels to GDS, the sign-off command on each, then the own checks
-    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and scan chains of the
-                       # top, with the tile's, in build/sju_cluster/handoff
+    make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, scan chains and IR
+                       # reports of the top, with the tile's, in build/sju_cluster/handoff
     make bench         # the testbench runs under Verilator
     make model         # the protocol models (outside CI; needs the rumur package)
     make own-checks    # the project's own checks on the latest layout of each level
