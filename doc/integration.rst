@@ -190,7 +190,7 @@ The views hold ``test_mode`` and ``scan_en`` and time ``clk`` alone, so the chip
 
 The paths from ``scan_in`` into the first register of each chain and from the last register to ``scan_out`` then run through the tile's own netlist and SPEF, which no view of the block models. The block's files give the budget that the block was closed against: 40% of the 4 ns shift cycle at its ports, against the mean clock arrival of the phase.
 
-This was tried on a build with the release's layout files, on the block alone at the slow corner, with ``sju_cluster`` itself as the top, the tiles as netlists with their SPEF and ``sju_cluster_shift.sdc`` read as written: the timer finds 36 endpoints timed from the ``scan_in`` ports, in the tiles and in the top, with a worst setup slack of 2,053 ps and hold slack of 72 ps against the block's budgets, and the block's worst slack overall stays at 111 ps setup and 19 ps hold, as with the tile views.
+This was tried on a build with the layout files of commit 223b1b4, on the block alone at the slow corner, with ``sju_cluster`` itself as the top, the tiles as netlists with their SPEF and ``sju_cluster_shift.sdc`` read as written: the timer finds 36 endpoints timed from the ``scan_in`` ports, in the tiles and in the top, with a worst setup slack of 2,053 ps and hold slack of 72 ps against the block's budgets, and the block's worst slack overall stays at 111 ps setup and 19 ps hold, as with the tile views.
 
 The kit's sequential Liberty conditions the clock gate's arc from ``CLK`` to ``GCLK`` with ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en``, and so ``SE``, held at 1 by the case analysis, a timer that reads those files as they are disables that arc and carries only a falling edge to the registers behind the lanes' clock gates (``g_lane[i].g_used.u_gate.u_icg``), so it times nothing from or to them in shift. Most registers of a tile sit behind those gates. The sign-off timer reads the sequential files with the ``when`` lines of the clock gates removed, and then finds every endpoint constrained in shift. The chip's timer must read them the same way. The trial above used the files as they are, so in it only 12 of the 36 ``scan_out`` bits had a timed path (``scan_out[4t+1]`` of each tile and ``scan_out[32]`` to ``[35]``, worst setup slack 2,063 ps, hold 121 ps), and the chip must not take the silence of the others as met.
 
@@ -229,7 +229,7 @@ The block has one supply, VDD and VSS, with no power switch and no retention. Su
 Static IR drop
 --------------
 
-``make handoff`` runs ``make handoff-ir`` (``flow/ir_handoff.tcl`` and ``scripts/ir_handoff_summary.py``), which solves each level's grid at the typical corner and 0.7 V. The top is fed at the 760 bump points that its power grid stage writes and the tile over its M6 supply pins, and each tile instance of the top draws the tile's own power at the same workload. The figures below come from the release build that the release notes name. The sign-off command's ir check judges the functional drop and ``make own-ir`` the shift drop, so these reports are figures for the chip team, not a check.
+``make handoff`` runs ``make handoff-ir`` (``flow/ir_handoff.tcl`` and ``scripts/ir_handoff_summary.py``), which solves each level's grid at the typical corner and 0.7 V. The top is fed at the 760 bump points that its power grid stage writes and the tile over its M6 supply pins, and each tile instance of the top draws the tile's own power at the same workload. The figures below come from the build of commit 223b1b4 (run record Build of 223b1b4). The sign-off command's ir check judges the functional drop and ``make own-ir`` the shift drop, so these reports are figures for the chip team, not a check.
 
 The flow leaves no activity file of the testbench's workload. The functional activity is therefore a uniform toggle rate on register outputs and data inputs, set for each level so that its power equals its power figure in ``runs/signoff.csv``: 15.79 mW for the tile (0.043 toggles a cycle) and 283.18 mW for the top, of which 126.3 mW are the eight tiles, 48 mW the sixteen SRAMs at the 3 mW estimate and 108.9 mW the top's own cells (0.41 toggles a cycle). The drop follows the recorded total, not the workload's spread over the die. The shift activity is that of ``flow/ir_shift.tcl``: half the registers and the scan inputs toggle on every edge of their 4 ns phase, and the SRAMs draw only the clock pin power of their Liberty model. A static drop is linear in the current, so the figure at 1.25 times the power is 1.25 times the drop. The top's functional figures rest on the 3 mW SRAM estimate and are estimates.
 
@@ -293,7 +293,7 @@ The flow leaves no activity file of the testbench's workload. The functional act
      - 1.126% / 0.942%
      - tile share 32% / 33%
 
-At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.36 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.94% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 8's SRAM. The sign-off command's own check, on the simulated workload, is given in the release notes.
+At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.36 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.94% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 8's SRAM. The sign-off command's own check on the simulated workload gave 1.48% on VDD and 1.39% on VSS at the top and 0.76% and 0.64% in the tile on the same build.
 
 The reports (``sju_tile_func.txt``, ``sju_tile_shift.txt``, ``sju_cluster_func.txt``, ``sju_cluster_shift.txt``), the summary ``ir_summary.txt`` and the drop maps of the top (``sju_cluster_func_VDD.png`` and the three others) are in the hand-off folder under ``ir``. The maps average the drop over bins of a few micrometres, so their hottest colour can lie below the worst node that the reports give.
 
