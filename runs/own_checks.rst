@@ -340,7 +340,7 @@ run (``runs/signoff_cluster.rst``), in 31 minutes. All nine groups passed, with 
 On the clean checkout of 81b5073 used for the sixth top sign-off run, ``make own-checks`` ran beside
 the tile's sign-off run and took 35 minutes. All nine groups passed with the same figures.
 
-On the release build of 223b1b4 (the clean build of the seventh top sign-off run), ``make own-checks``
+On the build of 223b1b4 (the clean build of the seventh top sign-off run), ``make own-checks``
 ran beside the top's sign-off run and took 35 minutes. All nine groups passed::
 
     PASS scan shift sju_cluster: 36 of 36 chains shift 128 bits through 1586 to 3050 registers (1 inverting)
