@@ -242,7 +242,8 @@ diagnosis and the fix.
      - 10,941
      - signoff_cluster.rst
 
-The function checks after RTL freeze, which change no layout, are recorded in function.rst.
+The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
+mutant_probe.rst.
 
 A dash in the commit column marks a run whose record does not name its commit. The row of ede0971 is a build of both levels from a clean checkout, synthesis to the top's GDS, in 4
 minutes 24 seconds on eight threads. Its routed levels pass the routed-level check of CI

@@ -67,7 +67,7 @@ has no row. Three mutants survive the sign-off command's draw, within its limits
 | Mutant | Reason it survives |
 |---|---|
 | tile 28: `return_write` not reset | it shows only when a line returns in reset or in the first cycle after it, and the return port and banks leave reset one edge before the tile, so no line can be outstanding then |
-| tile 100: entry 1's pending term in `lines_outstanding` | a queue entry is pending only while its stream is open or its end record waits (`end_pending`), and both hold `busy` high, so neither `lane_busy` nor `STATUS` can differ |
+| tile 100: entry 1's pending term in `lines_outstanding` | `busy` is the term's only reader. A queue entry is pending only while its stream is open, or in the one cycle after it closes, before the queue is dropped, when `end_pending` holds `busy` high; so neither `lane_busy` nor `STATUS` can differ. A probe of every bench run counted 4,585 cycles in which `lines_outstanding` differs and none in which `busy` does (`runs/mutant_probe.rst`) |
 | top 21: bit 29 of the held leader count | needs 2^29 leaders, about 33 million cycles, beyond a bench run's 40 s |
 
 The top's mutant 1 (tag bit 3 at bank 11) was set aside by the command's rule and redrawn. Tag bit 3
