@@ -241,6 +241,26 @@ diagnosis and the fix.
      - 0
      - 10,941
      - signoff_cluster.rst
+   * - tile
+     - d2e66a9
+     - SIGNOFF PASS with record, and with the release bars, clean build
+     - +1.3
+     - 0
+     - +10.3
+     -
+     - 0
+     - 4,317
+     - build_d2e66a9.rst
+   * - top
+     - d2e66a9
+     - sign-off with record, clean build, killed for lack of memory after 16 checks passed (no verdict)
+     - +7.8 (flow)
+     - 0
+     - +8.2 (flow)
+     -
+     - 0
+     - 10,941
+     - build_d2e66a9.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.

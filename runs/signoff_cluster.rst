@@ -228,3 +228,21 @@ The routing check was then in the fourth strip of its second pass over the die, 
 strip, and levels, goals and record had not reported. The run gives no verdict. The drop on VDD keeps
 0.12 points of margin and the drop on VSS rose from 1.20% to 1.39%, with the tile's power down from
 16.1 to 15.8 mW.
+
+Eighth run, commit d2e66a9
+--------------------------
+
+A clean checkout of d2e66a9 was built with ``make -j 3 pnr-tile pnr-cluster-final``, with the layout of
+223b1b4 (run record Build of d2e66a9). The top's run with ``--record`` started at 04:20 UTC on eleven
+cores beside the tile's run. It had passed 16 checks and failed none (lock, size, structure, design,
+equiv, bench, coverage, rtl, gatesim, mutants, grid, placement, lvs, drc, crossings and power) when the
+kernel killed it for lack of memory at about 06:22, with the hand-off's IR session of the top and the
+tile's release run beside it. The run gives no verdict.
+
+The routing check, which had not reported on this layout in any run, then ran alone with
+``--only routing,levels,goals`` from 07:04. Routing passed in 29 minutes (no rule violation, open,
+short or wire outside the die, and no net above its top layer), levels passed, and goals could not be
+judged, since its figures come from the bench and size checks, which that run left out.
+A third run of the checks that neither had reported passed size, bench, macros, parasitics,
+electrical, slack (84 of 84 items) and corners, and was stopped for landing with clocks, sdc,
+constrained, exceptions, ir and goals still running. The three runs are parts, not a verdict.

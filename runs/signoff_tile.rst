@@ -174,3 +174,17 @@ outstanding, and the pending term of entry 1 in ``lines_outstanding``, which can
 pending. The cluster bench alone catches 90% of all mutants and 85% in control, the figures that bind
 at a release. The run wrote 23 figures to ``runs/signoff.csv``, four of them new (cycles and requests
 of each lane alone).
+
+Runs on d2e66a9, with the release bars
+--------------------------------------
+
+On a clean build of d2e66a9, with the same layout as 223b1b4, the tile's run with ``--record`` gave
+SIGNOFF PASS (27 checks) in 42 minutes beside the top's run, with every figure equal to those in
+``runs/signoff.csv``. A second run with ``--release`` and its own output folder applied the release
+bars, under which only the design's own bench counts for mutants and coverage (90% of all mutants and
+85% in control, 100% of lines and branches) and nothing may be open. It ended::
+
+    PASS  record       25 of 25 items passed
+    SIGNOFF PASS sju_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The run record Build of d2e66a9 gives the build and the other runs on it.

@@ -9,16 +9,20 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The tile is signed off on commit 223b1b4; the top's run on it has no verdict yet.** A clean checkout
-was built from synthesis to both levels' GDS (four threads a stage). On that build the tile's sign-off
-run with `--record` gave SIGNOFF PASS (27 checks), `make own-checks` passed all nine groups and
-`make handoff` wrote the hand-off folder with its IR reports. The top's run with `--record` had passed
-26 checks, among them bench, mutants, gatesim, DRC, LVS, slack in all four modes, clocks, the
-constraint checks and the drop (1.48% on VDD against 1.6%), and failed none after 4 hours 8 minutes,
-with routing, levels, goals and record still to report, when work stopped for landing. It gives no
-verdict, so no release was made. The top's last complete verdict is SIGNOFF PASS at 4ac2cab, on the
-layout before the two changes below. `signoff/pending` has no row. `runs/build_223b1b4.rst` records
-the build.
+**The tile is signed off on commit d2e66a9, with the release bars too; the top has no verdict on it, and
+no release was made.** A clean checkout of d2e66a9 was built from synthesis to both levels' GDS (four
+threads a stage), with the layout of 223b1b4. On that build the tile's sign-off run with `--record` gave
+SIGNOFF PASS (27 checks), a second tile run with `--release` gave SIGNOFF PASS (28 checks),
+`make own-checks` passed all nine groups and `make handoff` wrote the hand-off folder with its IR reports. The
+top's run with `--record` had passed 16 checks and failed none when the kernel killed it for lack of
+memory, two hours in, with the hand-off's IR session and the tile's second run beside it. Run alone
+afterwards, the routing check, which no earlier run on this layout had reached, passed in 29 minutes,
+and so did levels. A third run of the remaining checks then passed size, bench, macros, parasitics,
+electrical, slack (84 of 84 items) and corners before it was stopped for landing, with clocks, the
+constraint checks, ir and goals still to report; the run of 223b1b4's build had passed those on the same
+layout. These runs are parts, not a verdict: only a whole run's SIGNOFF PASS signs the top off. The
+top's last complete verdict is SIGNOFF PASS at 4ac2cab, on the layout before the two changes below.
+`signoff/pending` has no row. `runs/build_d2e66a9.rst` records the build and every run on it.
 
 Since 4ac2cab, a lane running alone gallops as the specification's Gallop rule
 says (commit 2fe9f7b, for the failing run `+test=gallop_alone`): a leader in line 1,000 now takes 48
@@ -28,9 +32,10 @@ and the hand-off gains the `cfg_clk` arc, constraint files written by the timer 
 
 ## Targets
 
-Figures come from the build of commit 223b1b4 unless the row names another run. `runs/index.rst` lists
-every deciding run, and `runs/signoff_tile.rst`, `runs/signoff_cluster.rst` and `runs/build_223b1b4.rst`
-record the sign-off runs.
+Figures come from the build of commit d2e66a9, whose layout is that of 223b1b4, unless the row names
+another run. `runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst`,
+`runs/signoff_cluster.rst`, `runs/build_223b1b4.rst` and `runs/build_d2e66a9.rst` record the sign-off
+runs.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -40,7 +45,7 @@ record the sign-off runs.
 | Setup at SS, 714 ps, 5% OCV | no negative slack | +1.3 ps | none negative (84 of 84 items) | sign-off |
 | Hold at FF | no negative slack | +10.3 ps | none negative | sign-off |
 | Flat timing, top with eight tiles | no negative slack | | +8.0 ps (setup in `func` at SS) | `make own-checks` |
-| Router DRC | none | 0 | 0 by the router; the sign-off check had not reported | sign-off; `scripts/check_routed.py` |
+| Router DRC | none | 0 | 0 (routing check, run alone: no violation, open or short) | sign-off; `scripts/check_routed.py` |
 | Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.48% VDD, 1.39% VSS | sign-off |
 | Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.94% VSS (together) | `make own-checks` |
 | SLVT share | at most 32% | 6.2% | 31.3% | `make own-checks` |
@@ -52,7 +57,7 @@ record the sign-off runs.
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 16.9 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks) | no verdict: 26 passed, 4 not reported; PASS at 4ac2cab | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks; 28 with `--release`) | no verdict: the whole run was killed after 16 passed; the other checks were run in parts (see above); PASS at 4ac2cab | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -61,8 +66,8 @@ the figures that bind at a release.
 
 ## Open items
 
-The top's sign-off on 223b1b4 must be run to its end, and the release made from it. `signoff/pending`
-has no row. Three mutants survive the sign-off command's draw, within its limits:
+The top's sign-off must be run to its end on one commit, with no other large job beside it, and the
+release made from it. `signoff/pending` has no row. Three mutants survive the sign-off command's draw, within its limits:
 
 | Mutant | Reason it survives |
 |---|---|
@@ -79,10 +84,14 @@ Noticed and left as they are:
   unchanged times nothing behind the lanes' clock gates in shift. The sign-off timer reads it with the
   condition removed, and the integration notes tell the chip to do the same.
 - The top's VDD drop at the workload stands 0.12 points under its limit, over the lower tile row.
-- The top's SLVT share is 31.3%, 0.7 points under its limit.
+- The top's SLVT share is 31.3%, 0.7 points under its limit. The route log of the d2e66a9 build shows
+  where it comes from: the first setup repair at global route read -122 ps over 782 endpoints and moved
+  7,198 cells to a faster threshold voltage (14.5% SLVT after the clock tree, 31.5% after that repair),
+  and the routed top then met setup with 7.8 ps to spare. The flow was not changed for it.
 - The reset synchronizers ahead of the AXI port gate have no reset.
-- The top's sign-off run takes over four hours on eleven cores, most of it in the routing check, which
-  checks the die strip by strip on four threads.
+- The top's sign-off run takes over four hours on eleven cores. Its routing check checks the die strip
+  by strip on four threads: alone it took 29 minutes, but beside the other checks of a whole run each
+  strip took 25 to 35 minutes. The run holds up to 19 GB, so nothing large may run beside it.
 
 ## RTL freeze
 
