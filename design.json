@@ -7,6 +7,7 @@
     "rtl/sju_bank_arbiter.sv",
     "rtl/sju_bank_queue.sv",
     "rtl/sju_bist.sv",
+    "rtl/sju_clear_sync.sv",
     "rtl/sju_clock_buffer.sv",
     "rtl/sju_clock_gate.sv",
     "rtl/sju_clock_mux.sv",

@@ -145,12 +145,14 @@ proc report_figures {stage {extra {}}} {
   close $file
 }
 
-# Every mode holds scan_en still, so its own paths are cut. The shift paths of the chains are then
-# timed through the freed muxes, so that they get their hold repair.
+# The flow times the functional constraints, which hold scan_en still. Freeing it times the shift paths
+# of the chains through the muxes, so that they get their hold repair. scan_en itself changes only in a
+# paused scan_clk, and its window in the shift constraints is given here as whole clk periods.
 proc time_shift_paths {} {
-  global scan_enable_port
+  global scan_enable_port scan_enable_cycles
   unset_case_analysis [get_ports $scan_enable_port]
-  set_false_path -from [get_ports $scan_enable_port]
+  set_multicycle_path -setup $scan_enable_cycles -from [get_ports $scan_enable_port]
+  set_multicycle_path -hold [expr {$scan_enable_cycles - 1}] -from [get_ports $scan_enable_port]
 }
 
 # Hold misses whose last gate also carries a late path are delayed at the first pin back from the

@@ -108,7 +108,8 @@ module sju_axi_regs (
 
   // write channel
   // handshakes use the gated port signals, so nothing is taken while the port gate is still low
-  // AW and W are taken together and the next pair only after the response has gone
+  // Both readies rise in the cycle after AWVALID and WVALID are both seen, and a master holds each valid
+  // until its ready, so AW and W always transfer at the same edge. The next pair waits for the response.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
@@ -121,10 +122,10 @@ module sju_axi_regs (
     end else if (write_valid) begin
       if (axi_bready && axi_bvalid) begin
         write_valid <= 1'b0;
-        write_ready <= 1'b1;
+        write_ready <= axi_awvalid && axi_wvalid;
       end
     end else begin
-      write_ready <= 1'b1;
+      write_ready <= axi_awvalid && axi_wvalid;
     end
   end
 

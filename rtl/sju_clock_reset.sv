@@ -89,11 +89,11 @@ module sju_clock_reset #(
   );
 
   // scan phase generator
-  sju_sync #(
-    .WIDTH(1)
-  ) u_test_sync (
+  // scan_clk is stopped whenever test_mode changes, so the synchronizer is cleared by test_mode itself.
+  // Every entry then starts from a cleared synchronizer, and the counter is set to 00 on the first edges.
+  sju_clear_sync u_test_sync (
     .clk(scan_clk),
-    .async_in(test_mode),
+    .clear_n(test_mode),
     .sync_out(test_sync)
   );
 

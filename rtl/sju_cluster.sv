@@ -35,17 +35,17 @@ module sju_cluster (
   input  logic scan_clk,
   input  logic scan_en,
   input  logic test_mode,
-  input  logic [35:0] scan_in,
-  output logic [35:0] scan_out
+  input  logic [39:0] scan_in,
+  output logic [39:0] scan_out
 );
 
   // phase of the common registers
-  // slot, bank and tile registers take their tile's or column's phase. The rest are spread so that the
-  // four top chains come out within 1% of each other: the fill control and the tuple counter on phase 0,
-  // BIST and interlock on phase 1, AXI and the leader counter on phase 2, the end and request counters on
-  // phase 3, and the eight 32-bit chunks of fill data three on phase 0, two on 1, one on 2 and two on 3
+  // slot, bank and tile registers take their tile's or column's phase. The rest are spread so that each
+  // phase holds two top chains as long as a tile's chains, within 5%: the fill control and the tuple counter
+  // on phase 0, BIST and interlock on phase 1, AXI and the leader counter on phase 2, the end and request
+  // counters on phase 3, and the 32 bytes of fill data ten on phase 0, six on 1, twelve on 2 and four on 3
   localparam int FILL_GROUP = 0;
-  localparam logic [15:0] FILL_DATA_GROUPS = {2'd3, 2'd3, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [63:0] FILL_DATA_GROUPS = {{4{2'd3}}, {12{2'd2}}, {6{2'd1}}, {10{2'd0}}};
   localparam int CONTROL_GROUP = 1;
   localparam int AXI_GROUP = 2;
 
@@ -632,6 +632,6 @@ module sju_cluster (
   );
 
   // the top's own chains are stitched in the layout flow, so their outputs are tied low here
-  assign scan_out[35:32] = 4'b0000;
+  assign scan_out[39:32] = 8'b0000_0000;
 
 endmodule

@@ -1,6 +1,6 @@
 module sju_fill (
   input  logic clk,
-  input  logic [7:0] data_clk,
+  input  logic [31:0] data_clk,
   input  logic rst_n,
   input  logic port_enable,
   input  logic fill_enable,
@@ -64,14 +64,14 @@ module sju_fill (
   end
 
   // the data chunks are spread over the scan phases to even out the top chains
-  for (genvar chunk = 0; chunk < 8; chunk++) begin : g_data
-    logic [31:0] data_register;
+  for (genvar chunk = 0; chunk < 32; chunk++) begin : g_data
+    logic [7:0] data_register;
 
     always_ff @(posedge data_clk[chunk]) begin
-      data_register <= fill_data[32*chunk +: 32];
+      data_register <= fill_data[8*chunk +: 8];
     end
 
-    assign write_data[32*chunk +: 32] = data_register;
+    assign write_data[8*chunk +: 8] = data_register;
   end
 
   // status

@@ -128,9 +128,10 @@ module sju_interlock #(
           state_next = RELEASE;
         end
       end
+      // a load requested during the fill or the run goes on to drain, so the slots never reopen between
       RELEASE: begin
         if (count == 3'(RELEASE_CYCLES - 1)) begin
-          state_next = IDLE;
+          state_next = requested ? DRAIN : IDLE;
           count_next = '0;
         end else begin
           count_next = count + 1'b1;

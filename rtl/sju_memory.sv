@@ -1,6 +1,6 @@
 module sju_memory #(
   parameter int FILL_GROUP = 0,
-  parameter logic [15:0] FILL_DATA_GROUPS = 16'h0000
+  parameter logic [63:0] FILL_DATA_GROUPS = 64'h0
 ) (
   input  logic [3:0] clk_group,
   input  logic rst_n,
@@ -48,11 +48,11 @@ module sju_memory #(
   logic [2047:0] head_line;
   logic [15:0] bank_busy;
   logic idle_reset_n;
-  logic [7:0] fill_data_clk;
+  logic [31:0] fill_data_clk;
 
   // fill unit
-  // chunk c of the fill data register runs on the group in FILL_DATA_GROUPS[2c+1:2c]
-  for (genvar chunk = 0; chunk < 8; chunk++) begin : g_fill_clock
+  // byte c of the fill data register runs on the group in FILL_DATA_GROUPS[2c+1:2c]
+  for (genvar chunk = 0; chunk < 32; chunk++) begin : g_fill_clock
     assign fill_data_clk[chunk] = clk_group[FILL_DATA_GROUPS[2*chunk +: 2]];
   end
 

@@ -28,7 +28,7 @@ package sju_pkg;
 
   // scan
   localparam int SCAN_TILE_CHAINS = 4;
-  localparam int SCAN_TOP_CHAINS = 4;
+  localparam int SCAN_TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = TILES * SCAN_TILE_CHAINS + SCAN_TOP_CHAINS;
 
 endpackage

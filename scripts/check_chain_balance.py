@@ -10,6 +10,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", required=True, help="chain definition of the level")
+    parser.add_argument("--block-chains", help="chain definition of the hardened block that the level's chains pass")
     parser.add_argument("--limit", type=float, default=5.0, help="largest spread, percent of the longest chain")
     arguments = parser.parse_args()
 
@@ -22,10 +23,24 @@ def main():
         if broken:
             raise ValueError(f"chains {broken} are broken in the definition")
 
-        # a level's own chains are those of its own registers; the top's tile chains belong to the tile
-        lengths = {chain["bit"]: len(chain["registers"]) for chain in definition["chains"] if not chain["blocks"]}
+        # every chain at the level's ports, a block's chain counted with the registers inside it
+        block_lengths = {}
+        if arguments.block_chains:
+            if not os.path.isfile(arguments.block_chains):
+                raise ValueError(f"chain definition {arguments.block_chains} is missing")
+            block_definition = json.load(open(arguments.block_chains))
+            block_lengths = {chain["bit"]: len(chain["registers"]) for chain in block_definition["chains"]}
+        lengths = {}
+        for chain in definition["chains"]:
+            length = len(chain["registers"])
+            for segment in chain["blocks"]:
+                if segment["chain"] not in block_lengths:
+                    raise ValueError(f"chain {chain['bit']} passes block chain {segment['chain']}, "
+                                     f"which no block definition gives")
+                length += block_lengths[segment["chain"]]
+            lengths[chain["bit"]] = length
         if not lengths or min(lengths.values()) == 0:
-            raise ValueError(f"{level} has no chain of its own registers")
+            raise ValueError(f"{level} has an empty chain or none")
     except (ValueError, KeyError, OSError) as error:
         print(f"FAIL chain balance: the check could not run: {error}")
         return 1

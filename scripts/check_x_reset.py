@@ -46,7 +46,7 @@ module x_reset_tb;
   logic [1:0] axi_rresp;
   logic axi_rvalid;
   logic cfg_clk;
-  logic [35:0] scan_out;
+  logic [39:0] scan_out;
   logic checking = 1'b0;
   int cycles = 0;
   int unknown = 0;
@@ -58,7 +58,7 @@ module x_reset_tb;
 
   sju_cluster dut (
     .clk(clk), .rst_n(rst_n), .cfg_rst_n(cfg_rst_n), .cfg_clk(cfg_clk),
-    .scan_clk(1'b0), .scan_en(1'b0), .test_mode(1'b0), .scan_in(36'd0), .scan_out(scan_out),
+    .scan_clk(1'b0), .scan_en(1'b0), .test_mode(1'b0), .scan_in(40'd0), .scan_out(scan_out),
     .leader_valid(leader_valid), .leader_ready(leader_ready), .leader_data(leader_data), .leader_last(leader_last),
     .fill_valid(fill_valid), .fill_ready(fill_ready), .fill_data(fill_data), .fill_last(fill_last),
     .tuple_valid(tuple_valid), .tuple_ready(1'b1), .tuple_data(tuple_data), .tuple_last(tuple_last),

@@ -66,7 +66,8 @@ own-scan: chains-tile chains-cluster
 own-balance: chains-tile chains-cluster
 	@status=0; \
 	python3 scripts/check_chain_balance.py --chains $(CHECKS_DIR)/sju_tile/chains.json || status=1; \
-	python3 scripts/check_chain_balance.py --chains $(CHECKS_DIR)/sju_cluster/chains.json || status=1; \
+	python3 scripts/check_chain_balance.py --chains $(CHECKS_DIR)/sju_cluster/chains.json \
+	  --block-chains $(CHECKS_DIR)/sju_tile/chains.json || status=1; \
 	exit $$status
 
 # SLVT share and hold buffer area; hold repair comes with the clock tree

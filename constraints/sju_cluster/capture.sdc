@@ -37,9 +37,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # test modes: each clock group and the AXI registers run from a shift phase
 set_case_analysis 1 [get_ports test_mode]
 
-# scan muxes select functional data
-set_case_analysis 0 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -80,7 +77,7 @@ set_output_delay {*}$sample_clock -rise -min 0 [get_ports cfg_clk]
 set_output_delay {*}$sample_clock -fall -clock_fall -max $tester_budget -add_delay [get_ports cfg_clk]
 set_output_delay {*}$sample_clock -fall -clock_fall -min 0 -add_delay [get_ports cfg_clk]
 
-# chains: bits 4t+c belong to tile t on phase t mod 4, bits 32+k to the top's chain on phase k
+# chains: bits 4t+c belong to tile t on phase t mod 4, bits 32+2k and 33+2k to the top's chains on phase k
 set scan_budget [expr {0.4 * $shift_period}]
 foreach phase {0 1 2 3} {
   set chain_clock [at_mean_arrival shift_clk$phase]
@@ -90,7 +87,7 @@ foreach phase {0 1 2 3} {
       lappend bits [expr {4 * $tile + $chain}]
     }
   }
-  lappend bits [expr {32 + $phase}]
+  lappend bits [expr {32 + 2 * $phase}] [expr {33 + 2 * $phase}]
   set chain_inputs [get_ports [lmap bit $bits {format {scan_in[%d]} $bit}]]
   set chain_outputs [get_ports [lmap bit $bits {format {scan_out[%d]} $bit}]]
   set_input_delay {*}$chain_clock -max $scan_budget $chain_inputs
@@ -98,8 +95,16 @@ foreach phase {0 1 2 3} {
   set_output_delay {*}$chain_clock -max $scan_budget $chain_outputs
   set_output_delay {*}$chain_clock -min 0 $chain_outputs
 }
-set_input_delay {*}$drive_clock -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$drive_clock -min 0 [get_ports scan_en]
+
+# scan_en changes only while scan_clk is paused. The tester stops scan_clk low after a phase 3 pulse,
+# drives scan_en within the scan budget and restarts scan_clk four periods later than it would have, so
+# the next pulse of every phase comes one shift period late. Setup is therefore taken at the second edge
+# of each phase, and hold stays at the phase 3 pulse before the change.
+set pause_clock [at_mean_arrival shift_clk3]
+set_input_delay {*}$pause_clock -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$pause_clock -min 0 [get_ports scan_en]
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # rst_n is asynchronous and enters through the core reset synchronizer, so its delay is bounded instead
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]

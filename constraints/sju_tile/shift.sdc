@@ -9,9 +9,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # test modes hold test_mode high
 set_case_analysis 1 [get_ports test_mode]
 
-# scan muxes select the chains
-set_case_analysis 1 [get_ports scan_en]
-
 # derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -60,8 +57,17 @@ set_output_delay {*}$tile_clock -max $output_budget [get_ports {lane_busy[*]}]
 set_output_delay {*}$tile_clock -min 0 [get_ports {lane_busy[*]}]
 
 # test
-set_input_delay {*}$tile_clock -max $input_budget [get_ports {test_mode scan_en}]
-set_input_delay {*}$tile_clock -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$tile_clock -max $input_budget [get_ports {test_mode}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {test_mode}]
+
+# scan_en changes only in a pause of scan_clk that puts off the next pulse of every phase by one shift
+# period. It reaches a tile on phase 0 at most 3.0 ns + 1.6 ns (the tester) + 1.4 ns (the top's wiring)
+# after the tile's last edge, and the next edge comes two periods after that one, so setup is taken there.
+# Hold stays at the edge before the change, which on phase 3 comes with the change itself.
+set_input_delay {*}$tile_clock -max 6000 [get_ports {scan_en}]
+set_input_delay {*}$tile_clock -min 0 [get_ports {scan_en}]
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]
 
 # chains: the top keeps 40% of the phase at its ports and 30% for its wiring, so the tile has 30%
 set scan_budget [expr {0.7 * $period}]

@@ -57,6 +57,9 @@ set upper_layer_rc {M8 0.0084 0.147 M9 0.0089 0.147}
 
 # scan
 set scan_enable_port scan_en
+
+# 3.4 ns from the end of the tester's budget to the next phase 0 pulse
+set scan_enable_cycles 4
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_R
@@ -69,10 +72,10 @@ set scan_exclude {
   *u_clock_reset.divider_state* *u_clock_reset.phase_state*
 }
 set scan_groups {
-  {*u_clock_reset.g_phase\[0\].u_shift_gate.u_icg} {32}
-  {*u_clock_reset.g_phase\[1\].u_shift_gate.u_icg} {33}
-  {*u_clock_reset.g_phase\[2\].u_shift_gate.u_icg} {34}
-  {*u_clock_reset.g_phase\[3\].u_shift_gate.u_icg} {35}
+  {*u_clock_reset.g_phase\[0\].u_shift_gate.u_icg} {32 33}
+  {*u_clock_reset.g_phase\[1\].u_shift_gate.u_icg} {34 35}
+  {*u_clock_reset.g_phase\[2\].u_shift_gate.u_icg} {36 37}
+  {*u_clock_reset.g_phase\[3\].u_shift_gate.u_icg} {38 39}
 }
 
 # placement

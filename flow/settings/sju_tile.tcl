@@ -38,6 +38,9 @@ set upper_layer_rc {}
 
 # scan
 set scan_enable_port scan_en
+
+# 2.0 ns in the shift constraints
+set scan_enable_cycles 2
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_R
