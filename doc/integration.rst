@@ -59,8 +59,8 @@ Scan test protocol
 
 A tester uses the chain file as follows. Each chain shifts one bit every 4 ns on its own phase of ``scan_clk``, and the four phases rise 1.0 ns apart, so one load of every chain takes as many 4 ns shift cycles as the longest chain has registers.
 
-#. Stop ``clk`` and ``scan_clk`` low, and hold ``scan_en`` high.
-#. Raise ``test_mode``. It may change only while both clocks are stopped low.
+#. Stop ``clk`` low after a rising edge at which ``cfg_clk`` falls, stop ``scan_clk`` low, and hold ``scan_en`` high.
+#. Raise ``test_mode``.
 #. Start ``scan_clk`` at 1 GHz with a 50% duty cycle. ``test_mode`` passes a two-register synchronizer on ``scan_clk``, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. In the test modes the ``cfg_clk`` output carries phase 2 and can serve as the tester's reference.
 #. Shift with ``scan_en`` high. For a chain on phase *k*, present the next ``scan_in`` bit and strobe ``scan_out`` between two rises of phase *k*, within 1.6 ns (40% of the shift cycle) of the rise. A bit presented and a bit strobed at a time with no rising phase edge, once each 4 ns, serve every chain together, which is how the project's own scan shift simulation drives them.
 #. Capture by lowering ``scan_en`` for one turn of the four phases. Each phase then pulses once in turn, from phase 0 to phase 3, and the functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` is timed against phase 0 with the same 40% budget. Raise ``scan_en`` again before the next rise of phase 0 and unload while the next pattern loads.
@@ -201,7 +201,7 @@ Clocks
 
 The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
 
-``test_mode`` may change only while ``clk`` and ``scan_clk`` are both stopped low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period. In the test modes the ``cfg_clk`` output carries shift phase 2, a pulse of half a reference period every four periods. A scan load leaves every register in an arbitrary state, so both resets must be applied after the return to functional mode.
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are stopped low and ``cfg_clk`` is low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period. In the test modes the ``cfg_clk`` output carries shift phase 2, a pulse of half a reference period every four periods. A scan load leaves every register in an arbitrary state, so both resets must be applied after the return to functional mode.
 
 Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is started over AXI4-Lite.
 

@@ -8,7 +8,7 @@ Handshake
 
 Every data port is a valid/ready port. A transfer takes place at a rising edge of the port's clock at which valid and ready are both high.
 
-* A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken also withdraws the load (see Meeting requests).
+* A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken can also withdraw the load (see the Sumner-SJU specification, section Load interlock).
 * Valid never waits for ready. Ready may wait for valid.
 * Data and last carry no meaning while valid is low, and may then be unknown in a four-state simulation, for instance ``tuple_last`` of a slot that has not yet sent a record.
 * Every ``ready`` and ``valid`` output of the cluster is driven from a register through one AND with the port enable of its domain, which the asynchronously asserted reset lowers at once. The tile's ``ready`` and ``valid`` outputs come straight from registers.
@@ -347,7 +347,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - ``STATUS``
      - RO
      - core state
-     - [15:0] lane busy, [16] load pending, [17] fill active, [18] BIST waiting or running, [19] a stream is open
+     - [15:0] lane busy, [16] load pending, from the fill offer or BIST start until the interlock raises ``clear``, [17] fill active, from the grant until ``fill_last`` has been written, [18] BIST waiting or running, [19] a stream is open
    * - 0x010
      - ``BIST_CONTROL``
      - W1S
@@ -386,7 +386,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
 
 Address bits 1:0 are ignored. A read of any other word returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
 
-``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count five ``clk`` cycles later, and a clear takes effect at the first ``clk`` edge after the write. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
+``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count five ``clk`` cycles later. A write to ``LEADER_COUNT``, ``TUPLE_COUNT`` or ``END_COUNT`` taken at ``clk`` edge *W* clears every event taken up to edge *W* - 2, and the count goes on from the events of edge *W* - 1. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
 
 Meeting requests
 ----------------
@@ -417,14 +417,14 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
      - the leader is taken and opens its stream, because the fill is seen only one cycle later. The stream runs to its end against the old array, and the fill is taken afterwards
    * - BIST start during a join
      - as a fill offered during a join, counted from the ``clk`` edge at which the write to ``BIST_CONTROL`` is taken. A first leader taken up to the third rising edge of ``clk`` after it still opens its stream, and from the fourth edge no new stream is taken. Every ``leader_ready`` stays low for the whole run
-   * - fill offered and withdrawn before the interlock raises ``clear``
-     - the load is no longer pending, unless a BIST start is, and the slots take new streams again. A fill withdrawn later is still waited for, and new streams stay refused until a fill ending with ``fill_last`` has been taken
+   * - fill offered and withdrawn before it is taken
+     - as given in the Sumner-SJU specification, section Load interlock, step 2
    * - fill and BIST start pending together
      - the fill runs first and the BIST run follows it
    * - BIST start while a run is pending or in progress
-     - one further run follows
+     - as given in the Sumner-SJU specification, section Load interlock
    * - counter clear and a counted event in one cycle
-     - the counter reads 0 afterwards, and the event is not counted
+     - as given under Registers
    * - records of different lanes
      - order free, slot by slot
    * - records of one lane
@@ -444,7 +444,7 @@ A reset of either domain may be asserted at any time, also in mid-traffic. From 
      - Afterwards
    * - ``rst_n``
      - ``leader_ready``, ``fill_ready``, ``tuple_valid``
-     - ``tuple_valid`` may rise from edge 4 and ``leader_ready`` from edge 5, so a leader offered in the first cycle after the reset is taken at edge 6 at the earliest. ``fill_ready`` stays low until a fill is granted. Leaders and records in flight are lost, no stream is open, the counters and the BIST results read 0, and each lane fetches lines 0 to 3 before its first stream. The AXI4-Lite port works throughout and the registers keep their values
+     - ``tuple_valid`` may rise from edge 4 and ``leader_ready`` from edge 5, so a leader offered in the first cycle after the reset is taken at edge 6 at the earliest. ``fill_ready`` stays low until a fill is granted. Leaders and records in flight are lost, no stream is open, the counters and the BIST results read 0, and each lane fetches lines 0 to 3 before its first stream. A BIST start taken at edge 1 or earlier is dropped. For the rows of Meeting requests, a fill whose ``fill_valid`` is first seen at edge 2 or 3 counts as first seen at edge 4, and a BIST start taken at edge 2 as taken at edge 3. The AXI4-Lite port works throughout and the registers keep their values
    * - ``cfg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
      - the ready outputs rise at the fourth rising edge of ``cfg_clk``, so a request offered in the first cycle after the reset is taken at the fifth. A write or read that was in flight gets no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values

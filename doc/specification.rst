@@ -142,14 +142,14 @@ The window slides forward by one line when the offset is above 0 and the next li
 Gallop
 ~~~~~~
 
-A leader that stays beyond the window for eight slides in a row, with more than eleven lines left before the last line that the count allows, starts a gallop. After the eighth such slide the window holds still while its new last line is compared, and a leader that passes that line too starts the gallop in the next cycle, whether or not the next line has returned. The rule therefore holds whatever the timing of the returns, for a lane alone as for lanes that share the banks. The search interval runs from the window's last line, its low end, to that last line of the count, its high end. Its span is the high end less the low end.
+A leader that stays beyond the window for eight slides in a row, while the window's base lies more than eleven lines below the last line that the count allows, starts a gallop. That last line is line *C* div 4, or line 4,095 for a count of 16,384. After the eighth such slide the window holds still while its new last line is compared, and a leader that passes that line too starts the gallop in the next cycle, whether or not the next line has returned. The rule therefore holds whatever the timing of the returns, for a lane alone as for lanes that share the banks. The search interval runs from the window's last line, its low end, to that last line of the count, its high end. Its span is the high end less the low end.
 
-#. Each round sends up to four line requests at one step apart from the low end, and only for lines below the high end. The first step is 5 lines, and while every probe of the last round lay below the leader, that round sent four probes and the step is smaller than the span, the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines).
+#. Each round sends up to four line requests at one step apart from the low end, and only for lines below the high end. The first step is 5 lines. After a round that sent four probes, all below the leader, the step grows to four times the last step plus one (21, 85, 341 and 1,365 lines), and the next round uses the grown step if it is smaller than the span that the round left.
 #. When all probes of a round have returned, the first probe whose entry 3 is not smaller than the leader becomes the high end, and the probe before it, or the old low end for the first probe, the low end. The span is then the round's step. When every probe lies below the leader, the last probe becomes the low end.
-#. Once a round has bounded the interval, or a growing round has sent fewer than four probes or met a span no larger than its step, each round uses the narrow step: 13 times the span divided by 64, rounded down, with bit 0 set (69 for a span of 341, 15 for 69, 1 for 9).
+#. Once a round has bounded the interval or sent fewer than four probes, or the grown step is not smaller than the span that the last round left, each round uses the narrow step: 13 times the span divided by 64, rounded down, with bit 0 set (69 for a span of 341, 15 for 69, 1 for 9).
 #. When the span is eight lines or fewer, the lane continues with ordinary slides from the low end: the window holds the low end and the three lines below it, all masked, and the next line to slide in is the low end plus one.
 
-For a lane alone on idle banks the specification bounds the time of a gallop from the figures under Miss latency: the lane sends at most one request every second cycle and the tile's request port may add one cycle more, so the four probes of a round go out within 9 cycles of the round's step; the last returns 7 cycles after it was chosen, and the decision and the next step take 3 cycles, so a round lasts at most 20 cycles. The eight slides before the gallop and the compare after them take at most 40 cycles from the leader's entry at the leader port, with lines 0 to 3 already fetched, and each line slid in after the gallop at most 4 cycles, with 7 more for the last line's miss and the tuple port. At the tile's ports a round's first probe, and after the last round the first line of the slides, reaches the request port 7 cycles after the last line of the round before has reached the return port, when no other line of the queue is out: 2 cycles to the compare, 3 for the decision and the next step, and 2 for the offer and the request port. A leader reached by *R* rounds and *S* slides after the gallop therefore reaches the tuple port at most 47 + 20\ *R* + 4\ *S* cycles after it enters the leader port. A leader in line 1,000 of a full array of coordinates 3\ *i* + 1 takes 7 rounds of 28 probes and 2 slides, within 195 cycles, where a scan of every line takes about 2,000.
+For a lane alone on idle banks the specification bounds the time of a gallop from the figures under Miss latency: the lane sends at most one request every second cycle and the tile's request port may add one cycle more, so the four probes of a round go out within 9 cycles of the round's step; the last returns 7 cycles after it was chosen, and the decision and the next step take 3 cycles, so a round lasts at most 20 cycles. The eight slides before the gallop and the compare after them take at most 40 cycles from the leader's entry at the leader port, with lines 0 to 3 already fetched, and each line slid in after the gallop at most 4 cycles, with 7 more for the last line's miss and the tuple port. At the tile's ports a round's first probe, and after the last round the first line of the slides, reaches the request port 7 cycles after the last line of the round before has reached the return port, when no other line of the queue is out: 2 cycles to the compare, 3 for the decision and the next step, and 2 for the offer and the request port. A leader reached by *R* rounds and *S* slides after the gallop therefore reaches the tuple port at most 47 + 20\ *R* + 4\ *S* cycles after it enters the leader port. A leader in line *L* that is reached by slides alone, without a gallop, reaches the tuple port at most 47 + 4(*L* - 11) cycles after it enters the leader port when *L* is above 11, and at most 47 cycles after when *L* is 11 or less. A leader in line 1,000 of a full array of coordinates 3\ *i* + 1 takes 7 rounds of 28 probes and 2 slides, within 195 cycles, where a scan of every line takes about 2,000.
 
 Every step is odd, so the four probes of a round fall in four different banks. Probe lines stay in the reorder queue only until the round is decided, and are then dropped. The gallop finds the same line as the forward-only search when the valid followers do not decrease, because entry 3 then grows with the line index. For a follower array that decreases somewhere, the gallop can pass a line at which the forward-only search stops, so the result is only defined for non-decreasing follower arrays.
 
@@ -169,7 +169,7 @@ Lines return out of order under bank conflicts, so each lane keeps a reorder buf
 * Lines 0 to 3 are always requested, whatever the count. Their validity is applied at compare time with the count latched at the next stream's first leader, so a count written between streams takes effect.
 * A lane never sends a request without a free entry, so a returned line is never refused and the crossbar cannot stall on a full buffer.
 
-Because the next stream has entries of its own, its lines never take an entry that the current stream needs to finish, and back-to-back streams start without a full miss. A disabled stream leaves entries 8 to 11 as they are, so the next stream finds them returned.
+Because the next stream has entries of its own, its lines never take an entry that the current stream needs to finish, and a stream that follows one whose queue has reached six lines starts without a full miss. A stream that needs a new line every one or two leaders never has six lines in its queue, because a lane sends at most one request every second cycle. Lines 0 to 3 are then requested when that stream ends, and the next stream waits for them. A disabled stream leaves entries 8 to 11 as they are, so the next stream finds them returned.
 
 Protocol rules
 ~~~~~~~~~~~~~~
@@ -253,12 +253,12 @@ Load interlock
 One interlock in the top orders fills, BIST runs and joins, so that no lane ever compares against a half-written or stale array. A leader slot counts as open from the handshake of a stream's first leader at the top's leader port until the end record of every stream that it has taken has left the top's tuple port. A slot takes the first leader of a new stream while at most 59 of its end records are still owed.
 
 #. A fill offered at the fill port, or a BIST start, makes a load pending. From then on no slot takes the first leader of a new stream. A stream whose first leader has been taken goes on taking leaders up to its ``leader_last``, and every open stream runs to its end record.
-#. If the fill is withdrawn before it is granted and no BIST start is pending, the load is no longer pending and the slots take new streams again.
+#. A fill that is withdrawn while a leader slot is open, with no BIST start pending, is no longer waited for, and the slots take new streams again. A fill that is withdrawn while no slot is open may still be waited for, and always is once ``fill_ready`` has risen. Such a fill must then be sent, because the slots take no new stream until a fill ending with ``fill_last`` has been taken.
 #. When no slot is open, no lane is busy and the memory is idle, for four consecutive cycles, the interlock raises ``clear`` to every tile for four cycles. Every lane empties its window, its reorder buffer and its prefetched lines.
 #. With ``clear`` still high, the interlock grants the fill until the ``fill_last`` beat has been written, or runs BIST until it has finished.
 #. ``clear`` falls, the lanes fetch lines 0 to 3 again, and four cycles later the slots take new streams.
 
-A fill has priority over a BIST start that is pending at the same time, and the BIST run follows the fill. A BIST start written while a run is pending or in progress gives one further run. A fill and a leader are never taken on one edge.
+A fill has priority over a BIST start that is pending at the same time, and the BIST run follows the fill. A BIST start written while a run is pending joins it, and one written while a run is in progress gives one further run. A fill and a leader are never taken on one edge.
 
 Clocks, resets and modes
 ------------------------
@@ -291,7 +291,7 @@ Clocks
      - 4.0 ns, rising at 0, 1, 2 and 3 ns
      - phase *k* clocks tiles *k* and *k*\ +4 and the top registers of phase *k*, in shift and capture
 
-``cfg_clk`` is synchronous to ``clk`` and rises on every second edge of it, so ``clk`` and ``cfg_clk`` form one clock group. Every path between them is a single register-to-register transfer, timed over one ``clk`` period without a synchronizer or timing exception. Start and clear bits written over AXI4-Lite last one ``cfg_clk`` cycle, and the core acts on their rising edge only. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers phase 2 in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low, when both inputs of every mux are low, so no switch makes an edge.
+``cfg_clk`` is synchronous to ``clk`` and rises on every second edge of it, so ``clk`` and ``cfg_clk`` form one clock group. Every path between them is a single register-to-register transfer, timed over one ``clk`` period without a synchronizer or timing exception. Start and clear bits written over AXI4-Lite last one ``cfg_clk`` cycle, and the core acts on their rising edge only. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers phase 2 in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low and ``cfg_clk`` is low, when both inputs of every mux are low, so no switch makes an edge.
 
 The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, which enable phases 0, 1, 2 and 3, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The test enable of these four gates is tied low, because ``scan_en`` would otherwise open every phase at once. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
 
@@ -488,7 +488,7 @@ Tile
      - 340
      - the port list of ``sju_tile``, all on one 88 um edge, about one per 0.26 um
 
-The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the run record Tile placement: repair on the placed wires, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows. The routed tile of the run record Own checks: routed tile, placed top has four chains of 1,548 registers and fills 75.8% of its rows, above the 75% that the floorplan check allows. The tile is therefore smaller than the plan's figure, and it grows with the RTL. The tile of the latest top placement is 78.03 um square. Channels stay at 10 um at most.
+The first synthesis, recorded in the Synthesis run record (section Runs), gives the tile 21,630 cells and 3,430.6 um\ :sup:`2` with two lanes, about 57% of the plan's cell estimate, and the top 46,932 cells of its own logic. Two lanes per tile remain, since one lane gives a tile further from its estimate. The floorplan stage sizes the tile from the synthesized cell area, the growth of the scan flops and the tap cells at 72%. The first placement, in the run record Tile placement: repair on the placed wires, gave a square tile of 75.87 um with 441.6 um\ :sup:`2` of scan growth, placed at 73.6% to 74.1% of the rows. The routed tile of the run record Own checks: routed tile, placed top has four chains of 1,548 registers and fills 75.8% of its rows, above the 75% that the floorplan check allows. The tile is therefore smaller than the plan's figure, and it grows with the RTL. The tile of the build of d2e66a9 is 79.92 um square (6,387.2 um\ :sup:`2`). Channels stay at 10 um at most.
 
 Spine and die
 ~~~~~~~~~~~~~
@@ -527,7 +527,7 @@ About 2,200 wires cross the spine's middle, the vertical cut between tile column
      - about 2,200
      -
 
-The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal layers that cross the cut are M4 (48 nm pitch) in the two bands and M6 (64 nm pitch) over the whole spine, less its straps. The router's track reduction of 25% applies to both. The plan allows a fifth of the M6 tracks for straps. The grid as drawn places a VDD and a VSS strap of 0.288 um every 10.8 um on M6, which takes about 7%.
+The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal layers that cross the cut are M4 (48 nm pitch) in the two bands and M6 (64 nm pitch) over the whole spine, less its straps. The router's track reduction of 25% applies to both. The plan allows a fifth of the M6 tracks for straps. The grid as drawn places a VDD and a VSS strap of 0.288 um on M6 every 5.4 um for each net, which takes about 10.7%.
 
 .. list-table:: Spine at the middle cut
    :header-rows: 1
@@ -539,18 +539,18 @@ The macros are 84 um tall, and M1 to M4 are blocked over them. The horizontal la
      - Derivation
    * - tracks with 30 um bands
      - about 2,340
-     - about 2,580
+     - about 2,510
      - 0.75 x (M6 fraction x 150 um / 64 nm + 60 um / 48 nm)
    * - least band for 2,200 wires
      - 27.1 um
-     - 22.8 um
+     - 24.1 um
      - the same with the band height unknown
 
 By this count the plan keeps each band at 30 um, and with 3 um of keep-out at each end of the macros the spine is 150 um tall.
 
-The placements of the top found more than this. The placer gathers the return selects of all eight tiles in the lower band, so every tile takes its lines from both halves of the SRAM row and 3,081 to 3,514 nets cross the middle cut, against the 2,200 derived here. Every way of steering the selects into their halves pushed other logic away and overflowed the die (run record Top placement: return selects, band heights and the tuple port). With 30 um bands the global route overflowed by 23,930 tracks, most of it in the lower band. The bands were therefore sized for the selects where the placer puts them.
+The placements of the top found more than this. The placer gathers the return selects of all eight tiles in the lower band, so every tile takes its lines from both halves of the SRAM row and more than 3,000 nets cross the middle cut, against the 2,200 derived here. Every way of steering the selects into their halves pushed other logic away and overflowed the die (run record Top placement: return selects, band heights and the tuple port). With 30 um bands the global route overflowed by 23,930 tracks, most of it in the lower band. The bands were therefore sized for the selects where the placer puts them.
 
-.. list-table:: Spine as placed
+.. list-table:: Spine of the routed top
    :header-rows: 1
    :widths: 40 20 40
 
@@ -561,19 +561,13 @@ The placements of the top found more than this. The placer gathers the return se
      - 38 um
      -
    * - lower band
-     - 54 um
-     - holds the return selects of all eight tiles
+     - 70 um
+     - holds the return selects of all eight tiles and the repair buffers around them
    * - spine height
-     - 183.1 um
-     - the SRAM row, keep-outs and both bands
-   * - nets across the middle cut
-     - 3,231
-     - M4 at 79%, M6 at 64% and M2 at 45% of their usable tracks
-   * - global-route overflow
-     - 452 tracks
-     - 0.4% of the die over capacity
+     - 199.3 um
+     - the 84 um SRAM row, 6 um of keep-out, both bands and one 0.864 um step of the SRAM grid, rounded up to the 0.54 um rows
 
-The middle cut no longer binds at these heights. The taller spine is the main difference between the plan's outline and the placed one. After the clock tree and the repair on the global route, the lower band's middle overflows again with the repair buffers, and detailed routing of the top has not been run (run record Top clock tree and global route).
+The figures are those of the build of d2e66a9, whose layout is that of 223b1b4 (run record Build of d2e66a9). The lower band is 70 um deep because the repair after the clock tree adds its buffers around the selects in the band's middle (run record Top placement: return selects, band heights and the tuple port). At these heights the middle cut no longer binds, and the sign-off routing check of that build finds no rule violation, open or short on the top's 80,567 signal nets. The taller spine is the main difference between the plan's outline and the routed one.
 
 .. list-table:: Outline (plan estimate)
    :header-rows: 1
@@ -601,7 +595,27 @@ The middle cut no longer binds at these heights. The taller spine is the main di
      - 1.50
      -
 
-The floorplan adds the 12 um north band to the height, sizes the tile from synthesis and the bands from the placed selects, and takes the width from the 3:2 aspect. The latest top placement has a die of 529.6 by 353.2 um, larger than the plan's 490 by 326 um.
+The floorplan adds the 12 um north band to the height, sizes the tile from synthesis and the bands from the placed selects, and takes the width from the 3:2 aspect. The routed top of the build of d2e66a9 comes out larger than the plan's 490 by 326 um.
+
+.. list-table:: Outline of the routed top
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Figure
+     - Derivation
+   * - north band
+     - 11.9 um
+     - 12 um on the 0.54 um grid
+   * - die height
+     - 373.1 um
+     - two 79.92 um tile rows, the 199.3 um spine, the north band and a 1.08 um margin at each edge
+   * - die width
+     - 559.9 um
+     - 1.5 times the die height, with the core width on the 0.432 um placement grid
+   * - die area
+     - 208,911 um\ :sup:`2`
+     - width times height
 
 Timing across boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~
