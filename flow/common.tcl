@@ -151,8 +151,8 @@ proc report_figures {stage {extra {}}} {
 proc time_shift_paths {} {
   global scan_enable_port scan_enable_cycles
   unset_case_analysis [get_ports $scan_enable_port]
-  set_multicycle_path -setup $scan_enable_cycles -from [get_ports $scan_enable_port]
-  set_multicycle_path -hold [expr {$scan_enable_cycles - 1}] -from [get_ports $scan_enable_port]
+  set_multicycle_path -setup -end $scan_enable_cycles -from [get_ports $scan_enable_port]
+  set_multicycle_path -hold -end [expr {$scan_enable_cycles - 1}] -from [get_ports $scan_enable_port]
 }
 
 # Hold misses whose last gate also carries a late path are delayed at the first pin back from the

@@ -103,8 +103,8 @@ foreach phase {0 1 2 3} {
 set pause_clock [at_mean_arrival shift_clk3]
 set_input_delay {*}$pause_clock -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$pause_clock -min 0 [get_ports scan_en]
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+set_multicycle_path -setup -end 2 -from [get_ports scan_en]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en]
 
 # rst_n is asynchronous and enters through the core reset synchronizer, so its delay is bounded instead
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports rst_n]

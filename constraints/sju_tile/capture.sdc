@@ -66,8 +66,8 @@ set_input_delay {*}$tile_clock -min 0 [get_ports {test_mode}]
 # Hold stays at the edge before the change, which on phase 3 comes with the change itself.
 set_input_delay {*}$tile_clock -max 6000 [get_ports {scan_en}]
 set_input_delay {*}$tile_clock -min 0 [get_ports {scan_en}]
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+set_multicycle_path -setup -end 2 -from [get_ports scan_en]
+set_multicycle_path -hold -end 1 -from [get_ports scan_en]
 
 # chains: the top keeps 40% of the phase at its ports and 30% for its wiring, so the tile has 30%
 set scan_budget [expr {0.7 * $period}]
