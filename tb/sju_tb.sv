@@ -1730,9 +1730,13 @@ module sju_tb;
       old_value = (trial % 2 == 0) ? 32'h0000A5A5 + trial : 32'h25AB + trial;
       new_value = (trial % 2 == 0) ? 32'h00005A5A + trial : 32'h0777 + trial;
       write_register(address, old_value);
+      // a write is taken a cycle after its valids are seen, so half the trials offer the read a cycle later
       fork
         axi_write(address, new_value, 4'hF, response);
-        axi_read(address, read_data, read_response);
+        begin
+          repeat (trial / 2) @(posedge cfg_clk);
+          axi_read(address, read_data, read_response);
+        end
       join
       write_cycle = axi_write_accept_cycle;
       read_cycle = axi_read_accept_cycle;
