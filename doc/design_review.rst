@@ -25,7 +25,7 @@ The architecture plan was reviewed before any design work, from the requirements
    * - R3
      - The phase ring counter and the divider were scan registers, so the phases followed chain data in shift. The ring had no reset on its own clock, so from 0000 no phase pulses and from 0110 two columns shift on one edge. Two ring outputs rested high when ``scan_clk`` stopped, so a ``test_mode`` change gave a column an extra edge. ``cfg_clk`` had no test mux, so the AXI registers' chain could not shift.
      - high
-     - Two-bit Johnson counter held at 00 while ``test_mode`` is low, four clock-gated phases that rest low, counter and divider kept out of scan, and a test mux after the divider.
+     - Two-bit Johnson counter set to 00 at every ``scan_clk`` edge while the synchronized ``test_mode`` is low, behind a synchronizer that ``test_mode`` low clears, four clock-gated phases that rest low, counter and divider kept out of scan, and a test mux after the divider.
      - ``scripts/check_scan_shift.py`` (a pattern through every chain of a netlist), ``scripts/check_phase_offsets.py`` (every corner on the routed top), ``scripts/check_x_reset.py`` (no unknown clock or control output after reset)
    * - R4
      - ``rst_n`` falls between edges while ``leader_valid`` and a registered ``leader_ready`` are both high. The sender counts a transfer that the cleared register has lost, and the fill and AXI ports behave alike. ``cfg_rst_n`` alone in mid-stream resets the follower count under a running lane.
@@ -90,7 +90,7 @@ The architecture plan was reviewed before any design work, from the requirements
    * - S5
      - ``rst_n`` falls 100 ps after an edge of ``clk``. The synchronizer output, asserted asynchronously, reaches the synchronous reset inputs of running lanes within the cycle, so their registers take the reset in different cycles or go metastable, on a path that timing does not check.
      - medium
-     - Both edges of the logic reset are synchronized in each domain. The asynchronously asserted reset is used only to force port ready and valid low.
+     - The configuration logic reset is synchronized on both edges. The core logic reset is asserted asynchronously and released on ``clk``, and every unit registers it again on its own phase before it reaches a synchronous reset input. The asynchronously asserted port enable forces port ready and valid low.
      - ``+test=reset``, the clock-domain crossing check of sign-off
    * - S6
      - A stream arrives on a lane whose enable is 0. The plan does not say whether its slot refuses the leaders and hangs the sender, or takes them, nor whether lines, hits or an end record follow.

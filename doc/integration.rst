@@ -63,8 +63,10 @@ A tester uses the chain file as follows. Each chain shifts one bit every 4 ns on
 #. Raise ``test_mode``.
 #. Start ``scan_clk`` at 1 GHz with a 50% duty cycle. ``test_mode`` passes a two-register synchronizer on ``scan_clk``, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. In the test modes the ``cfg_clk`` output carries phase 2 and can serve as the tester's reference.
 #. Shift with ``scan_en`` high. For a chain on phase *k*, present the next ``scan_in`` bit and strobe ``scan_out`` between two rises of phase *k*, within 1.6 ns (40% of the shift cycle) of the rise. A bit presented and a bit strobed at a time with no rising phase edge, once each 4 ns, serve every chain together, which is how the project's own scan shift simulation drives them.
-#. Capture by lowering ``scan_en`` for one turn of the four phases. Each phase then pulses once in turn, from phase 0 to phase 3, and the functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` is timed against phase 0 with the same 40% budget. Raise ``scan_en`` again before the next rise of phase 0 and unload while the next pattern loads.
+#. To capture, lower ``scan_en`` in a pause (see below) after the last round of the load, run one turn of the four phases, from phase 0 to phase 3, and raise ``scan_en`` again in a pause after that turn. The functional paths between registers of different phases are timed between their phases' edges. Then unload while the next pattern loads.
 #. To leave test, stop ``scan_clk`` low with ``clk`` stopped, lower ``test_mode``, start ``clk`` and apply both resets. A scan load leaves every register in an arbitrary state.
+
+``scan_en`` changes in test mode only while ``scan_clk`` is stopped low, in a pause that follows a phase 3 pulse, the last of a round of four. The pause lasts four ``scan_clk`` periods longer than the normal 1 ns, so the next rise of ``scan_clk`` comes at least 5 ns after the rise of the phase 3 pulse. ``scan_en`` must be settled at the port within 1.6 ns (40% of the shift cycle) of that rise. The phase counter does not advance while ``scan_clk`` is stopped, so the first pulse after the pause is phase 0. The block's shift and capture constraints time ``scan_en`` for this pause alone.
 
 A bit comes out at ``scan_out`` inverted when the chain holds an odd number of inversions, counting those of the top's part in the top's file and those of each tile chain that it passes in the tile's file. Chain *b* of the top for *b* below 32 is chain *b* mod 4 of tile *b* div 4 and has no top register of its own.
 
@@ -82,22 +84,38 @@ A bit comes out at ``scan_out`` inverted when the chain holds an odd number of i
      - one tile chain
    * - 32
      - 0
-     - 3,041
+     - 1,512
      - top registers
    * - 33
-     - 1
-     - 3,038
+     - 0
+     - 1,513
      - top registers
    * - 34
-     - 2
-     - 2,956
+     - 1
+     - 1,511
      - top registers
    * - 35
+     - 1
+     - 1,511
+     - top registers
+   * - 36
+     - 2
+     - 1,510
+     - top registers
+   * - 37
+     - 2
+     - 1,510
+     - top registers
+   * - 38
      - 3
-     - 3,050
+     - 1,509
+     - top registers
+   * - 39
+     - 3
+     - 1,509
      - top registers
 
-A full load therefore takes 3,050 shift cycles, 12.2 us. The lengths are those of the chain files that ``make handoff`` wrote for this build, and the chain files stay the reference.
+The 40 chains hold 1,509 to 1,586 registers, a spread of 4.9%, and a full load takes 1,586 shift cycles, 6.344 us. The lengths of the top's own chains come from the scan stage of this build, and the chain files stay the reference.
 
 Timing views
 ------------
@@ -175,6 +193,8 @@ The project's own constraint files take their port budgets from the mean clock a
      - 10.989 / 10.989
      - 19.315 / 19.315
 
+The figures are those of the hand-off of the layout of commit 223b1b4 (run record Build of 223b1b4), made with the constraint files of that build.
+
 The written files keep no comments of the project's files; those are in ``constraints/`` of the project. The SRAM timing in every view rests on the macro's single typical view and is an estimate. The chip must check the block again with the timing of its real SRAM.
 
 Shift timing
@@ -185,14 +205,14 @@ The views hold ``test_mode`` and ``scan_en`` and time ``clk`` alone, so the chip
 #. reads the cell Liberty of the corner (the ASAP7 R, L and SL libraries) and ``fakeram_256x128.lib``, but not ``sju_tile_*.lib`` or ``sju_cluster_*.lib``, whose arcs cover ``clk`` alone;
 #. reads ``sju_tile/sju_tile.v`` and ``sju_cluster.v`` beside its own netlist and links, so that each block and each of its eight tiles (``u_tile0`` to ``u_tile7``) is a hierarchical instance;
 #. reads ``sju_cluster_CORNER.spef`` with ``-path`` the block's instance, and ``sju_tile/sju_tile_CORNER.spef`` once for each tile with ``-path`` the block's instance and the tile's (``U/u_tile0`` and so on);
-#. takes from ``sju_cluster_shift.sdc`` the clocks ``scan_clk`` and ``shift_clk0`` to ``shift_clk3`` (generated on ``u_clock_reset.g_phase[k].u_shift_gate.u_icg/GCLK`` with the edges given there), the uncertainties, the derates and the case analysis of ``test_mode`` and ``scan_en`` to 1, with each pin name prefixed by the block's instance and each ``get_ports`` of the block turned into ``get_pins`` of the instance. ``scan_clk`` is created on the chip's own source of that pin, and all clocks are propagated;
-#. leaves out the block's ``set_input_delay`` and ``set_output_delay`` lines, which are the block's budgets at its ports, and times the chip's own paths to and from ``scan_in[b]``, ``scan_out[b]`` and ``scan_en`` against the phase that clocks the bit: ``scan_in[4t+c]`` and ``scan_out[4t+c]`` belong to tile *t* on phase *t* mod 4, and ``scan_in[32+k]`` and ``scan_out[32+k]`` to the top's chain on phase *k* (``sju_cluster_chains.json`` gives the same in its ``blocks`` and ``phase`` fields). ``scan_en`` is timed against ``shift_clk0``, in a run with its case analysis removed (``test_mode`` still 1), as the capture file times it.
+#. takes from ``sju_cluster_shift.sdc`` the clocks ``scan_clk`` and ``shift_clk0`` to ``shift_clk3`` (generated on ``u_clock_reset.g_phase[k].u_shift_gate.u_icg/GCLK`` with the edges given there), the uncertainties, the derates, the case analysis of ``test_mode`` to 1 and the two multicycle paths from ``scan_en``, with each pin name prefixed by the block's instance and each ``get_ports`` of the block turned into ``get_pins`` of the instance. ``scan_clk`` is created on the chip's own source of that pin, the multicycle paths are set from the chip's own source of ``scan_en``, and all clocks are propagated;
+#. leaves out the block's ``set_input_delay`` and ``set_output_delay`` lines, which are the block's budgets at its ports, and times the chip's own paths to and from ``scan_in[b]`` and ``scan_out[b]`` against the phase that clocks the bit: ``scan_in[4t+c]`` and ``scan_out[4t+c]`` belong to tile *t* on phase *t* mod 4, and ``scan_in[32+2k]``, ``scan_in[33+2k]`` and the same bits of ``scan_out`` to the top's two chains on phase *k* (``sju_cluster_chains.json`` gives the same in its ``blocks`` and ``phase`` fields). ``scan_en`` is timed from the phase 3 pulse before the pause, ``shift_clk3``, to every ``SE`` pin, with the setup at the second edge of each phase and the hold at its pulse before the change, as the block's shift file times it. The block's capture file is the same as its shift file, so this run covers capture as well.
 
-The paths from ``scan_in`` into the first register of each chain and from the last register to ``scan_out`` then run through the tile's own netlist and SPEF, which no view of the block models. The block's files give the budget that the block was closed against: 40% of the 4 ns shift cycle at its ports, against the mean clock arrival of the phase.
+The paths from ``scan_in`` into the first register of each chain and from the last register to ``scan_out`` then run through the tile's own netlist and SPEF, which no view of the block models. The block's files give the budget that the block was closed against: 40% of the 4 ns shift cycle at its ports, against the mean clock arrival of the phase, and for ``scan_en`` 40% of the shift cycle after the phase 3 pulse.
 
-This was tried on a build with the layout files of commit 223b1b4, on the block alone at the slow corner, with ``sju_cluster`` itself as the top, the tiles as netlists with their SPEF and ``sju_cluster_shift.sdc`` read as written: the timer finds 36 endpoints timed from the ``scan_in`` ports, in the tiles and in the top, with a worst setup slack of 2,053 ps and hold slack of 72 ps against the block's budgets, and the block's worst slack overall stays at 111 ps setup and 19 ps hold, as with the tile views.
+This was tried on an earlier build with the layout files of commit 223b1b4, which had 36 chains and a shift file that held ``scan_en`` at 1 by case analysis, on the block alone at the slow corner, with ``sju_cluster`` itself as the top, the tiles as netlists with their SPEF and that build's ``sju_cluster_shift.sdc`` read as written. The timer found 36 endpoints timed from the ``scan_in`` ports, in the tiles and in the top, with a worst setup slack of 2,053 ps and hold slack of 72 ps against the block's budgets, and the block's worst slack overall stayed at 111 ps setup and 19 ps hold, as with the tile views.
 
-The kit's sequential Liberty conditions the clock gate's arc from ``CLK`` to ``GCLK`` with ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en``, and so ``SE``, held at 1 by the case analysis, a timer that reads those files as they are disables that arc and carries only a falling edge to the registers behind the lanes' clock gates (``g_lane[i].g_used.u_gate.u_icg``), so it times nothing from or to them in shift. Most registers of a tile sit behind those gates. The sign-off timer reads the sequential files with the ``when`` lines of the clock gates removed, and then finds every endpoint constrained in shift. The chip's timer must read them the same way. The trial above used the files as they are, so in it only 12 of the 36 ``scan_out`` bits had a timed path (``scan_out[4t+1]`` of each tile and ``scan_out[32]`` to ``[35]``, worst setup slack 2,063 ps, hold 121 ps), and the chip must not take the silence of the others as met.
+The kit's sequential Liberty conditions the clock gate's arc from ``CLK`` to ``GCLK`` with ``when : "(ENA) + (!ENA * SE)"``. A timer that reads those files as they are can disable that arc and carry only a falling edge to the registers behind the lanes' clock gates (``g_lane[i].g_used.u_gate.u_icg``), so it times nothing from or to them in shift. Most registers of a tile sit behind those gates. The sign-off timer reads the sequential files with the ``when`` lines of the clock gates removed, and then finds every endpoint constrained in shift. The chip's timer must read them the same way. The trial above read the files as they are, with ``SE`` held at 1, and its timer disabled the arc, so only 12 of that build's 36 ``scan_out`` bits had a timed path (``scan_out[4t+1]`` of each tile and ``scan_out[32]`` to ``[35]``, worst setup slack 2,063 ps, hold 121 ps), and the chip must not take the silence of the others as met.
 
 Clocks
 ------
@@ -201,14 +221,14 @@ Clocks
 
 The test clock ``scan_clk`` comes from a test bump and is asynchronous to ``clk``. It must be a 1 GHz shift reference with a 50% duty cycle. The block divides it into four 250 MHz phases, each a pulse of the reference, rising 1.0 ns apart. Each phase's high time is the reference's high time, and any error in the reference period moves the offset between phases by the same amount, so it is counted against the 100 ps that the phase offsets may spread as routed. ``scan_clk`` must be held low outside the test modes.
 
-``test_mode`` may change only while ``clk`` and ``scan_clk`` are stopped low and ``cfg_clk`` is low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture, and is timed at 40% of the shift period. In the test modes the ``cfg_clk`` output carries shift phase 2, a pulse of half a reference period every four periods. A scan load leaves every register in an arbitrary state, so both resets must be applied after the return to functional mode.
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are stopped low and ``cfg_clk`` is low. After ``test_mode`` rises, it passes a two-register synchronizer on ``scan_clk`` before the phase counter starts, so phase *k* first rises at the (3+\ *k*)\ th rising edge of ``scan_clk`` and then at every fourth edge. ``scan_en`` is 1 in shift and 0 in capture. It changes only in a pause of ``scan_clk`` after a phase 3 pulse, as given under Scan test protocol, and the block times it in both modes with 40% of the shift period at the port after that pulse. In the test modes the ``cfg_clk`` output carries shift phase 2, a pulse of half a reference period every four periods. A scan load leaves every register in an arbitrary state, so both resets must be applied after the return to functional mode.
 
 Memory BIST runs on ``clk`` in functional mode (``test_mode`` low) and is started over AXI4-Lite.
 
 Reset sequencing
 ----------------
 
-``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. ``clk`` must run while a reset is asserted, and a reset must stay low for at least one ``clk`` cycle for ``rst_n`` and one ``cfg_clk`` cycle for ``cfg_rst_n``. A shorter pulse can close the ports without resetting the logic behind them. The synchronized reset reaches the core registers five ``clk`` edges after ``rst_n`` falls, and the configuration registers about four ``cfg_clk`` edges after ``cfg_rst_n`` falls. ``cfg_clk`` is held low while both resets are asserted together and runs while either is released, so the AXI4-Lite master sees no clock during a full reset. The two resets may be released in either order, and the configuration logic takes its reset at the first ``cfg_clk`` edges after the divider restarts.
+``rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released synchronously inside the block. ``clk`` must run while a reset is asserted, and a reset must stay low for at least one ``clk`` cycle for ``rst_n`` and one ``cfg_clk`` cycle for ``cfg_rst_n``. A shorter ``rst_n`` pulse can reset the top units and the tiles at different edges, with no edge at which all are in reset, and a shorter ``cfg_rst_n`` pulse can close the AXI4-Lite port without resetting the logic behind it. The core logic reset falls at the synchronizer's output as soon as ``rst_n`` falls. The reset register of each top unit takes it at the next ``clk`` edge, and that of each tile one edge later, so the top's registers are reset from the second ``clk`` edge after ``rst_n`` falls and the tiles' from the third. An edge that closely follows the fall may miss it, which puts both one edge later. The configuration registers are reset about four ``cfg_clk`` edges after ``cfg_rst_n`` falls. ``cfg_clk`` is held low while both resets are asserted together and runs while either is released, so the AXI4-Lite master sees no clock during a full reset. The two resets may be released in either order, and the configuration logic takes its reset at the first ``cfg_clk`` edges after the divider restarts.
 
 A typical start-up is:
 

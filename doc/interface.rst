@@ -9,7 +9,7 @@ Handshake
 Every data port is a valid/ready port. A transfer takes place at a rising edge of the port's clock at which valid and ready are both high.
 
 * A sender holds valid high, with its data and last unchanged, from the cycle in which it raises valid until the transfer. The cluster keeps this rule on its outputs. At its inputs it acts only on transfers, except that a fill offer that is withdrawn before it has been taken can also withdraw the load (see the Sumner-SJU specification, section Load interlock).
-* Valid never waits for ready. Ready may wait for valid.
+* Valid never waits for ready. Ready may wait for valid, and ``axi_awready`` and ``axi_wready`` wait for both ``axi_awvalid`` and ``axi_wvalid`` (see Registers).
 * Data and last carry no meaning while valid is low, and may then be unknown in a four-state simulation, for instance ``tuple_last`` of a slot that has not yet sent a record.
 * Every ``ready`` and ``valid`` output of the cluster is driven from a register through one AND with the port enable of its domain, which the asynchronously asserted reset lowers at once. The tile's ``ready`` and ``valid`` outputs come straight from registers.
 * The leader port has one handshake per slot. The tuple port has one ``tuple_ready`` for all sixteen slots, and a beat moves every slot whose ``tuple_valid`` is high at that edge. A slot whose record has not yet moved keeps it, and other slots may become valid meanwhile.
@@ -192,15 +192,15 @@ Leader, fill and tuple ports are on ``clk``. Slot *i* of the leader and tuple po
      - in
      - 1
      - shift phases
-     - 1 in ``shift``
+     - 1 in ``shift``. It changes only while ``scan_clk`` is stopped in a pause after a phase 3 pulse, as given in the integration notes, section Scan test protocol
    * - ``scan_in``
      - in
-     - 36
+     - 40
      - shift phase of the chain
-     - chain inputs, bit 4\ *t*\ +\ *c* for chain *c* of tile *t* and bit 32+\ *k* for the top's chain on phase *k*
+     - chain inputs, bit 4\ *t*\ +\ *c* for chain *c* of tile *t*, and bits 32+2\ *k* and 33+2\ *k* for the top's two chains on phase *k*
    * - ``scan_out``
      - out
-     - 36
+     - 40
      - shift phase of the chain
      - chain outputs, numbered as ``scan_in``
 
@@ -384,7 +384,7 @@ The AXI4-Lite registers are on ``cfg_clk`` at 12-bit byte addresses with 32-bit 
      - 0
      - line requests from all tiles
 
-Address bits 1:0 are ignored. A read of any other word returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. The write address and write data are taken together (``axi_awready`` equals ``axi_wready``), and the next write is taken only after the response has been accepted, so each channel takes at most one transfer every second ``cfg_clk`` cycle. Reads work alike, one at a time. Reads and writes are independent of each other.
+Address bits 1:0 are ignored. A read of any other word returns 0 with SLVERR, and a write to it is ignored with SLVERR. A write to a read-only register is ignored with OKAY, and a write of any value to a counter clears it. ``axi_wstrb`` applies per byte to the RW registers. ``axi_awready`` and ``axi_wready`` are one register. While no write is in progress, it is loaded at every ``cfg_clk`` edge with the AND of ``axi_awvalid`` and ``axi_wvalid``, so both readies rise in the cycle after both valids are seen high. A master holds each valid until its ready, so the write address and the write data always transfer at the same edge, in whichever order the master raised them. A write offered on an idle port is taken at the second ``cfg_clk`` edge after both valids are high. After the response has been accepted the register is loaded in the same way, so back-to-back writes are taken at most once every second ``cfg_clk`` cycle. ``axi_arready`` is high while no read is in progress, and the next read is taken only after the read data have been accepted, so reads are also taken one at a time, at most once every second cycle. Reads and writes are independent of each other.
 
 ``STATUS``, the BIST results and the counters are core registers, read without a synchronizer because ``cfg_clk`` is divided from ``clk``. The counters are 32 bits wide and wrap. An event at a port reaches its count five ``clk`` cycles later. A write to ``LEADER_COUNT``, ``TUPLE_COUNT`` or ``END_COUNT`` taken at ``clk`` edge *W* clears every event taken up to edge *W* - 2, and the count goes on from the events of edge *W* - 1. ``BIST_STATUS`` and ``STATUS`` bit 18 show a run as running from one or two ``clk`` cycles after the start write, while the interlock drains the lanes, to the end of the run, and the done bit reads 0 over the same time. ``STATUS`` shows every lane busy while the core is in reset.
 
@@ -421,6 +421,8 @@ Where two requests meet on one address or resource, the outcome is as below. Whe
      - as given in the Sumner-SJU specification, section Load interlock, step 2
    * - fill and BIST start pending together
      - the fill runs first and the BIST run follows it
+   * - fill or BIST start pending when a fill or a BIST run ends
+     - the pending load follows at once (Sumner-SJU specification, section Load interlock, step 5). From the fifth rising edge of ``clk`` after ``fill_valid`` rises, or the fourth after the start write is taken, no new stream is taken until every pending load has finished, so no stream runs between the two loads
    * - BIST start while a run is pending or in progress
      - as given in the Sumner-SJU specification, section Load interlock
    * - counter clear and a counted event in one cycle
@@ -447,6 +449,6 @@ A reset of either domain may be asserted at any time, also in mid-traffic. From 
      - ``tuple_valid`` may rise from edge 4 and ``leader_ready`` from edge 5, so a leader offered in the first cycle after the reset is taken at edge 6 at the earliest. ``fill_ready`` stays low until a fill is granted. Leaders and records in flight are lost, no stream is open, the counters and the BIST results read 0, and each lane fetches lines 0 to 3 before its first stream. A BIST start taken at edge 1 or earlier is dropped. For the rows of Meeting requests, a fill whose ``fill_valid`` is first seen at edge 2 or 3 counts as first seen at edge 4, and a BIST start taken at edge 2 as taken at edge 3. The AXI4-Lite port works throughout and the registers keep their values
    * - ``cfg_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``
-     - the ready outputs rise at the fourth rising edge of ``cfg_clk``, so a request offered in the first cycle after the reset is taken at the fifth. A write or read that was in flight gets no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values
+     - ``axi_arready`` rises at the fourth rising edge of ``cfg_clk``, and ``axi_awready`` and ``axi_wready`` rise at the same edge when a write has been offered by then, so a read or a write offered in the first cycle after the reset is taken at the fifth. A write or read that was in flight gets no response. ``LANE_ENABLE`` and ``FOLLOWER_COUNT`` read their reset values, and the next stream of each lane uses them. The leader, fill and tuple ports work throughout, and open streams finish with their latched values
 
 While both resets are asserted together, ``cfg_clk`` is held low. When both are released together, the ports follow the same counts as for a reset of their domain alone.

@@ -114,7 +114,7 @@ The design has two levels. The tile ``sju_tile`` is hardened once and placed eig
      - ``cfg_clk`` divider, reset synchronizers, scan phase generator, test clock selection, load interlock, per-tile copies of the configuration
      - 600
 
-The banks, the return ports and the fill unit form ``sju_memory``. Kit cells and the SRAM are used only behind the wrappers ``sju_sram_256x128``, ``sju_clock_gate``, ``sju_clock_buffer`` and ``sju_clock_mux``, and the synchronizers are ``sju_sync`` and ``sju_reset_sync``. ``sju_fifo`` is the register FIFO of the lanes, and ``sju_pkg`` holds the common parameters. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
+The banks, the return ports and the fill unit form ``sju_memory``. Kit cells and the SRAM are used only behind the wrappers ``sju_sram_256x128``, ``sju_clock_gate``, ``sju_clock_buffer`` and ``sju_clock_mux``, and the synchronizers are ``sju_sync``, ``sju_reset_sync``, ``sju_port_gate`` and ``sju_clear_sync``. ``sju_fifo`` is the register FIFO of the lanes, and ``sju_pkg`` holds the common parameters. The totals are about 38,000 cells a tile and 37,000 for the top. ``LANES_PER_TILE`` is 2. It may be set to 1 if trial synthesis gives a tile of about 38,000 cells with one lane, which halves the throughput. The port widths then stay as they are, and the unused slots are tied off with their ``leader_ready`` and ``tuple_valid`` held low.
 
 Lane operation
 --------------
@@ -256,7 +256,7 @@ One interlock in the top orders fills, BIST runs and joins, so that no lane ever
 #. A fill that is withdrawn while a leader slot is open, with no BIST start pending, is no longer waited for, and the slots take new streams again. A fill that is withdrawn while no slot is open may still be waited for, and always is once ``fill_ready`` has risen. Such a fill must then be sent, because the slots take no new stream until a fill ending with ``fill_last`` has been taken.
 #. When no slot is open, no lane is busy and the memory is idle, for four consecutive cycles, the interlock raises ``clear`` to every tile for four cycles. Every lane empties its window, its reorder buffer and its prefetched lines.
 #. With ``clear`` still high, the interlock grants the fill until the ``fill_last`` beat has been written, or runs BIST until it has finished.
-#. ``clear`` falls, the lanes fetch lines 0 to 3 again, and four cycles later the slots take new streams.
+#. ``clear`` falls and the lanes fetch lines 0 to 3 again. Four cycles later the slots take new streams, unless a further fill or BIST start is pending by then. The interlock then goes on to step 3 for that load, and the slots stay closed between the two loads.
 
 A fill has priority over a BIST start that is pending at the same time, and the BIST run follows the fill. A BIST start written while a run is pending joins it, and one written while a run is in progress gives one further run. A fill and a leader are never taken on one edge.
 
@@ -293,7 +293,7 @@ Clocks
 
 ``cfg_clk`` is synchronous to ``clk`` and rises on every second edge of it, so ``clk`` and ``cfg_clk`` form one clock group. Every path between them is a single register-to-register transfer, timed over one ``clk`` period without a synchronizer or timing exception. Start and clear bits written over AXI4-Lite last one ``cfg_clk`` cycle, and the core acts on their rising edge only. The clock unit drives four clock groups. Group *k* is ``clk`` in functional and BIST operation and ``shift_clk``\ *k* in the test modes, selected by one ``sju_clock_mux`` per group, and clocks tiles *k* and *k*\ +4, banks 4\ *k* to 4\ *k*\ +3 and the top registers assigned to phase *k*. One further mux after the divider gives the AXI registers phase 2 in the test modes. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are stopped low and ``cfg_clk`` is low, when both inputs of every mux are low, so no switch makes an edge.
 
-The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers. The Johnson counter steps through 00, 01, 11 and 10, which enable phases 0, 1, 2 and 3, has no illegal state and is held at 00 while the synchronized ``test_mode`` is low. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The test enable of these four gates is tied low, because ``scan_en`` would otherwise open every phase at once. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
+The shift phases are set by the reference period and not by delay cells, because a delay line changes by about a factor of two between SS and FF and could not hold 1.0 ns within 100 ps. ``test_mode`` is synchronized onto ``scan_clk`` with two registers (``sju_clear_sync``), which are cleared asynchronously while ``test_mode`` is low, because ``scan_clk`` is stopped whenever ``test_mode`` changes. The Johnson counter steps through 00, 01, 11 and 10, which enable phases 0, 1, 2 and 3, has no illegal state and is set to 00 at every ``scan_clk`` edge at which the synchronized ``test_mode`` is low. On every entry to a test mode, the first after power-up included, phase *k* therefore first rises at the (3+\ *k*)\ th rising edge of ``scan_clk``. Each phase is the output of a clock gate, so every phase rests low whenever ``scan_clk`` is stopped low. The test enable of these four gates is tied low, because ``scan_en`` would otherwise open every phase at once. The four phase trees are built alike, so their routed offsets differ only by tree mismatch. Lanes are clock-gated when idle by ICG cells behind ``sju_clock_gate``, whose test enable is ``scan_en``.
 
 Resets
 ~~~~~~
@@ -301,11 +301,11 @@ Resets
 The core domain has the reset ``rst_n`` and the configuration domain ``cfg_rst_n``. Each is asserted asynchronously and released synchronously, and each is used in two ways.
 
 * A synchronizer with asynchronous clear gives the domain's ``port_enable``, which falls as soon as the reset is asserted and rises two edges after the synchronized logic reset is released. Its only use is to force the domain's port ``ready`` and ``valid`` outputs low, so no transfer is taken in the cycle in which a reset arrives, nor while the logic behind the port is in reset. The core domain has two, one for the leader and fill ports on the west edge and one for the tuple port on the east edge.
-* A plain synchronizer, with both edges synchronized, gives the logic reset. Every other register has a synchronous reset or none, because no ASAP7 scan cell has an asynchronous one, and an asynchronous edge must never reach running logic through a synchronous reset input.
+* A second synchronizer gives the logic reset. In the core domain (``sju_reset_sync``) it is asserted asynchronously with ``rst_n`` and released at the second ``clk`` edge after ``rst_n`` rises. In the configuration domain both edges are synchronized. Every other register has a synchronous reset or none, because no ASAP7 scan cell has an asynchronous one.
 
 The logic behind a port counts a transfer only when the port itself shows ``ready`` and ``valid``, that is through the gated signals, so it never takes a transfer that the port refuses in the cycles between the release of its logic reset and the rise of ``port_enable``.
 
-The core logic reset passes two registers on ``clk`` and then one register in each unit on the unit's own phase, so no reset net spans the die. A tile receives its reset from a top register and registers it once more. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` comes from a chain of four registers on ``cfg_clk`` (``sju_port_gate``), all cleared asynchronously, because ``cfg_clk`` is stopped while both resets are low and a chain with plain stages would keep a stale value. It is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
+The core logic reset passes one further register in each unit on the unit's own phase, so no reset net spans the die and the asynchronous assertion reaches no synchronous reset input directly. A tile receives its reset from a top register and registers it once more. The first of these registers may sample the assertion one edge late, and the following edges reset every unit. A reset that is low across a single ``clk`` edge keeps the logic reset low at that edge and the two after it, so the top units, which register it once, and the tiles, which register it twice, are all in reset at one common edge, and no leader or record from before the reset survives. The release edges at the ports are given in the Sumner-SJU interface, section Reset at the ports. The configuration logic reset is synchronized on ``clk`` with four registers and then passes one register on ``cfg_clk``. It is taken from ``clk`` because the ``cfg_clk`` divider is held, and ``cfg_clk`` stays low, while both resets are asserted together, which gives ``cfg_clk`` a known phase at power-up. A reset of either domain alone leaves ``cfg_clk`` running. The configuration ``port_enable`` comes from a chain of four registers on ``cfg_clk`` (``sju_port_gate``), all cleared asynchronously, because ``cfg_clk`` is stopped while both resets are low and a chain with plain stages would keep a stale value. It is released on ``cfg_clk``, so the AXI4-Lite port is timed from ``cfg_clk`` alone.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -362,7 +362,7 @@ Test
 Scan
 ~~~~
 
-Every register is a scan register except the reset synchronizers, the ``cfg_clk`` divider, the ``test_mode`` synchronizer and the scan phase generator. A tile has four chains that enter and leave on its spine edge, and each is brought to its own pair of top ports. The top's own registers form four further chains, one per phase. No chain crosses phases or the tile boundary, so no shift path spans a phase offset, and chains are balanced within 5% at each level.
+Every register is a scan register except the reset synchronizers, the ``cfg_clk`` divider, the ``test_mode`` synchronizer and the scan phase generator. A tile has four chains that enter and leave on its spine edge, and each is brought to its own pair of top ports. The top's own registers form eight further chains, two per phase. No chain crosses phases or the tile boundary, so no shift path spans a phase offset, and chains are balanced within 5% at each level.
 
 .. list-table:: Chain ports
    :header-rows: 1
@@ -372,12 +372,12 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
      - Chain
    * - 4\ *t* + *c* (0 to 31)
      - chain *c* of tile *t*, on phase *t* mod 4
-   * - 32 + *k* (32 to 35)
-     - the top's chain on phase *k*
+   * - 32 + 2\ *k* and 33 + 2\ *k* (32 to 39)
+     - the top's two chains on phase *k*
 
-A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the four top chains come out near one length: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32-bit parts over the four phases. The first placement of the top, before that split, gave top chains of 2,768 to 2,917 registers, a spread of 5.1% (run record Top placement: spine crossing, port resets and density). Assigning registers by column alone would give chains of about 1,850, 1,030, 1,030 and 1,575 registers.
+A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the two top chains of each phase come out within 5% of the tile chains: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32 bytes over the phases, ten on phase 0 (bytes 0 to 9), six on phase 1 (bytes 10 to 15), twelve on phase 2 (bytes 16 to 27) and four on phase 3 (bytes 28 to 31). The balance is counted over every chain at a level's ports, a tile chain with its registers inside the tile. The chain lengths of the current build are given in the integration notes, section Scan test protocol. The first placement of the top, with one top chain per phase and the fill data register not yet split, gave top chains of 2,768 to 2,917 registers (run record Top placement: spine crossing, port resets and density). Assigning registers by column alone would give the four phases about 1,850, 1,030, 1,030 and 1,575 top registers.
 
-In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges.
+In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` changes only while ``scan_clk`` is stopped low, in a pause after a phase 3 pulse, which puts off the next pulse of every phase by one shift period. It is timed in ``shift`` and ``capture`` to every ``SE`` pin, the test enables of the lanes' clock gates included, against the first pulse of each phase after the pause. Its budgets are derived under Timing across boundaries.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -647,8 +647,13 @@ The core clock closes at SS, 0.63 V, 100 C with 5% OCV and a setup uncertainty o
    * - tile chain ports in ``shift`` and ``capture``
      - 30% of the phase
      - delay of 2,800 ps, the top keeping 40% at its own ports and 30% for the wires from its north edge
+   * - tile ``scan_en`` in ``shift`` and ``capture``
+     - 2.0 ns inside the tile
+     - input delay of 6,000 ps and a setup multicycle of two periods, as derived below
 
 The tile's clock arrival is the mean arrival at its registers. The setup uncertainty is charged once, to the whole path between a tile register and a top register, which the top times, so it is taken out of the tile's outside delays.
+
+``scan_en`` changes only in a pause of ``scan_clk`` after a phase 3 pulse, which puts off the next pulse of every phase by one shift period, so the next phase 0 pulse comes at least 5.0 ns after the phase 3 pulse. The tester settles ``scan_en`` within 1.6 ns (40% of the shift period) of the phase 3 pulse, which leaves a window of 3.4 ns to the next phase 0 pulse. The top keeps 1.4 ns of it for its wiring from the north edge, and the tile has 2.0 ns. A tile on phase 0 has its last edge 3.0 ns before the phase 3 pulse, so ``scan_en`` reaches it at most 3.0 + 1.6 + 1.4 = 6.0 ns after its own edge, and its next edge comes 8.0 ns after that edge. Registers on later phases have up to 3.0 ns more. The constraints of both levels give the setup at the second edge of the capturing phase (``set_multicycle_path -setup -end 2``) and hold at the pulse before the change (``-hold -end 1``), with an input delay of 1.6 ns from the mean arrival of ``shift_clk3`` at the top and of 6.0 ns from the tile's own clock in the tile.
 
 .. list-table:: Top port delays
    :header-rows: 1
@@ -669,9 +674,12 @@ The tile's clock arrival is the mean arrival at its registers. The setup uncerta
    * - AXI4-Lite
      - 640 ps
      - ``cfg_clk``
-   * - scan
+   * - ``scan_in``, ``scan_out``
      - 40% of the shift period
-     - ``shift_clk0`` to ``shift_clk3``
+     - ``shift_clk0`` to ``shift_clk3``, the phase of the chain
+   * - ``scan_en``
+     - 40% of the shift period, with the setup at the second edge of each phase
+     - ``shift_clk3``
 
 SRAM
 ~~~~
