@@ -94,4 +94,26 @@ foreach path $paths {
 dict for {place count} $negative {
   puts $file "negative $place $count"
 }
+
+# scan_en to the scan input select of every scan register, in the modes in which it changes
+if {$mode in {shift capture}} {
+  set registers 0
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match SDFH* [get_property $cell ref_name]]} { incr registers }
+  }
+  set timed 0
+  set enable_worst ""
+  set enable_negative 0
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $check -group_path_count 200000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] ne "SE"} { continue }
+    if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} { continue }
+    incr timed
+    set slack [get_property $path slack]
+    if {$enable_worst eq "" || $slack < $enable_worst} { set enable_worst $slack }
+    if {$slack < 0} { incr enable_negative }
+  }
+  puts $file "scan_en registers $registers timed $timed worst [expr {$enable_worst eq {} ? {none} : $enable_worst}] negative $enable_negative"
+}
 close $file

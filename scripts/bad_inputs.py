@@ -65,6 +65,15 @@ def fast_clock(source, target):
     open(target, "w").write(spoiled)
 
 
+def held_scan_enable(source, target):
+    text = open(source).read()
+    spoiled = re.sub(r"^(set_case_analysis 1 \[get_ports test_mode\])$", r"\1\nset_case_analysis 1 [get_ports scan_en]",
+                     text, flags=re.M)
+    if spoiled == text:
+        raise ValueError(f"no test_mode case analysis found in {source}")
+    open(target, "w").write(spoiled)
+
+
 KINDS = {
     "broken-chains": broken_chains,
     "unbalanced-chains": unbalanced_chains,
@@ -73,6 +82,7 @@ KINDS = {
     "high-drop": high_drop,
     "flipped-sram": flipped_sram,
     "fast-clock": fast_clock,
+    "held-scan-enable": held_scan_enable,
 }
 
 

@@ -26,7 +26,17 @@ def read_result(path):
     negative = {place: int(count) for place, count in re.findall(r"^negative (\w+) (\d+)$", text, re.M)}
     if not worst or set(negative) != {"inside", "across", "top"}:
         raise ValueError(f"{path} has no worst paths or no failing counts")
-    return mode, corner, check, parasitics == "1", worst, negative, levels
+    enable = None
+    if mode in ("shift", "capture"):
+        found = re.search(r"^scan_en registers (\d+) timed (\d+) worst (\S+) negative (\d+)$", text, re.M)
+        if found is None:
+            raise ValueError(f"{path} has no scan_en line")
+        registers, timed, enable_worst, enable_negative = found.groups()
+        enable = (int(registers), int(timed), None if enable_worst == "none" else float(enable_worst),
+                  int(enable_negative))
+        if enable[0] == 0:
+            raise ValueError(f"{path} found no scan register")
+    return mode, corner, check, parasitics == "1", worst, negative, levels, enable
 
 
 def main():
@@ -41,9 +51,10 @@ def main():
         return 1
 
     failing = 0
+    untimed = 0
     extracted = all(result[3] for result in results)
     worst_overall = None
-    for mode, corner, check, parasitics, worst, negative, levels in results:
+    for mode, corner, check, parasitics, worst, negative, levels, enable in results:
         kind = "setup" if check == "max" else "hold"
         slack, start, end = min(worst.values())
         count = sum(negative.values())
@@ -54,12 +65,23 @@ def main():
         print(f"  {mode} {kind} at {corner}: worst {slack:.1f} ps ({places}), {count} failing endpoints"
               f"{', first ' + end if count else ''}")
 
-    passed = failing == 0 and extracted
+        # scan_en must be timed to the scan select of every scan register, at both corners
+        if enable is not None:
+            registers, timed, enable_worst, enable_negative = enable
+            worst_text = "no path" if enable_worst is None else f"worst {enable_worst:.1f} ps"
+            print(f"    scan_en in {mode} at {corner}: {timed} of {registers} scan registers timed, {worst_text}, "
+                  f"{enable_negative} failing")
+            if timed < registers:
+                untimed += registers - timed
+            failing += enable_negative
+
+    passed = failing == 0 and untimed == 0 and extracted
     levels = sorted({level for result in results for level in result[6]})
     extracted_text = " and ".join(levels) if levels else "neither level"
     basis = "" if extracted else f", parasitics for {extracted_text} only and ideal clocks, so no verdict"
     print(f"{'PASS' if passed else 'FAIL'} flat timing: worst {worst_overall[0]:.1f} ps ({worst_overall[1]}), "
-          f"{failing} failing endpoints over {len(results)} mode and corner runs{basis}")
+          f"{failing} failing endpoints over {len(results)} mode and corner runs, "
+          f"{untimed} scan registers without a timed scan_en path{basis}")
     return 0 if passed else 1
 
 

@@ -183,6 +183,12 @@ own-checks-negative: chains-tile chains-cluster $(CHECKS_DIR)/phases/slow.txt
 	  FLAT_TILE_SPEF=$(call checks_spef,sju_tile,slow) FLAT_TOP_SPEF=$(call checks_spef,sju_cluster,slow) \
 	  $(CHECKS_FLAT_TIMER) -log $(NEGATIVE)/flat_func_slow.log flow/flat_timing.tcl > /dev/null 2>&1
 	@$(call expect_failure,python3 scripts/check_flat_timing.py --result $(NEGATIVE)/flat_func_slow.txt,flat timing)
+	@python3 scripts/bad_inputs.py held-scan-enable constraints/sju_cluster/shift.sdc $(NEGATIVE)/shift_held_scan_enable.sdc
+	@MODE=shift CORNER=slow FLAT_OUT=$(NEGATIVE)/flat_shift_slow.txt FLAT_SDC=$(NEGATIVE)/shift_held_scan_enable.sdc \
+	  FLAT_TILE_NETLIST=$(CHECKS_TILE_NETLIST) FLAT_TOP_NETLIST=$(CHECKS_CLUSTER_NETLIST) \
+	  FLAT_TILE_SPEF=$(call checks_spef,sju_tile,slow) FLAT_TOP_SPEF=$(call checks_spef,sju_cluster,slow) \
+	  $(CHECKS_FLAT_TIMER) -log $(NEGATIVE)/flat_shift_slow.log flow/flat_timing.tcl > /dev/null 2>&1
+	@$(call expect_failure,python3 scripts/check_flat_timing.py --result $(NEGATIVE)/flat_shift_slow.txt,flat timing of scan_en)
 	@$(call expect_failure,python3 scripts/check_bist_netlist.py --netlist $(CHECKS_BIST_NETLIST) \
 	  --tile designs/sju_tile.json --bench tb/sju_tb.sv --runs tb/runs.list --model $(NEGATIVE)/fakeram_256x128.v \
 	  --simulator '$(CHECKS_NETLIST_SIM)' --work $(NEGATIVE)/bist,memory BIST)
