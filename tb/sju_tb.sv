@@ -10,11 +10,10 @@ module sju_tb;
   // a first leader must wait this long after a register write, so the lane latches the new value
   localparam int GUARD_CYCLES = 16;
 
-  // a first leader may still open a stream up to the fourth edge after fill_valid rises
+  // a first leader may still open a stream up to the fourth edge after fill_valid rises, or up to the third
+  // after a BIST start write is taken
   localparam int FILL_PENDING_EDGES = 4;
-
-  // the start write crosses from cfg_clk, so a BIST start is given a few more edges
-  localparam int BIST_PENDING_EDGES = 8;
+  localparam int BIST_PENDING_EDGES = 3;
 
   // ports after a reset: leader_ready and fill_ready low through edge 5, tuple_valid through 4,
   // the AXI readies through cfg_clk edge 4, so a request offered at once is taken at edge 5
@@ -26,6 +25,8 @@ module sju_tb;
   localparam int BIST_CYCLES = 2560;
 
   localparam int STALL_LIMIT = 8000;
+  localparam int RESPONSE_LIMIT = 200;
+  localparam real SCAN_ENABLE_PAUSE_NS = 4.0;
   localparam real MODE_STEP_NS = 0.025;
   localparam int MISS_CYCLES = 7;
   localparam int SHORT_LINES = 48;
@@ -214,15 +215,22 @@ module sju_tb;
   int tuple_stall_percent;
   int tuple_stall_left;
 
-  // loads: fill or BIST
-  bit load_requested;
-  bit load_is_bist;
-  bit load_blocked;
-  longint load_request_cycle;
-  longint load_blocked_cycle;
+  // loads: a fill is pending from its offer to its last beat. The end of a BIST run is not seen at the
+  // ports, so a run counts as owed until a first leader is taken after the earliest edge at which the
+  // owed runs can have ended, or BIST_STATUS reads done
+  bit fill_requested;
+  longint fill_request_cycle;
+  longint fill_end_cycle;
+  int fill_held_beats;
+  bit fill_offered_since_reset;
+  int bist_owed;
+  longint bist_request_cycle;
+  bit bist_started;
+  longint bist_start_cycle;
 
   // resets
   int core_release_edges;
+  longint core_reset_cycle;
   int cfg_release_edges;
   longint cfg_release_cycle;
 
@@ -244,7 +252,9 @@ module sju_tb;
   int axi_back_pressure_percent;
   longint axi_write_accept_cycle;
   longint axi_read_accept_cycle;
-  int writes_outstanding;
+  int addresses_taken;
+  int data_taken;
+  int responses_given;
   int reads_outstanding;
   logic held_bvalid;
   logic [1:0] held_bresp;
@@ -252,6 +262,15 @@ module sju_tb;
   logic [31:0] held_rdata;
   logic [1:0] held_rresp;
   longint cfg_edges;
+  longint last_cfg_edge_cycle;
+
+  // tuple sink held off by a test
+  bit tuple_held;
+
+  // test mode: rises of scan_clk since test_mode rose, and the last scan_en change
+  int scan_rises;
+  realtime scan_enable_changed_at;
+  bit scan_enable_change_pending;
 
   // reporting
 
@@ -292,7 +311,7 @@ module sju_tb;
     if (random_state == 0) random_state = 1;
     core_clock_running = 1'b0;
     core_clock_held = 1'b0;
-    scan_clock_held = 1'b0;
+    scan_clock_held = 1'b1;
     ports_checked = 1'b0;
     count_now = 0;
     enable_now = 16'hFFFF;
@@ -313,25 +332,34 @@ module sju_tb;
     fill_start_cycle = -1;
     tuple_stall_percent = 0;
     tuple_stall_left = 0;
-    load_requested = 1'b0;
-    load_is_bist = 1'b0;
-    load_blocked = 1'b0;
-    load_request_cycle = 0;
-    load_blocked_cycle = 0;
+    fill_requested = 1'b0;
+    fill_request_cycle = 0;
+    fill_end_cycle = -1;
+    fill_held_beats = 0;
+    fill_offered_since_reset = 1'b0;
+    bist_owed = 0;
+    bist_request_cycle = 0;
+    bist_started = 1'b0;
+    bist_start_cycle = 0;
+    tuple_held = 1'b0;
     core_release_edges = 0;
+    core_reset_cycle = 0;
     cfg_release_edges = 0;
     cfg_release_cycle = -1;
     axi_back_pressure_percent = 0;
     axi_write_accept_cycle = -1;
     axi_read_accept_cycle = -1;
-    writes_outstanding = 0;
     reads_outstanding = 0;
+    addresses_taken = 0;
+    data_taken = 0;
+    responses_given = 0;
     held_bvalid = 1'b0;
     held_bresp = 2'b00;
     held_rvalid = 1'b0;
     held_rdata = 32'h0;
     held_rresp = 2'b00;
     cfg_edges = 0;
+    last_cfg_edge_cycle = 0;
     snap_awvalid = 1'b0;
     snap_awready = 1'b0;
     snap_wvalid = 1'b0;
@@ -477,6 +505,27 @@ module sju_tb;
     return total;
   endfunction
 
+  // BIST runs: at most one further run is queued behind the one pending or in progress
+  function automatic longint bist_end_bound();
+    return bist_start_cycle + bist_owed * BIST_CYCLES;
+  endfunction
+
+  function automatic void bist_start_taken(input longint clock_edge);
+    if (bist_owed == 0) begin
+      bist_request_cycle = clock_edge;
+      bist_started = 1'b0;
+    end
+    bist_owed = (bist_owed == 0) ? 1 : 2;
+  endfunction
+
+  function automatic void bist_seen_done(input string what);
+    if (bist_owed != 0 && (!bist_started || cycle < bist_end_bound())) begin
+      fail($sformatf("%s: BIST reported done sooner than %0d run(s) of March C- can have ended", what, bist_owed));
+    end
+    bist_owed = 0;
+    bist_started = 1'b0;
+  endfunction
+
   function automatic bit work_outstanding();
     if (fill_queue.size() != 0) return 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -500,17 +549,18 @@ module sju_tb;
     presenting_leader[lane] = 1'b0;
     if (leader !== item[31:0] || leader_last[lane] !== item[32]) fail($sformatf("bench: lane %0d drove %h, queue held %h", lane, leader, item));
     if (fill_active) fail($sformatf("lane %0d: leader taken during a fill", lane));
-    if (load_blocked) begin
-      if (load_is_bist && cycle + 1 - load_blocked_cycle >= BIST_CYCLES) begin
-        load_requested = 1'b0;
-        load_blocked = 1'b0;
-      end else begin
-        fail($sformatf("lane %0d: leader taken while a %s was pending with no stream open", lane, load_is_bist ? "BIST run" : "fill"));
-      end
-    end
     if (next_is_first[lane]) begin
-      if (load_requested && cycle + 1 > load_request_cycle + (load_is_bist ? BIST_PENDING_EDGES : FILL_PENDING_EDGES)) begin
-        fail($sformatf("lane %0d: stream opened %0d cycles after a %s request", lane, cycle + 1 - load_request_cycle, load_is_bist ? "BIST" : "fill"));
+      if (fill_requested && cycle + 1 > fill_request_cycle + FILL_PENDING_EDGES) begin
+        fail($sformatf("lane %0d: stream opened at edge %0d after fill_valid rose, before the fill ended", lane, cycle + 1 - fill_request_cycle));
+      end
+      if (bist_owed != 0 && cycle + 1 > bist_request_cycle + BIST_PENDING_EDGES) begin
+        if (bist_started && cycle + 1 >= bist_end_bound()) begin
+          bist_owed = 0;
+          bist_started = 1'b0;
+        end else begin
+          fail($sformatf("lane %0d: stream opened at edge %0d after a BIST start write, before %0d BIST run(s) can have ended", lane,
+                         cycle + 1 - bist_request_cycle, bist_owed));
+        end
       end
       if (cycle + 1 < config_guard_until || config_busy != 0) fail($sformatf("bench: lane %0d started a stream inside a register guard", lane));
       next_is_first[lane] = 1'b0;
@@ -540,6 +590,15 @@ module sju_tb;
     if (open_total() != 0) fail($sformatf("fill beat taken with %0d streams open", open_total()));
     if (fill_beat == 0) fill_start_cycle = cycle + 1;
     fill_active = 1'b1;
+
+    // a BIST run and a fill never overlap, so a run still owed after this beat follows the fill
+    if (bist_started && cycle + 1 < bist_start_cycle + BIST_CYCLES) begin
+      bist_started = 1'b0;
+    end else if (bist_started && cycle + 1 < bist_end_bound()) begin
+      bist_owed = 1;
+      bist_started = 1'b0;
+    end
+
     base = (8 * fill_beat) % ENTRIES;
     for (int m = 0; m < 8; m++) begin
       shadow[base + m] = item[32 * m +: 32];
@@ -550,8 +609,8 @@ module sju_tb;
     if (item[256]) begin
       fill_active = 1'b0;
       fill_beat = 0;
-      load_requested = 1'b0;
-      load_blocked = 1'b0;
+      fill_requested = 1'b0;
+      fill_end_cycle = cycle + 1;
     end
     last_progress_cycle = cycle;
   endfunction
@@ -617,6 +676,15 @@ module sju_tb;
       check_known();
     end
 
+    // a fill is granted only once one has been offered since the core reset
+    if (rst_n !== 1'b1) begin
+      fill_offered_since_reset = 1'b0;
+      core_reset_cycle = cycle;
+    end else if (cycle != 0) begin
+      if (fill_ready === 1'b1 && !fill_offered_since_reset) fail($sformatf("fill_ready high at edge %0d after the core reset with no fill offered since", cycle - core_reset_cycle));
+      if (fill_valid === 1'b1) fill_offered_since_reset = 1'b1;
+    end
+
     // leaders
     leader_taken = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -643,20 +711,16 @@ module sju_tb;
     ends_after[(cycle + 1) % HISTORY] = ends_total;
 
     // loads: a fill held across a reset is seen from the third edge, when the logic has left reset
-    if (fill_queue.size() != 0 && !load_requested && presenting_fill && rst_n === 1'b1 && core_release_edges >= 3) begin
-      load_requested = 1'b1;
-      load_is_bist = 1'b0;
-      load_request_cycle = cycle;
+    if (fill_queue.size() != 0 && !fill_requested && presenting_fill && rst_n === 1'b1 && core_release_edges >= 3) begin
+      fill_requested = 1'b1;
+      fill_request_cycle = cycle;
     end
-    if (load_requested && !load_blocked && open_total() == 0
-        && cycle >= load_request_cycle + (load_is_bist ? BIST_PENDING_EDGES : FILL_PENDING_EDGES)) begin
-      load_blocked = 1'b1;
-      load_blocked_cycle = cycle + 1;
-      if (load_is_bist) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-          shadow[i] = 32'd0;
-          shadow_written[i] = 1'b1;
-        end
+    if (bist_owed != 0 && !bist_started && open_total() == 0 && !fill_active && cycle >= bist_request_cycle + BIST_PENDING_EDGES) begin
+      bist_started = 1'b1;
+      bist_start_cycle = cycle + 1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        shadow[i] = 32'd0;
+        shadow_written[i] = 1'b1;
       end
     end
 
@@ -717,7 +781,8 @@ module sju_tb;
         leader_last[lane] = 1'b1;
       end
     end
-    if (fill_queue.size() != 0) begin
+    // a sender that holds back its last beats keeps an offered beat until it is taken
+    if (fill_queue.size() != 0 && (presenting_fill || fill_queue.size() > fill_held_beats)) begin
       fill_valid = 1'b1;
       fill_data = fill_queue[0][255:0];
       fill_last = fill_queue[0][256];
@@ -727,7 +792,9 @@ module sju_tb;
       fill_data = {8{32'hFEED0000}};
       fill_last = 1'b1;
     end
-    if (tuple_stall_left > 0) begin
+    if (tuple_held) begin
+      tuple_ready = 1'b0;
+    end else if (tuple_stall_left > 0) begin
       tuple_stall_left--;
       tuple_ready = 1'b0;
     end else if (tuple_stall_percent != 0 && random_below(100) < tuple_stall_percent) begin
@@ -773,6 +840,7 @@ module sju_tb;
 
   // nothing is judged before the reset has met a clock edge
   always @(posedge cfg_clk) begin
+    last_cfg_edge_cycle = cycle;
     if (cycle >= 2) begin
       cfg_edges++;
       if (snap_cfg_rst_n !== 1'b1 || cfg_release_edges < AXI_CLOSED_EDGES) begin
@@ -783,14 +851,18 @@ module sju_tb;
                          cfg_release_edges, snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid));
         end
       end
-      if (snap_awvalid === 1'b1 && snap_awready === 1'b1) writes_outstanding++;
+
+      // one response for each write whose address and data have both been taken
+      if (snap_bvalid === 1'b1 && responses_given >= ((addresses_taken < data_taken) ? addresses_taken : data_taken)) begin
+        fail($sformatf("bvalid high with no write awaiting its response (%0d addresses, %0d data and %0d responses taken)",
+                       addresses_taken, data_taken, responses_given));
+      end
+      if (snap_awvalid === 1'b1 && snap_awready === 1'b1) addresses_taken++;
+      if (snap_wvalid === 1'b1 && snap_wready === 1'b1) data_taken++;
       if (snap_arvalid === 1'b1 && snap_arready === 1'b1) reads_outstanding++;
       if (held_bvalid === 1'b1 && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp)) fail("bvalid or bresp changed before bready");
       if (held_rvalid === 1'b1 && (snap_rvalid !== 1'b1 || snap_rdata !== held_rdata || snap_rresp !== held_rresp)) fail("rvalid, rdata or rresp changed before rready");
-      if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
-        if (writes_outstanding == 0) fail("write response with no write outstanding");
-        else writes_outstanding--;
-      end
+      if (snap_bvalid === 1'b1 && snap_bready === 1'b1) responses_given++;
       if (snap_rvalid === 1'b1 && snap_rready === 1'b1) begin
         if (reads_outstanding == 0) fail($sformatf("read data %h with no read outstanding", snap_rdata));
         else reads_outstanding--;
@@ -801,7 +873,9 @@ module sju_tb;
       held_rdata = snap_rdata;
       held_rresp = snap_rresp;
       if (snap_cfg_rst_n !== 1'b1) begin
-        writes_outstanding = 0;
+        addresses_taken = 0;
+        data_taken = 0;
+        responses_given = 0;
         reads_outstanding = 0;
         held_bvalid = 1'b0;
         held_rvalid = 1'b0;
@@ -809,45 +883,59 @@ module sju_tb;
     end
   end
 
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+  // Each channel raises its valid after its own delay in cfg_clk cycles and drops it after its own transfer.
+  // The write is taken with the later of the two transfers, and must be answered within RESPONSE_LIMIT
+  // cfg_clk cycles after the later valid rises.
+  task automatic axi_write_channels(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                    input int address_delay, input int data_delay, output logic [1:0] response);
     bit address_done;
     bit data_done;
+    bit answered;
+    int edges;
+    int limit;
     address_done = 1'b0;
     data_done = 1'b0;
-    @(posedge cfg_clk);
-    @(negedge clk);
+    answered = 1'b0;
+    response = 2'bxx;
+    edges = 0;
+    limit = ((address_delay > data_delay) ? address_delay : data_delay) + RESPONSE_LIMIT;
     axi_awaddr = address;
-    axi_awvalid = 1'b1;
     axi_wdata = data;
     axi_wstrb = strobe;
-    axi_wvalid = 1'b1;
     if (axi_back_pressure_percent == 0) axi_bready = 1'b1;
-    while (!(address_done && data_done)) begin
+    while (!answered && edges < limit && !finishing) begin
+      if (!address_done && edges >= address_delay) axi_awvalid = 1'b1;
+      if (!data_done && edges >= data_delay) axi_wvalid = 1'b1;
       @(posedge cfg_clk);
-      if (snap_awvalid === 1'b1 && snap_awready === 1'b1) begin
-        address_done = 1'b1;
-        axi_write_accept_cycle = cycle;
-        if (address == ADDR_BIST_CONTROL && data[0] && strobe[0] && snap_cfg_rst_n === 1'b1) begin
-          load_requested = 1'b1;
-          load_is_bist = 1'b1;
-          load_blocked = 1'b0;
-          load_request_cycle = cycle;
+      edges++;
+      if (!(address_done && data_done)) begin
+        if (snap_awvalid === 1'b1 && snap_awready === 1'b1) address_done = 1'b1;
+        if (snap_wvalid === 1'b1 && snap_wready === 1'b1) data_done = 1'b1;
+        if (address_done && data_done) begin
+          axi_write_accept_cycle = cycle;
+          if (address[11:2] == ADDR_BIST_CONTROL[11:2] && data[0] && strobe[0] && snap_cfg_rst_n === 1'b1) bist_start_taken(cycle);
         end
+      end else if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
+        response = snap_bresp;
+        answered = 1'b1;
       end
-      if (snap_wvalid === 1'b1 && snap_wready === 1'b1) data_done = 1'b1;
       @(negedge clk);
       if (address_done) axi_awvalid = 1'b0;
       if (data_done) axi_wvalid = 1'b0;
     end
-    forever begin
-      @(posedge cfg_clk);
-      if (snap_bvalid === 1'b1 && snap_bready === 1'b1) begin
-        response = snap_bresp;
-        break;
-      end
+    if (!answered && !finishing) begin
+      fail($sformatf("write of %h to %h, address offered %0d and data %0d cfg_clk cycles in: no response within %0d cycles (address taken %b, data taken %b)",
+                     data, address, address_delay, data_delay, RESPONSE_LIMIT, address_done, data_done));
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
     end
-    @(negedge clk);
     if (axi_back_pressure_percent == 0) axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output logic [1:0] response);
+    @(posedge cfg_clk);
+    @(negedge clk);
+    axi_write_channels(address, data, strobe, 0, 0, response);
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -961,6 +1049,28 @@ module sju_tb;
     wait_cycles(settle);
   endtask
 
+  // as wait_idle, but a run that has not settled within the limit fails, and its expected records are
+  // dropped so that the checks after it still run
+  task automatic wait_settled(input string what, input int limit);
+    longint start;
+    int records;
+    start = cycle;
+    while ((work_outstanding() || open_total() != 0 || fill_active) && !finishing) begin
+      if (cycle - start > limit) begin
+        records = 0;
+        for (int lane = 0; lane < LANES; lane++) records += expected_queue[lane].size();
+        fail($sformatf("%s: not settled after %0d cycles, %0d streams open and %0d records expected", what, limit, open_total(), records));
+        for (int lane = 0; lane < LANES; lane++) begin
+          expected_queue[lane].delete();
+          open_streams[lane] = 0;
+        end
+        break;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(24);
+  endtask
+
   task automatic fill_and_wait(input logic [31:0] coordinates [$]);
     offer_fill_coordinates(coordinates);
     wait_idle("fill", 40);
@@ -1060,11 +1170,8 @@ module sju_tb;
 
   // resets
 
-  task automatic apply_core_reset(input int cycles);
-    // asserted and released between edges, as an asynchronous reset arrives
-    @(negedge clk);
-    #(period_ns * 0.2);
-    rst_n = 1'b0;
+  // leaders and records in flight, open streams, a fill or BIST run and the counters are lost
+  function automatic void core_reset_taken();
     for (int lane = 0; lane < LANES; lane++) begin
       expected_queue[lane].delete();
       file_queue[lane].delete();
@@ -1072,16 +1179,35 @@ module sju_tb;
       next_is_first[lane] = 1'b1;
       open_streams[lane] = 0;
     end
-    load_requested = 1'b0;
-    load_blocked = 1'b0;
+    fill_requested = 1'b0;
+    bist_owed = 0;
+    bist_started = 1'b0;
     fill_beat = 0;
     fill_active = 1'b0;
     leaders_total = 0;
     hits_total = 0;
     ends_total = 0;
+  endfunction
+
+  task automatic apply_core_reset(input int cycles);
+    // asserted and released between edges, as an asynchronous reset arrives
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    core_reset_taken();
     wait_cycles(cycles);
     @(negedge clk);
     #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // low for one clk period, across exactly one rising edge
+  task automatic apply_short_core_reset();
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    core_reset_taken();
+    #(period_ns);
     rst_n = 1'b1;
   endtask
 
@@ -1404,6 +1530,128 @@ module sju_tb;
     end
   endtask
 
+  // streams of one or two leaders queued on every lane, so that every slot offers a first leader whenever
+  // it has no stream in progress
+  task automatic top_up_streams(input int leaders_per_lane);
+    logic [31:0] first;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (source_queue[lane].size() < leaders_per_lane) begin
+        first = random_below(200);
+        if (random_below(2) == 0) begin
+          source_queue[lane].push_back({1'b1, first});
+        end else begin
+          source_queue[lane].push_back({1'b0, first});
+          source_queue[lane].push_back({1'b1, first + 1 + random_below(20)});
+        end
+      end
+    end
+  endtask
+
+  function automatic bit load_outstanding();
+    return fill_queue.size() != 0 || fill_active || fill_requested || bist_owed != 0;
+  endfunction
+
+  task automatic wait_loads();
+    while (load_outstanding() && !finishing) begin
+      top_up_streams(100);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic start_bist_now();
+    logic [1:0] response;
+    axi_write_channels(ADDR_BIST_CONTROL, 32'h1, 4'hF, 0, 0, response);
+    if (response !== OKAY) fail($sformatf("BIST start: response %b", response));
+  endtask
+
+  // Loads that follow or meet another load, with a first leader offered on every slot throughout. No stream
+  // may open from the fifth edge after fill_valid rises, or the fourth after a BIST start write is taken,
+  // until the load has run.
+  task automatic loads_in_a_row();
+    logic [31:0] first_values [$];
+    logic [31:0] second_values [$];
+    longint planned_end;
+    longint first_start;
+    int gaps [3];
+    string offsets_text;
+
+    generated_sequence(32'h7100, 64, 3, 0, first_values);
+    generated_sequence(32'h7200, 64, 3, 0, second_values);
+    gaps = '{100, 1200, 2400};
+    starts_allowed = 1'b1;
+
+    // a fill ends with its last beat at edge E, and a new fill is offered after edge E+k, or a BIST start
+    // write is taken at edge E+k
+    for (int bist = 0; bist < 2; bist++) begin
+      offsets_text = "";
+      for (int offset = 0; offset < 12 && !finishing; offset++) begin
+        top_up_streams(200);
+        offer_fill_coordinates(first_values);
+        fill_held_beats = 1;
+        while (!(fill_queue.size() == 1 && !presenting_fill && fill_active) && !finishing) @(posedge clk);
+        @(posedge clk);
+        if (bist && (cycle + 1 + offset - last_cfg_edge_cycle) % 2 != 0) @(posedge clk);
+        planned_end = cycle + 1;
+        fill_held_beats = 0;
+        if (bist) begin
+          while (cycle < planned_end + offset - 1) @(posedge clk);
+          @(negedge clk);
+          start_bist_now();
+          offsets_text = {offsets_text, $sformatf(" %0d", axi_write_accept_cycle - fill_end_cycle)};
+        end else begin
+          while ((fill_queue.size() != 0 || fill_active) && !finishing) @(posedge clk);
+          while (cycle < fill_end_cycle + offset) @(posedge clk);
+          offer_fill_coordinates(second_values);
+        end
+        wait_loads();
+      end
+      if (bist) note($sformatf("BIST starts taken at these edges after the last fill beat:%s", offsets_text));
+    end
+
+    // a fill offered and a BIST start written two cycles later; then the start first and the fill once its
+    // response has come
+    for (int order = 0; order < 2 && !finishing; order++) begin
+      top_up_streams(200);
+      wait_cycles(50);
+      if (order == 0) begin
+        offer_fill_coordinates(second_values);
+        wait_cycles(2);
+        @(negedge clk);
+        start_bist_now();
+      end else begin
+        @(posedge cfg_clk);
+        @(negedge clk);
+        start_bist_now();
+        offer_fill_coordinates(first_values);
+      end
+      wait_loads();
+    end
+
+    // a BIST start on an idle cluster, and while the run is in progress a second start or a fill
+    for (int second = 0; second < 2; second++) begin
+      for (int gap = 0; gap < 3 && !finishing; gap++) begin
+        starts_allowed = 1'b0;
+        while (open_total() != 0 && !finishing) @(posedge clk);
+        wait_cycles(30);
+        @(posedge cfg_clk);
+        @(negedge clk);
+        start_bist_now();
+        first_start = axi_write_accept_cycle;
+        starts_allowed = 1'b1;
+        top_up_streams(200);
+        while (cycle < first_start + gaps[gap] - 1) @(posedge clk);
+        if (second == 0) begin
+          @(negedge clk);
+          start_bist_now();
+        end else begin
+          offer_fill_coordinates(second_values);
+        end
+        wait_loads();
+      end
+    end
+    wait_idle("loads in a row");
+  endtask
+
   task automatic test_interlock();
     logic [31:0] old_line [$];
     logic [31:0] new_line [$];
@@ -1468,9 +1716,7 @@ module sju_tb;
       read_register(ADDR_BIST_STATUS, status);
     end while (status[0] !== 1'b1 && !finishing);
     if (status[1] !== 1'b0) fail($sformatf("BIST during a join failed: status %h", status));
-    if (load_blocked && cycle - load_blocked_cycle < BIST_CYCLES) fail($sformatf("BIST reported done %0d cycles after the streams ended", cycle - load_blocked_cycle));
-    load_requested = 1'b0;
-    load_blocked = 1'b0;
+    bist_seen_done("BIST during a join");
     wait_idle("BIST during a join");
 
     // fill offered in the same cycle as a first leader
@@ -1493,6 +1739,8 @@ module sju_tb;
                        fill_first + 1, stream_start_cycle[3], fill_start_cycle));
       end
     end
+
+    loads_in_a_row();
     check_counters("interlock");
   endtask
 
@@ -1671,6 +1919,23 @@ module sju_tb;
     expect_register(ADDR_LANE_ENABLE, 32'h000055CD);
     axi_write(ADDR_LANE_ENABLE, 32'h000000EE, 4'b0001, response);
     expect_register(ADDR_LANE_ENABLE, 32'h000055EE);
+
+    // address and data offered two cycles apart, data first and then address first: one OKAY response
+    // each, and no second one
+    axi_back_pressure_percent = 0;
+    for (int order = 0; order < 2; order++) begin
+      data = (order == 0) ? 32'h00001230 : 32'h00004560;
+      @(posedge cfg_clk);
+      @(negedge clk);
+      axi_write_channels(ADDR_LANE_ENABLE, data, 4'hF, (order == 0) ? 2 : 0, (order == 0) ? 0 : 2, response);
+      if (!$isunknown(response) && response !== OKAY) fail($sformatf("write with data and address two cycles apart (order %0d): response %b", order, response));
+      axi_bready = 1'b1;
+      repeat (40) @(posedge cfg_clk);
+      @(negedge clk);
+      axi_bready = 1'b0;
+      expect_register(ADDR_LANE_ENABLE, data);
+    end
+    axi_back_pressure_percent = 30;
 
     // follower count: saturation and byte strobes
     write_register(ADDR_FOLLOWER_COUNT, 100);
@@ -1893,6 +2158,59 @@ module sju_tb;
     set_count(512);
     long_streams(30, 1, 32'hA000);
     wait_idle("count restored");
+
+    // core resets low across exactly one clk edge: a stream of three leaders, then of one, offered on every
+    // slot from the reset on
+    for (int length = 3; length >= 1; length -= 2) begin
+      leaders.delete();
+      for (int i = 0; i < length; i++) leaders.push_back(shadow[3 + i]);
+      starts_allowed = 1'b0;
+      offer_stream_all(leaders);
+      fork
+        apply_short_core_reset();
+        begin
+          wait (rst_n === 1'b0);
+          starts_allowed = 1'b1;
+        end
+      join
+      wait_settled($sformatf("%0d-leader streams after a one-edge reset", length), 2000);
+    end
+
+    // records waiting at a stalled tuple port when the reset comes, and the port ready from the release
+    tuple_held = 1'b1;
+    long_streams(40, 1, 32'hB100);
+    wait_cycles(100);
+    fork
+      apply_short_core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        tuple_held = 1'b0;
+      end
+    join
+    wait_settled("records stalled at a one-edge reset", 2000);
+
+    // a fill granted and in progress, its sender pausing: fill_ready stays low until a new fill is granted
+    generated_sequence(32'hB200, 512, 3, 0, values);
+    offer_fill_coordinates(values);
+    fill_held_beats = 32;
+    while (!(fill_active && fill_queue.size() == 32 && !presenting_fill) && !finishing) @(posedge clk);
+    wait_cycles(5);
+    if (fill_ready !== 1'b1) fail("bench: fill_ready low while the fill waits for its sender");
+    fork
+      apply_short_core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        fill_queue.delete();
+        fill_held_beats = 0;
+        presenting_fill = 1'b0;
+      end
+    join
+    wait_cycles(60);
+    fill_and_wait(values);
+    long_streams(60, 1, 32'hB300);
+    wait_settled("streams after a fill cut by a one-edge reset", 2000);
+    check_counters("after one-edge resets");
   endtask
 
   task automatic test_bist();
@@ -1938,9 +2256,7 @@ module sju_tb;
       if (status[2] === 1'b1) running_seen = 1'b1;
     end while (status[0] !== 1'b1 && !finishing);
     if (!running_seen) fail("BIST_STATUS never showed the run");
-    if (!load_blocked || cycle - load_blocked_cycle < BIST_CYCLES) fail("BIST reported done sooner than March C- can run");
-    load_requested = 1'b0;
-    load_blocked = 1'b0;
+    bist_seen_done("BIST");
     read_register(ADDR_BIST_FAIL, fail_word);
     note($sformatf("BIST_STATUS %h BIST_FAIL %h", status, fail_word));
 
@@ -1971,8 +2287,7 @@ module sju_tb;
       if (cycle - first_start < 2 * BIST_CYCLES) fail($sformatf("two BIST starts ended after %0d cycles, too soon for two runs", cycle - first_start));
       if (cycle - first_start > 3 * BIST_CYCLES + 2000) fail($sformatf("two BIST starts took %0d cycles, more than two runs", cycle - first_start));
       if (status !== 32'h00000001) fail($sformatf("second BIST: BIST_STATUS %h", status));
-      load_requested = 1'b0;
-      load_blocked = 1'b0;
+      bist_seen_done("two BIST starts");
     end else begin
       // a stuck-at-1 fails element 1 (r0), a stuck-at-0 element 2 (r1), both ascending
       flags = 16'h0;
@@ -2302,40 +2617,100 @@ module sju_tb;
     for (int lane = 0; lane < LANES; lane++) presenting_leader[lane] = 1'b0;
   endtask
 
-  task automatic test_modes();
-    logic [31:0] values [$];
-    logic [31:0] leaders [$];
+  // scan_en protocol: with test_mode high, scan_en changes only while scan_clk is stopped low after a pulse of
+  // phase 3, and scan_clk rises again no sooner than SCAN_ENABLE_PAUSE_NS after the change
+  always @(posedge test_mode) begin
+    scan_rises = 0;
+    scan_enable_change_pending = 1'b0;
+  end
+
+  always @(posedge scan_clk) begin
+    if (test_mode === 1'b1) begin
+      scan_rises++;
+      if (scan_enable_change_pending && $realtime - scan_enable_changed_at < SCAN_ENABLE_PAUSE_NS) begin
+        fail($sformatf("scan_clk rose %0.3f ns after scan_en changed, less than %0.1f ns", $realtime - scan_enable_changed_at, SCAN_ENABLE_PAUSE_NS));
+      end
+      scan_enable_change_pending = 1'b0;
+    end
+  end
+
+  always @(scan_en) begin
+    if (test_mode === 1'b1) begin
+      if (scan_clk !== 1'b0) fail("scan_en changed while scan_clk was high");
+      if (scan_rises < 6 || scan_rises % 4 != 2) fail($sformatf("scan_en changed after scan_clk rise %0d of the test mode, which is no pulse of phase 3", scan_rises));
+      scan_enable_changed_at = $realtime;
+      scan_enable_change_pending = 1'b1;
+    end
+  end
+
+  // both clocks stop low before test_mode changes
+  task automatic enter_test_mode(input logic enable);
+    core_clock_held = 1'b1;
+    scan_clock_held = 1'b1;
+    #(4 * scan_period_ns);
+    scan_en = enable;
+    #(scan_period_ns);
+    test_mode = 1'b1;
+    #(scan_period_ns);
+  endtask
+
+  // starts scan_clk and checks that cfg_clk, which carries phase 2, pulses after the 5th and 9th rise only.
+  // The pattern has one character for each count of rises from 0 to 9: 1 where cfg_clk was seen high, x
+  // where it was seen unknown
+  task automatic check_phase_start(input string entry);
+    string pattern;
+    pattern = "0000000000";
+    if (scan_clk !== 1'b0 || scan_rises != 0) fail($sformatf("bench: %s: scan_clk not stopped low before its start", entry));
+    scan_clock_held = 1'b0;
+    while (scan_rises < 10 && !finishing) begin
+      #(MODE_STEP_NS);
+      if (cfg_clk === 1'b1) pattern.putc(scan_rises, "1");
+      else if (cfg_clk !== 1'b0 && pattern[scan_rises] == "0") pattern.putc(scan_rises, "x");
+    end
+    if (pattern != "0000010001") fail($sformatf("%s: cfg_clk (phase 2) after scan_clk rises 0 to 9 is %s, expected 0000010001", entry, pattern));
+  endtask
+
+  // stops scan_clk low after the next pulse of phase 3, which is rise 4n+2 of the mode
+  task automatic stop_scan_after_phase3();
+    do begin
+      @(posedge scan_clk);
+      #(scan_period_ns / 4.0);
+    end while (!(scan_rises >= 6 && scan_rises % 4 == 2) && !finishing);
+    scan_clock_held = 1'b1;
+    @(negedge scan_clk);
+  endtask
+
+  task automatic change_scan_enable(input logic enable);
+    stop_scan_after_phase3();
+    #(scan_period_ns / 4.0);
+    scan_en = enable;
+    #(SCAN_ENABLE_PAUSE_NS);
+    scan_clock_held = 1'b0;
+  endtask
+
+  // back to function, with both domains reset since test mode leaves arbitrary state
+  task automatic exit_test_mode();
+    stop_scan_after_phase3();
+    #(scan_period_ns);
+    test_mode = 1'b0;
+    #(scan_period_ns);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    core_reset_taken();
+    count_now = 0;
+    enable_now = 16'hFFFF;
+    core_clock_held = 1'b0;
+    start_up();
+  endtask
+
+  // cfg_clk carries one shift phase: a pulse of half a reference period every four periods
+  task automatic check_shift_clock();
     realtime rises [$];
     realtime falls [$];
     realtime shift_period;
     realtime watch_end;
     logic previous;
-
-    start_up();
-    set_count(64);
-    generated_sequence(32'hE000, 64, 3, 0, values);
-    fill_and_wait(values);
-    starts_allowed = 1'b1;
-    long_streams(40, 1, 32'hE100);
-    wait_idle("before the test modes");
-
-    // capture: both clocks stop low before test_mode changes, then one stream a lane runs on the four phases.
-    // The leaders stay within lines 0 to 3, which every lane fetched ahead in functional mode
-    core_clock_held = 1'b1;
-    scan_clock_held = 1'b1;
-    #(4 * scan_period_ns);
-    test_mode = 1'b1;
-    scan_en = 1'b0;
-    #(scan_period_ns);
-    scan_clock_held = 1'b0;
-    long_streams(12, 1, 32'hE180);
-    capture_traffic(2400);
-
-    // shift
-    @(negedge scan_clk);
-    scan_en = 1'b1;
-
-    // cfg_clk carries one shift phase: a pulse of half a reference period every four periods
     shift_period = 4 * scan_period_ns;
     watch_end = $realtime + 20 * shift_period;
     previous = cfg_clk;
@@ -2360,28 +2735,53 @@ module sju_tb;
       end
     end
     note($sformatf("test mode: %0d cfg_clk pulses seen", rises.size()));
+  endtask
 
-    // back to function, with both domains reset since shift left arbitrary state
-    scan_clock_held = 1'b1;
-    #(4 * scan_period_ns);
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    #(scan_period_ns);
-    scan_clock_held = 1'b0;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      expected_queue[lane].delete();
-      next_is_first[lane] = 1'b1;
-      open_streams[lane] = 0;
-    end
-    core_clock_held = 1'b0;
-    count_now = 0;
-    enable_now = 16'hFFFF;
+  task automatic test_modes();
+    logic [31:0] values [$];
+
     start_up();
+    set_count(64);
+    generated_sequence(32'hE000, 64, 3, 0, values);
+    fill_and_wait(values);
+    starts_allowed = 1'b1;
+    long_streams(40, 1, 32'hE100);
+    wait_idle("before the test modes");
+
+    // first entry after power-up: shift, one capture turn, shift again
+    enter_test_mode(1'b1);
+    check_phase_start("first test-mode entry");
+    check_shift_clock();
+    change_scan_enable(1'b0);
+    change_scan_enable(1'b1);
+    exit_test_mode();
     set_count(64);
     fill_and_wait(values);
     long_streams(40, 1, 32'hE200);
+    wait_idle("after the first test-mode entry");
+
+    // second entry, after a join
+    enter_test_mode(1'b1);
+    check_phase_start("second test-mode entry");
+    exit_test_mode();
+    set_count(64);
+    fill_and_wait(values);
+    long_streams(40, 1, 32'hE300);
+    wait_idle("after the second test-mode entry");
+
+    // Capture traffic on the functional state: this entry is made with scan_en low, since shift pulses would
+    // scramble that state. One stream a lane runs on the four phases, with leaders within lines 0 to 3, which
+    // every lane fetched ahead in functional mode.
+    enter_test_mode(1'b0);
+    long_streams(12, 1, 32'hE180);
+    check_phase_start("test-mode entry in capture");
+    capture_traffic(2400);
+    change_scan_enable(1'b1);
+    check_shift_clock();
+    exit_test_mode();
+    set_count(64);
+    fill_and_wait(values);
+    long_streams(40, 1, 32'hE400);
     wait_idle("after the test modes");
   endtask
 
