@@ -377,7 +377,7 @@ Every register is a scan register except the reset synchronizers, the ``cfg_clk`
 
 A top register takes the phase of the tile that it serves. Leader and tuple slot registers, a tile's configuration copy and its return port take the phase of their tile, and a bank's registers that of its column. The units that serve no tile are spread so that the two top chains of each phase come out within 5% of the tile chains: the fill control and the tuple counter are on phase 0, the interlock and the BIST controller on phase 1, the AXI registers and the leader counter on phase 2, and the end and request counters on phase 3. The fill data register is split into 32 bytes over the phases, ten on phase 0 (bytes 0 to 9), six on phase 1 (bytes 10 to 15), twelve on phase 2 (bytes 16 to 27) and four on phase 3 (bytes 28 to 31). The balance is counted over every chain at a level's ports, a tile chain with its registers inside the tile. The chain lengths of the current build are given in the integration notes, section Scan test protocol. The first placement of the top, with one top chain per phase and the fill data register not yet split, gave top chains of 2,768 to 2,917 registers (run record Top placement: spine crossing, port resets and density). Assigning registers by column alone would give the four phases about 1,850, 1,030, 1,030 and 1,575 top registers.
 
-In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` changes only while ``scan_clk`` is stopped low, in a pause after a phase 3 pulse, which puts off the next pulse of every phase by one shift period. It is timed in ``shift`` and ``capture`` to every ``SE`` pin, the test enables of the lanes' clock gates included, against the first pulse of each phase after the pause. Its budgets are derived under Timing across boundaries.
+In capture, each phase pulses once in turn, and functional paths between registers of different phases are timed between their phases' edges. ``scan_en`` changes only while ``scan_clk`` is stopped low, in a pause after a phase 3 pulse, which puts off the next pulse of every phase by one shift period. It is timed in ``shift`` and ``capture`` to every ``SE`` pin, the test enables of the lanes' clock gates included, against the first pulse of each phase after the pause. Its budgets are derived under Timing across boundaries. The cluster testbench fails a run in which ``scan_en`` changes in test mode outside such a pause, and the multicycle paths of both levels rest on that check.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -99,7 +99,8 @@ foreach phase {0 1 2 3} {
 # scan_en changes only while scan_clk is paused. The tester stops scan_clk low after a phase 3 pulse,
 # drives scan_en within the scan budget and restarts scan_clk four periods later than it would have, so
 # the next pulse of every phase comes one shift period late. Setup is therefore taken at the second edge
-# of each phase, and hold stays at the phase 3 pulse before the change.
+# of each phase, and hold stays at the phase 3 pulse before the change. The cluster testbench fails any
+# change of scan_en in test mode outside such a pause.
 set pause_clock [at_mean_arrival shift_clk3]
 set_input_delay {*}$pause_clock -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$pause_clock -min 0 [get_ports scan_en]

@@ -63,7 +63,8 @@ set_input_delay {*}$tile_clock -min 0 [get_ports {test_mode}]
 # scan_en changes only in a pause of scan_clk that puts off the next pulse of every phase by one shift
 # period. It reaches a tile on phase 0 at most 3.0 ns + 1.6 ns (the tester) + 1.4 ns (the top's wiring)
 # after the tile's last edge, and the next edge comes two periods after that one, so setup is taken there.
-# Hold stays at the edge before the change, which on phase 3 comes with the change itself.
+# Hold stays at the edge before the change, which on phase 3 comes with the change itself. The cluster
+# testbench fails any change of scan_en in test mode outside such a pause.
 set_input_delay {*}$tile_clock -max 6000 [get_ports {scan_en}]
 set_input_delay {*}$tile_clock -min 0 [get_ports {scan_en}]
 set_multicycle_path -setup -end 2 -from [get_ports scan_en]
