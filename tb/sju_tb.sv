@@ -2665,11 +2665,17 @@ module sju_tb;
     string pattern;
     pattern = "0000000000";
     if (scan_clk !== 1'b0 || scan_rises != 0) fail($sformatf("bench: %s: scan_clk not stopped low before its start", entry));
+    // each rise is judged a quarter period after it, clear of the edge, and cfg_clk must be low again in the
+    // low half that follows
+    if (cfg_clk !== 1'b0) pattern.putc(0, cfg_clk === 1'b1 ? "1" : "x");
     scan_clock_held = 1'b0;
-    while (scan_rises < 10 && !finishing) begin
-      #(MODE_STEP_NS);
+    while (scan_rises < 9 && !finishing) begin
+      @(posedge scan_clk);
+      #(scan_period_ns / 4);
       if (cfg_clk === 1'b1) pattern.putc(scan_rises, "1");
-      else if (cfg_clk !== 1'b0 && pattern[scan_rises] == "0") pattern.putc(scan_rises, "x");
+      else if (cfg_clk !== 1'b0) pattern.putc(scan_rises, "x");
+      #(scan_period_ns / 2);
+      if (cfg_clk !== 1'b0) pattern.putc(scan_rises, "x");
     end
     if (pattern != "0000010001") fail($sformatf("%s: cfg_clk (phase 2) after scan_clk rises 0 to 9 is %s, expected 0000010001", entry, pattern));
   endtask
