@@ -1935,6 +1935,49 @@ module sju_tb;
       axi_bready = 1'b0;
       expect_register(ADDR_LANE_ENABLE, data);
     end
+
+    // a write offered while the response of the write before it waits is taken only after that response
+    axi_back_pressure_percent = 0;
+    @(posedge cfg_clk);
+    @(negedge clk);
+    axi_bready = 1'b0;
+    axi_awaddr = ADDR_LANE_ENABLE;
+    axi_wdata = 32'h00002468;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    begin
+      bit taken;
+      taken = 1'b0;
+      for (int edge_count = 0; edge_count < RESPONSE_LIMIT && !taken; edge_count++) begin
+        @(posedge cfg_clk);
+        taken = (snap_awvalid === 1'b1 && snap_awready === 1'b1 && snap_wready === 1'b1);
+      end
+      if (!taken) fail("first of two writes in a row never taken");
+      @(negedge clk);
+      axi_awaddr = ADDR_FOLLOWER_COUNT;
+      axi_wdata = 32'h00000321;
+      repeat (8) begin
+        @(posedge cfg_clk);
+        if (snap_awready === 1'b1 || snap_wready === 1'b1) fail("a write was taken while the response of the write before it waited");
+      end
+      @(negedge clk);
+      axi_bready = 1'b1;
+      taken = 1'b0;
+      for (int edge_count = 0; edge_count < RESPONSE_LIMIT && !taken; edge_count++) begin
+        @(posedge cfg_clk);
+        taken = (snap_awvalid === 1'b1 && snap_awready === 1'b1 && snap_wready === 1'b1);
+      end
+      if (!taken) fail("second of two writes in a row never taken after the first response");
+      @(negedge clk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      repeat (20) @(posedge cfg_clk);
+      @(negedge clk);
+      axi_bready = 1'b0;
+    end
+    expect_register(ADDR_LANE_ENABLE, 32'h00002468);
+    expect_register(ADDR_FOLLOWER_COUNT, 32'h00000321);
     axi_back_pressure_percent = 30;
 
     // follower count: saturation and byte strobes
