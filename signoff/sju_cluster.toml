@@ -131,9 +131,9 @@ from = ["cfg_rst_n"]
 to = ["u_clock_reset.u_cfg_reset.first_stage", "u_clock_reset.u_cfg_port.stages"]
 reason = "cfg_rst_n is asynchronous; it is synchronized on clk for the AXI logic and clears the AXI port gate at once"
 
-# capture with the functional clock stopped
+# shift and capture with the functional clock stopped
 [[crossing]]
 scheme = "static"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["u_clock_reset.divider_state", "u_clock_reset.u_cfg_reset_delay.sync_out", "u_clock_reset.u_core_reset.enable_stages", "u_clock_reset.u_core_reset.reset_stages", "u_clock_reset.u_east_port.enable_stages"]
-reason = "in capture clk is stopped, so the divider and the reset synchronizers on clk hold their values while the shift phases pulse"
+reason = "in shift and capture clk is stopped, so the divider and the reset synchronizers on clk hold their values while the shift phases pulse"
