@@ -9,53 +9,52 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The tile is signed off on commit d2e66a9, with the release bars too; the top has no verdict on it, and
-no release was made.** A clean checkout of d2e66a9 was built from synthesis to both levels' GDS (four
-threads a stage), with the layout of 223b1b4. On that build the tile's sign-off run with `--record` gave
-SIGNOFF PASS (27 checks), a second tile run with `--release` gave SIGNOFF PASS (28 checks),
-`make own-checks` passed all nine groups and `make handoff` wrote the hand-off folder with its IR reports. The
-top's run with `--record` had passed 16 checks and failed none when the kernel killed it for lack of
-memory, two hours in, with the hand-off's IR session and the tile's second run beside it. Run alone
-afterwards, the routing check, which no earlier run on this layout had reached, passed in 29 minutes,
-and so did levels. A third run of the remaining checks then passed size, bench, macros, parasitics,
-electrical, slack (84 of 84 items) and corners before it was stopped for landing, with clocks, the
-constraint checks, ir and goals still to report; the run of 223b1b4's build had passed those on the same
-layout. These runs are parts, not a verdict: only a whole run's SIGNOFF PASS signs the top off. The
-top's last complete verdict is SIGNOFF PASS at 4ac2cab, on the layout before the two changes below.
-`signoff/pending` has no row. `runs/build_d2e66a9.rst` records the build and every run on it.
+**The tile is signed off on commit 734ad27. The top is not: its sign-off run on 734ad27 failed slack
+by 2.6 ps on one input path, and crossings on a configuration entry that has since been corrected. No
+release was made.** Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address
+and data arrive in different cycles are answered, a fill or BIST start requested during a load no longer
+reopens the leader slots for a cycle, a core reset low across a single `clk` edge resets every unit,
+the scan phases start at the documented `scan_clk` edge on every entry to test mode, `scan_en` is timed
+in shift and capture at both levels, and the top's own registers form eight chains, so that the 40
+chains at its ports are balanced within 5%. Both levels were built again from synthesis on that commit.
 
-Since 4ac2cab, a lane running alone gallops as the specification's Gallop rule
-says (commit 2fe9f7b, for the failing run `+test=gallop_alone`): a leader in line 1,000 now takes 48
-requests and 154 cycles, where it took 1,004 and 2,008. A tile testbench checks every probe of the
-gallop at the tile's request port against the reference model. The top's supply pins are on M9 alone,
-and the hand-off gains the `cfg_clk` arc, constraint files written by the timer and the IR reports.
+On that build the tile's sign-off run with `--record` gave SIGNOFF PASS (27 checks). The top's run with
+`--record` failed two checks. Slack found -2.6 ps at SS from `fill_valid` to
+`u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read at +9.1 ps
+(`signoff/pending` lists it). Crossings found 310 crossings in `shift` from the `clk` registers of the
+clock unit, which the configuration listed as static in capture only; commit 234e82b lists them for
+shift too, and a run of crossings on that commit passed. `make own-checks` passed eight of its nine
+groups; flat timing fails on the same input path at -5.7 ps. Later commits change the testbench, the
+documents, the sign-off configuration and the own checks, and no input of the layout. The checks that
+read the testbench (bench, coverage, mutants and gatesim) passed again on ba75a7b at both levels and
+on 234e82b at the top. `runs/top_mends.rst` records the defects, the mends and the build, and the
+sign-off records give the runs.
 
 ## Targets
 
-Figures come from the build of commit d2e66a9, whose layout is that of 223b1b4, unless the row names
-another run. `runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst`,
-`runs/signoff_cluster.rst`, `runs/build_223b1b4.rst` and `runs/build_d2e66a9.rst` record the sign-off
-runs.
+Figures come from the build of commit 734ad27 and the runs on it, unless the row names another run.
+`runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst`, `runs/signoff_cluster.rst` and
+`runs/top_mends.rst` record the sign-off runs.
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
 | Gallop of a lane alone, leader in line 1,000 | at most 195 cycles (Gallop section) | 152, probes as the model | 154, 48 requests | tile testbench, `+test=gallop,gallop_alone` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +1.3 ps | none negative (84 of 84 items) | sign-off |
-| Hold at FF | no negative slack | +10.3 ps | none negative | sign-off |
-| Flat timing, top with eight tiles | no negative slack | | +8.0 ps (setup in `func` at SS) | `make own-checks` |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | **-2.6 ps**, 1 of 28,343 endpoints, `func` and `mbist` (pending) | sign-off |
+| Hold at FF | no negative slack | +10.1 ps | none negative | sign-off |
+| Flat timing, top with eight tiles | no negative slack | | **-5.7 ps** (setup in `func` and `mbist` at SS, the pending path); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,132 ps setup and +87.1 ps hold | `make own-checks` |
 | Router DRC | none | 0 | 0 (routing check, run alone: no violation, open or short) | sign-off; `scripts/check_routed.py` |
 | Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.48% VDD, 1.39% VSS | sign-off |
-| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.94% VSS (together) | `make own-checks` |
-| SLVT share | at most 32% | 6.2% | 31.3% | `make own-checks` |
-| Hold buffers | under 7% of cell area | 0.91% | 4.70% | `make own-checks` |
-| Tile utilization | 72% | 71.9% | | `make own-checks` |
+| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.96% VSS (together) | `make own-checks` |
+| SLVT share | at most 32% | 7.8% | 26.6% | `make own-checks` |
+| Hold buffers | under 7% of cell area | 0.97% | 4.23% | `make own-checks` |
+| Tile utilization | 72% | 72.1% | | `make own-checks` |
 | Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (goals not yet reported) | sign-off (goals) |
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
-| Scan chains balanced | within 5% | 0.0% | 3.1% | `make own-checks` |
-| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 16.9 ps off | `make own-checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off (mutants) |
+| Scan chains balanced | within 5% | 0.0% | 4.9%, 40 chains of 1,509 to 1,586 registers | `make own-checks` |
+| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (run on 234e82b) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
 | Sign-off | SIGNOFF PASS | PASS (27 checks; 28 with `--release`) | no verdict: the whole run was killed after 16 passed; the other checks were run in parts (see above); PASS at 4ac2cab | sign-off with `--record` |
 
@@ -66,17 +65,25 @@ the figures that bind at a release.
 
 ## Open items
 
-The top's sign-off must be run to its end on one commit, with no other large job beside it, and the
-release made from it. `signoff/pending` has no row. Three mutants survive the sign-off command's draw, within its limits:
+`signoff/pending` lists the one check that fails on the layout of 734ad27: setup at SS, -2.6 ps from
+`fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`. The routed repair times both corners
+in one session and read that path at +9.1 ps, while a session of the slow corner alone, with the
+constraints read after the parasitics, reads -2.1 ps, so the repair never worked on it. The path passes
+four hold buffers that the `fill_last` path needs at FF, where it has 37.4 ps of hold slack in the flat
+timing. The routed repair must time setup as the sign-off does, and the top must then be signed off in
+one whole run; flat timing of the own checks fails on the same path.
+
+Four mutants survive the sign-off command's draws at the two levels, within its limits:
 
 | Mutant | Reason it survives |
 |---|---|
 | tile 28: `return_write` not reset | it shows only when a line returns in reset or in the first cycle after it, and the return port and banks leave reset one edge before the tile, so no line can be outstanding then |
 | tile 100: entry 1's pending term in `lines_outstanding` | `busy` is the term's only reader. A queue entry is pending only while its stream is open, or in the one cycle after it closes, before the queue is dropped, when `end_pending` holds `busy` high; so neither `lane_busy` nor `STATUS` can differ. A probe of every bench run counted 4,585 cycles in which `lines_outstanding` differs and none in which `busy` does (`runs/mutant_probe.rst`) |
+| top 1: tag bit 3 held at 0 at bank 11 | tag bit 3 marks reorder entries 8 to 11, which only ask for lines 0 to 3, and those lie in banks 0 to 3, so bank 11 never holds a tag with that bit set |
 | top 21: bit 29 of the held leader count | needs 2^29 leaders, about 33 million cycles, beyond a bench run's 40 s |
 
-The top's mutant 1 (tag bit 3 at bank 11) was set aside by the command's rule and redrawn. Tag bit 3
-marks reorder entries 8 to 11, which only ask for lines 0 to 3, in banks 0 to 3.
+The top's mutant 97 (the B handshake condition held true for the write readies) survived the runs on
+734ad27 and ba75a7b and is caught from b799d24 on, by a write offered while the previous response waits.
 
 Noticed and left as they are:
 
@@ -84,10 +91,15 @@ Noticed and left as they are:
   unchanged times nothing behind the lanes' clock gates in shift. The sign-off timer reads it with the
   condition removed, and the integration notes tell the chip to do the same.
 - The top's VDD drop at the workload stands 0.12 points under its limit, over the lower tile row.
-- The top's SLVT share is 31.3%, 0.7 points under its limit. The route log of the d2e66a9 build shows
-  where it comes from: the first setup repair at global route read -122 ps over 782 endpoints and moved
-  7,198 cells to a faster threshold voltage (14.5% SLVT after the clock tree, 31.5% after that repair),
-  and the routed top then met setup with 7.8 ps to spare. The flow was not changed for it.
+- The top's SLVT share was 31.3% on the layout of d2e66a9, 0.7 points under its limit, after the first
+  setup repair at global route moved 7,198 cells to a faster threshold voltage. On the layout of 734ad27
+  it is 26.6%. The flow was not changed for it.
+- Each unit registers the core reset on its own phase, and since the reset synchronizer now asserts
+  with `rst_n`, the first of those registers samples an asynchronous edge and may settle late. The two
+  edges after it reset every unit, so no unit leaves reset in an unknown state.
+- The cluster testbench cannot see the end of a BIST run at the ports. It takes a run as finished once
+  March C- could have completed after the drain, so a stream opened after that point but before the
+  true end of the run would go unnoticed.
 - The reset synchronizers ahead of the AXI port gate have no reset.
 - The top's sign-off run takes over four hours on eleven cores. Its routing check checks the die strip
   by strip on four threads: alone it took 29 minutes, but beside the other checks of a whole run each
