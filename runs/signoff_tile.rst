@@ -188,3 +188,26 @@ bars, under which only the design's own bench counts for mutants and coverage (9
     SIGNOFF PASS sju_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The run record Build of d2e66a9 gives the build and the other runs on it.
+
+Run on 734ad27, after the top-level mends
+-----------------------------------------
+
+Commit 734ad27 changes the tile's shift and capture constraints, which now time ``scan_en`` instead of
+holding it, and the flow's timing of ``scan_en`` (run record Top-level mends). Both levels were built
+again from synthesis on that commit. The tile's run with ``--record`` started at 17:12 UTC beside the
+top's run and ended with::
+
+    PASS  slack        45 of 45 items passed   (setup +4.6 ps at SS, cfg_follower_count[13] to follower_count[13])
+    PASS  exceptions   3 of 3 items passed
+    PASS  mutants      2 of 2 items passed     (29 of 30, 19 of 20 in control; survivors 28 and 100)
+    PASS  ir           2 of 2 items passed     (VDD 0.76 %, VSS 0.64 %)
+    SIGNOFF PASS sju_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The exceptions check notes the four multicycle paths from ``scan_en`` in the shift and capture files as
+resting on the project's proof or assertion; the cluster testbench's check of the ``scan_clk`` pause
+is that assertion. The record wrote its figures to ``runs/signoff.csv``. The bench starts the workload
+8.5 ns later than before (3,199 cycles in all, 3,187 before). The AXI4-Lite writes ahead of it now take
+a cycle more each, but the difference was not traced further. The throughput stays 15.927 leaders per
+cycle. The checks that read the testbench
+(bench, coverage, mutants and gatesim) passed again on ba75a7b, whose bench adds the checks of the
+mends, in a run of their own.
