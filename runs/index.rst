@@ -261,6 +261,26 @@ diagnosis and the fix.
      - 0
      - 10,941
      - build_d2e66a9.rst
+   * - tile
+     - 734ad27
+     - SIGNOFF PASS with record, build after the top-level mends
+     - +4.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 4,330
+     - signoff_tile.rst
+   * - top
+     - 734ad27
+     - sign-off with record, build after the top-level mends: fails slack (-2.6 ps, one port path) and crossings (configuration, listed since 234e82b)
+     - -2.6
+     - -2.6
+     - none negative
+     -
+     - 0
+     - 10,893
+     - top_mends.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.
