@@ -71,7 +71,10 @@ in one session and read that path at +9.1 ps, while a session of the slow corner
 constraints read after the parasitics, reads -2.1 ps, so the repair never worked on it. The path passes
 four hold buffers that the `fill_last` path needs at FF, where it has 37.4 ps of hold slack in the flat
 timing. The routed repair must time setup as the sign-off does, and the top must then be signed off in
-one whole run; flat timing of the own checks fails on the same path.
+one whole run; flat timing of the own checks fails on the same path. On a copy of the routed database,
+in a session of the slow corner alone with the constraints read after the parasitics, setup repair
+resized ten cells and the worst setup slack went from -2.1 ps to +8.3 ps, before routing again; the
+flow was not changed, so the committed layout is the one that was signed off.
 
 Four mutants survive the sign-off command's draws at the two levels, within its limits:
 
