@@ -246,3 +246,36 @@ judged, since its figures come from the bench and size checks, which that run le
 A third run of the checks that neither had reported passed size, bench, macros, parasitics,
 electrical, slack (84 of 84 items) and corners, and was stopped for landing with clocks, sdc,
 constrained, exceptions, ir and goals still running. The three runs are parts, not a verdict.
+
+Ninth run, commit 734ad27, after the top-level mends
+----------------------------------------------------
+
+Commit 734ad27 carries the six top-level mends of the run record Top-level mends, and both levels were
+built again from synthesis on it. The top's run with ``--record`` started at 17:12 UTC on eleven cores,
+beside the tile's run and later the own checks, a clean-checkout CI run and runs of single checks. Two
+checks failed::
+
+    FAIL  crossings    10 of 11 items passed
+            fail unlisted/shift: 310 crossings with no [[crossing]] entry: u_clock_reset.divider_state (clk)
+            to u_tuple_count_hold.value_out[9] (scan_clk), ...
+    FAIL  slack        82 of 84 items passed
+            fail setup/func/SS: -0.002603 ns (at least 0), fill_valid to u_memory.u_fill.write_last$_DFF_P_/D;
+            1 of 28343 endpoints miss
+            fail setup/mbist/SS: the same path
+
+With ``scan_en`` free in shift, the crossing check sees the functional paths from the clock unit's
+``clk`` registers (reset synchronizers and the ``cfg_clk`` divider) into the shift phases, which the
+configuration listed as static in capture only. Commit 234e82b lists them for shift as well, and a
+run of crossings, bench, coverage, mutants and gatesim on that commit passed all five (crossings 11 of
+11; mutants 28 of 30 and 20 of 20, with mutant 97 caught by the bench of b799d24).
+
+The setup miss lies on an input path whose last gates are four hold buffers, which the ``fill_last``
+path needs at FF. The routed repair timed both corners in one session and read the path at +9.1 ps;
+a session of the slow corner alone, with the constraints read after the parasitics, reads -2.1 ps.
+``signoff/pending`` lists it. The other checks that had reported by 21:40 UTC passed: lock, size,
+structure, design, bench, equiv, coverage, rtl, gatesim, mutants (28 of 30 and 19 of 20, survivors 1,
+21 and 97), drc, placement, grid, lvs, parasitics, electrical, corners, power, macros, exceptions,
+clocks, constrained and sdc. The exceptions check notes the four multicycle paths from ``scan_en`` as
+resting on the project's proof or assertion, which is the cluster testbench's check of the
+``scan_clk`` pause. Routing, ir, levels, goals and record had not reported when the run was left for
+landing, four and a half hours in, so this record gives no figures of them for this layout.

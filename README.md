@@ -28,7 +28,8 @@ groups; flat timing fails on the same input path at -5.7 ps. Later commits chang
 documents, the sign-off configuration and the own checks, and no input of the layout. The checks that
 read the testbench (bench, coverage, mutants and gatesim) passed again on ba75a7b at both levels and
 on 234e82b at the top. `runs/top_mends.rst` records the defects, the mends and the build, and the
-sign-off records give the runs.
+sign-off records give the runs. The top's run had not reported routing, ir, levels, goals or record
+when it was left for landing, four and a half hours in.
 
 ## Targets
 
@@ -44,19 +45,19 @@ Figures come from the build of commit 734ad27 and the runs on it, unless the row
 | Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | **-2.6 ps**, 1 of 28,343 endpoints, `func` and `mbist` (pending) | sign-off |
 | Hold at FF | no negative slack | +10.1 ps | none negative | sign-off |
 | Flat timing, top with eight tiles | no negative slack | | **-5.7 ps** (setup in `func` and `mbist` at SS, the pending path); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,132 ps setup and +87.1 ps hold | `make own-checks` |
-| Router DRC | none | 0 | 0 (routing check, run alone: no violation, open or short) | sign-off; `scripts/check_routed.py` |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.48% VDD, 1.39% VSS | sign-off |
+| Router DRC | none | 0 | 0 in the router's own report; the routing check had not reported on this layout | sign-off; `scripts/check_routed.py` |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | not reported on this layout; 1.48% VDD, 1.39% VSS on that of d2e66a9 | sign-off |
 | Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.96% VSS (together) | `make own-checks` |
 | SLVT share | at most 32% | 7.8% | 26.6% | `make own-checks` |
 | Hold buffers | under 7% of cell area | 0.97% | 4.23% | `make own-checks` |
 | Tile utilization | 72% | 72.1% | | `make own-checks` |
-| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (goals not yet reported) | sign-off (goals) |
+| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (outline unchanged; goals had not reported) | sign-off (goals) |
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 4.9%, 40 chains of 1,509 to 1,586 registers | `make own-checks` |
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (run on 234e82b) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks; 28 with `--release`) | no verdict: the whole run was killed after 16 passed; the other checks were run in parts (see above); PASS at 4ac2cab | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks) | FAIL: slack (-2.6 ps, pending) and crossings (listed since 234e82b, where it passes); routing, ir, levels, goals and record had not reported at landing | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -93,7 +94,8 @@ Noticed and left as they are:
 - The kit's sequential Liberty conditions the clock gate's arc with `SE`, so a timer that reads it
   unchanged times nothing behind the lanes' clock gates in shift. The sign-off timer reads it with the
   condition removed, and the integration notes tell the chip to do the same.
-- The top's VDD drop at the workload stands 0.12 points under its limit, over the lower tile row.
+- On the layout of d2e66a9 the top's VDD drop at the workload stood 0.12 points under its limit, over the
+  lower tile row. The ir check had not reported on the layout of 734ad27.
 - The top's SLVT share was 31.3% on the layout of d2e66a9, 0.7 points under its limit, after the first
   setup repair at global route moved 7,198 cells to a faster threshold voltage. On the layout of 734ad27
   it is 26.6%. The flow was not changed for it.
