@@ -72,12 +72,15 @@ $(TILE_PNR)/cts.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/cts.tcl $(TILE_PNR)/pl
 $(TILE_PNR)/route.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/route.tcl $(TILE_PNR)/cts.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),route)
 
-# repair on the routed layout, which passes a layout that meets timing on unchanged; TILE_ROUTED=route
-# leaves it out
-TILE_ROUTED ?= eco
+# repair on the routed layout at both corners, then setup at the slow corner alone; each passes a layout
+# that meets its targets on unchanged; TILE_ROUTED=route leaves both out
+TILE_ROUTED ?= eco_setup
 
 $(TILE_PNR)/eco.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/eco.tcl $(TILE_PNR)/route.odb)
 	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),eco)
+
+$(TILE_PNR)/eco_setup.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/eco_setup.tcl $(TILE_PNR)/eco.odb)
+	$(call pnr_stage,sju_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_PNR),eco_setup)
 
 $(TILE_PNR)/final.odb: export ROUTED_STAGE = $(TILE_ROUTED)
 $(TILE_PNR)/final.odb: $(call pnr_stamp,$(TILE_INPUTS) flow/finish.tcl $(TILE_PNR)/$(TILE_ROUTED).odb)
@@ -227,10 +230,13 @@ $(CLUSTER_PNR)/route.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/route.t
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),route)
 
 # repair on the routed layout, as in the tile; CLUSTER_ROUTED=route leaves it out
-CLUSTER_ROUTED ?= eco
+CLUSTER_ROUTED ?= eco_setup
 
 $(CLUSTER_PNR)/eco.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/eco.tcl $(CLUSTER_PNR)/route.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),eco)
+
+$(CLUSTER_PNR)/eco_setup.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/eco_setup.tcl $(CLUSTER_PNR)/eco.odb)
+	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),eco_setup)
 
 $(CLUSTER_PNR)/final.odb: export ROUTED_STAGE = $(CLUSTER_ROUTED)
 $(CLUSTER_PNR)/final.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/finish_cluster.tcl $(CLUSTER_PNR)/$(CLUSTER_ROUTED).odb)
