@@ -116,6 +116,21 @@ proc extract_for_timing {spef} {
   read_spef $spef
 }
 
+# The constraints place each port budget at the mean clock arrival that they measure when read, so a
+# session that judges a routed layout as sign-off does reads them after the extracted parasitics, and
+# the SPEF once more after them, since their loads are timed wrongly until then. The shift paths are
+# timed again if the session times them. With both corners loaded the budgets' reference registers are
+# chosen for the two together, so only a session of one corner reads port paths as sign-off does.
+proc read_extracted {spef} {
+  global shift_paths_timed
+  read_spef $spef
+  read_constraints
+  if {[info exists shift_paths_timed]} {
+    time_shift_paths
+  }
+  read_spef $spef
+}
+
 # key figures of a stage, one a line, beside its report
 proc report_figures {stage {extra {}}} {
   global pnr_dir
@@ -149,7 +164,8 @@ proc report_figures {stage {extra {}}} {
 # of the chains through the muxes, so that they get their hold repair. scan_en itself changes only in a
 # paused scan_clk, and its window in the shift constraints is given here as whole clk periods.
 proc time_shift_paths {} {
-  global scan_enable_port scan_enable_cycles
+  global scan_enable_port scan_enable_cycles shift_paths_timed
+  set shift_paths_timed 1
   unset_case_analysis [get_ports $scan_enable_port]
   set_multicycle_path -setup -end $scan_enable_cycles -from [get_ports $scan_enable_port]
   set_multicycle_path -hold -end [expr {$scan_enable_cycles - 1}] -from [get_ports $scan_enable_port]

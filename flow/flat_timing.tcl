@@ -41,17 +41,24 @@ proc ::all_registers {args} {
   }
   return $own
 }
+# The budgets are measured on the extracted clock tree, as sign-off measures them, so the parasitics come
+# before the constraints, and again after them, since their loads are timed wrongly until then.
+proc read_parasitics {} {
+  global top_spef tile_spef tiles
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+  }
+  if {$tile_spef ne ""} {
+    foreach tile $tiles {
+      read_spef -path $tile $tile_spef
+    }
+  }
+}
+read_parasitics
 read_sdc $::env(FLAT_SDC)
 rename ::all_registers {}
 rename ::all_registers_flat ::all_registers
-if {$top_spef ne ""} {
-  read_spef $top_spef
-}
-if {$tile_spef ne ""} {
-  foreach tile $tiles {
-    read_spef -path $tile $tile_spef
-  }
-}
+read_parasitics
 if {$parasitics} {
   set_propagated_clock [all_clocks]
 }
