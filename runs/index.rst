@@ -281,6 +281,26 @@ diagnosis and the fix.
      - 0
      - 10,893
      - top_mends.rst
+   * - top
+     - 7a1699f
+     - routed, setup stage at the slow corner alone after the routed repair (flow timing, slow corner alone)
+     - +8.3
+     - 0
+     - +8.0 (both corners, before the stage)
+     -
+     - 0
+     - 10,893
+     - top_mends.rst
+   * - tile
+     - e64aa98
+     - SIGNOFF PASS with record; layout of 734ad27, passed on by the setup stage
+     - +4.6
+     - 0
+     - +10.1
+     -
+     - 0
+     - 4,330
+     - signoff_tile.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.

@@ -211,3 +211,19 @@ a cycle more each, but the difference was not traced further. The throughput sta
 cycle. The checks that read the testbench
 (bench, coverage, mutants and gatesim) passed again on ba75a7b, whose bench adds the checks of the
 mends, in a run of their own.
+
+Run on e64aa98, after the stage of setup at the slow corner alone
+-----------------------------------------------------------------
+
+Commit 7a1699f adds a layout stage after the routed repair that judges setup at the slow corner alone
+(run record Top-level mends, section Setup at the slow corner alone). On the tile it read +4.3 ps and
+passed the layout on unchanged: every stage of the build of 7a1699f gave the tile's databases of 734ad27
+again. The tile's run with ``--record`` on a clean checkout of e64aa98 started at 23:06 UTC on three
+cores, beside the top's run until the kernel stopped that one for lack of memory, and ended with::
+
+    PASS  slack        45 of 45 items passed   (setup +4.6 ps at SS, cfg_follower_count[13] to follower_count[13])
+    PASS  mutants      2 of 2 items passed     (29 of 30, 19 of 20 in control; survivors 28 and 100)
+    PASS  ir           2 of 2 items passed     (VDD 0.76 %, VSS 0.64 %)
+    SIGNOFF PASS sju_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` are those of the run on 734ad27, to the digit.

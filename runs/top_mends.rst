@@ -123,6 +123,59 @@ path from ``scan_en``, with worst setup slack +1,482 ps. With the tile's former 
 same run times none. The flat timing of the own checks now requires such a path to every scan
 register of the top and the eight tiles in shift and capture at both corners.
 
+Setup at the slow corner alone
+------------------------------
+
+The sign-off run on 734ad27 found -2.6 ps at SS from ``fill_valid`` to ``u_memory.u_fill.write_last``,
+a path that the routed repair had read at +9.1 ps. Each port budget counts from a reference register
+that the constraints choose when they are read, the one whose clock arrival lies nearest the mean. The
+routed repair read them before extraction, on the routed clock tree's estimated wires, and with both
+corners loaded, where the reference is chosen for the two corners together; sign-off reads them after
+the parasitics, one corner at a time. Readings of the routed databases of that build at SS, each in a
+session of its own (``flow/common.tcl`` with the level's functional constraints):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Session
+     - Top, worst setup
+     - Tile, worst setup
+   * - both corners, constraints before the parasitics (the repair)
+     - +9.1 ps
+     - +1.8 ps
+   * - both corners, constraints after the parasitics
+     - -2.1 ps
+     - -3.4 ps
+   * - slow corner alone, constraints before the parasitics
+     - -5.7 ps
+     - -0.9 ps
+   * - slow corner alone, constraints after the parasitics
+     - -2.1 ps
+     - +2.6 ps
+   * - sign-off, SS
+     - -2.6 ps
+     - +4.6 ps
+
+The tile's first four rows were read on a database that differs from the signed-off one by a routed
+repair of four rounds, made while the flow read the constraints after the parasitics with both corners
+loaded; that flow was not kept. On the signed-off tile database the slow corner alone with the
+constraints after the parasitics reads +4.3 ps (the build below). Only the session of the slow corner alone with the constraints after the
+parasitics follows sign-off at both levels. The own checks' flat timing had read the constraints first
+as well, and gave -5.7 ps on the top's path.
+
+Commit 7a1699f adds a stage ``eco_setup`` after the routed repair at both levels. It loads the slow
+libraries alone, reads the constraints after the SPEF and repairs setup by resizing only, with
+incremental routing, in rounds until 3 ps remain; a round that leaves setup worse than it found it is
+not kept, since a resize moves clock arrivals and with them the reference registers. The hold repair at
+both corners before it is unchanged. The flat timing now reads the parasitics before the constraints.
+
+Both levels were built again with ``make -j 3 pnr-tile pnr-cluster-final`` on 7a1699f. Every stage up to
+the routed repair gave the databases of 734ad27 again. The tile's stage read +4.3 ps and passed the
+layout on unchanged. At the top it read -2.15 ps, resized ten cells (five up, two down, three to
+another threshold voltage) and read +8.3 ps after routing again, with no router violations; cells
+stay at 77,136 and the SLVT share at 26.6%.
+
 Sign-off
 --------
 
