@@ -279,3 +279,19 @@ clocks, constrained and sdc. The exceptions check notes the four multicycle path
 resting on the project's proof or assertion, which is the cluster testbench's check of the
 ``scan_clk`` pause. Routing, ir, levels, goals and record had not reported when the run was left for
 landing, four and a half hours in, so this record gives no figures of them for this layout.
+
+Tenth run, commit e64aa98, after the stage of setup at the slow corner alone
+----------------------------------------------------------------------------
+
+Commit 7a1699f adds the layout stage that judges setup at the slow corner alone (run record Top-level
+mends), and both levels were built again on it; the top has ten cells resized, and e64aa98 changes no
+input of the layout. A run of ``--only slack,electrical`` on the build, from the working tree of
+7a1699f, wrote its timing reports of ``func``, ``mbist``, ``shift`` and ``capture`` at SS before it was
+stopped to free memory for the whole run, with no verdict. Their worst setup slack is +7.6 ps in
+``func`` and ``mbist``, on the path from ``fill_valid`` to ``u_memory.u_fill.write_last`` that failed
+on 734ad27, and +88.1 ps in ``shift`` and ``capture``.
+
+The top's whole run with ``--record`` on a clean checkout of e64aa98 first started at 23:06 UTC on
+eleven cores, beside the tile's run and that run of slack and electrical; the kernel stopped it for lack
+of memory ten minutes in. It started again at 23:57 UTC on thirteen cores, with only the own checks and
+a clean-checkout CI run beside it.

@@ -9,31 +9,30 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The tile is signed off on commit 734ad27. The top is not: its sign-off run on 734ad27 failed slack
-by 2.6 ps on one input path, and crossings on a configuration entry that has since been corrected. No
-release was made.** Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address
-and data arrive in different cycles are answered, a fill or BIST start requested during a load no longer
-reopens the leader slots for a cycle, a core reset low across a single `clk` edge resets every unit,
-the scan phases start at the documented `scan_clk` edge on every entry to test mode, `scan_en` is timed
-in shift and capture at both levels, and the top's own registers form eight chains, so that the 40
-chains at its ports are balanced within 5%. Both levels were built again from synthesis on that commit.
+**The tile is signed off on commit e64aa98. The top is not yet: its whole sign-off run on e64aa98 was
+still running at this commit, and every check that had reported had passed. No release was made.**
+Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address and data arrive in
+different cycles are answered, a fill or BIST start requested during a load no longer reopens the leader
+slots for a cycle, a core reset low across a single `clk` edge resets every unit, the scan phases start
+at the documented `scan_clk` edge on every entry to test mode, `scan_en` is timed in shift and capture
+at both levels, and the top's own registers form eight chains, so that the 40 chains at its ports are
+balanced within 5%.
 
-On that build the tile's sign-off run with `--record` gave SIGNOFF PASS (27 checks). The top's run with
-`--record` failed two checks. Slack found -2.6 ps at SS from `fill_valid` to
-`u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read at +9.1 ps
-(`signoff/pending` lists it). Crossings found 310 crossings in `shift` from the `clk` registers of the
-clock unit, which the configuration listed as static in capture only; commit 234e82b lists them for
-shift too, and a run of crossings on that commit passed. `make own-checks` passed eight of its nine
-groups; flat timing fails on the same input path at -5.7 ps. Later commits change the testbench, the
-documents, the sign-off configuration and the own checks, and no input of the layout. The checks that
-read the testbench (bench, coverage, mutants and gatesim) passed again on ba75a7b at both levels and
-on 234e82b at the top. `runs/top_mends.rst` records the defects, the mends and the build, and the
-sign-off records give the runs. The top's run had not reported routing, ir, levels, goals or record
-when it was left for landing, four and a half hours in.
+The top's sign-off run on 734ad27 failed slack by 2.6 ps on the input path from `fill_valid` to
+`u_memory.u_fill.write_last`, which the routed repair had read at +9.1 ps, and crossings on a
+configuration entry that commit 234e82b corrects. Commit 7a1699f adds a layout stage that judges setup
+at the slow corner alone, with the constraints read after the parasitics, as sign-off does (see Open
+items). Both levels were built again on it: the tile's layout is that of 734ad27, and the top's has ten
+cells resized. On that build the tile's sign-off run with `--record` gave SIGNOFF PASS (27 checks),
+`make own-checks` passed all nine groups, and the top's timing in sign-off read +7.6 ps of setup on
+the former failing path. `runs/top_mends.rst` records the defects, the mends and the builds, and the
+sign-off records give the runs.
 
 ## Targets
 
-Figures come from the build of commit 734ad27 and the runs on it, unless the row names another run.
+Figures come from the build of commit 7a1699f and the runs on it and on e64aa98, which changes no input
+of the layout, unless the row names another run. That build gave the tile's layout of 734ad27 again,
+and the top's with ten cells resized.
 `runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst`, `runs/signoff_cluster.rst` and
 `runs/top_mends.rst` record the sign-off runs.
 
@@ -42,9 +41,9 @@ Figures come from the build of commit 734ad27 and the runs on it, unless the row
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
 | Gallop of a lane alone, leader in line 1,000 | at most 195 cycles (Gallop section) | 152, probes as the model | 154, 48 requests | tile testbench, `+test=gallop,gallop_alone` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | **-2.6 ps**, 1 of 28,343 endpoints, `func` and `mbist` (pending) | sign-off |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.6 ps on the former failing path, `func` and `mbist`, in the timing reports of a run of slack and electrical on 7a1699f that was stopped before its verdict | sign-off |
 | Hold at FF | no negative slack | +10.1 ps | none negative | sign-off |
-| Flat timing, top with eight tiles | no negative slack | | **-5.7 ps** (setup in `func` and `mbist` at SS, the pending path); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,132 ps setup and +87.1 ps hold | `make own-checks` |
+| Flat timing, top with eight tiles | no negative slack | | +8.3 ps setup (`func` and `mbist` at SS), +8.0 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,127 ps setup and +91.3 ps hold | `make own-checks` |
 | Router DRC | none | 0 | 0 in the router's own report; the routing check had not reported on this layout | sign-off; `scripts/check_routed.py` |
 | Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | not reported on this layout; 1.48% VDD, 1.39% VSS on that of d2e66a9 | sign-off |
 | Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.96% VSS (together) | `make own-checks` |
@@ -55,9 +54,9 @@ Figures come from the build of commit 734ad27 and the runs on it, unless the row
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 4.9%, 40 chains of 1,509 to 1,586 registers | `make own-checks` |
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30, 20 of 20 (run on 234e82b) | sign-off (mutants) |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (run on e64aa98) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks) | FAIL: slack (-2.6 ps, pending) and crossings (listed since 234e82b, where it passes); routing, ir, levels, goals and record had not reported at landing | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs and drc passed | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -66,16 +65,16 @@ the figures that bind at a release.
 
 ## Open items
 
-`signoff/pending` lists the one check that fails on the layout of 734ad27: setup at SS, -2.6 ps from
-`fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`. The routed repair times both corners
-in one session and read that path at +9.1 ps, while a session of the slow corner alone, with the
-constraints read after the parasitics, reads -2.1 ps, so the repair never worked on it. The path passes
-four hold buffers that the `fill_last` path needs at FF, where it has 37.4 ps of hold slack in the flat
-timing. The routed repair must time setup as the sign-off does, and the top must then be signed off in
-one whole run; flat timing of the own checks fails on the same path. On a copy of the routed database,
-in a session of the slow corner alone with the constraints read after the parasitics, setup repair
-resized ten cells and the worst setup slack went from -2.1 ps to +8.3 ps, before routing again; the
-flow was not changed, so the committed layout is the one that was signed off.
+`signoff/pending` is empty. On the layout of 734ad27 sign-off found setup at SS -2.6 ps from
+`fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read
+at +9.1 ps. The port budgets count from a reference register that the constraints choose when they are
+read, and the repair read them before extraction with both corners loaded, where that choice is made
+for the two corners together. Since commit 7a1699f a stage after the routed repair (`eco_setup`)
+judges setup at the slow corner alone with the constraints read after the parasitics, as sign-off
+does, and repairs it by resizing. On the build of 7a1699f it resized ten cells of the top and read
++8.3 ps; sign-off reads +7.6 ps on that path and the flat timing +8.3 ps. The tile's stage read +4.3 ps
+and left its layout as it was. The run record Top-level mends gives the readings of each kind of
+session.
 
 Four mutants survive the sign-off command's draws at the two levels, within its limits:
 
@@ -106,6 +105,15 @@ Noticed and left as they are:
   March C- could have completed after the drain, so a stream opened after that point but before the
   true end of the run would go unnoticed.
 - The reset synchronizers ahead of the AXI port gate have no reset.
+- The repair at both corners before the setup stage still reads port paths a few picoseconds off from
+  sign-off, and so do the setup figures of the final stage's report, which loads both corners; the
+  setup stage's figures and sign-off's are the ones to read. The hold repair has no stage of the fast
+  corner alone: sign-off reads +8.0 ps of hold at the top and +10.1 ps in the tile.
+- A resize moves clock arrivals, and with them the budgets' reference registers, so the setup stage
+  keeps a round only if it leaves setup no worse than it found it. A port path can thus gain or lose
+  several picoseconds from a change elsewhere: on a tile database that the kept flow does not make, one
+  round of resizing took the worst setup at the slow corner alone from +2.6 ps to -3.1 ps, on the path
+  to `scan_out[3]`.
 - The top's sign-off run takes over four hours on eleven cores. Its routing check checks the die strip
   by strip on four threads: alone it took 29 minutes, but beside the other checks of a whole run each
   strip took 25 to 35 minutes. The run holds up to 19 GB, so nothing large may run beside it.
