@@ -24,8 +24,9 @@ configuration entry that commit 234e82b corrects. Commit 7a1699f adds a layout s
 at the slow corner alone, with the constraints read after the parasitics, as sign-off does (see Open
 items). Both levels were built again on it: the tile's layout is that of 734ad27, and the top's has ten
 cells resized. On that build the tile's sign-off run with `--record` gave SIGNOFF PASS (27 checks),
-`make own-checks` passed all nine groups, and the top's timing in sign-off read +7.6 ps of setup on
-the former failing path. `runs/top_mends.rst` records the defects, the mends and the builds, and the
+`make own-checks` passed all nine groups, and the top's whole sign-off run had passed slack (+7.6 ps of
+setup on the former failing path, +7.8 ps of hold) and every other check that had reported.
+`runs/top_mends.rst` records the defects, the mends and the builds, and the
 sign-off records give the runs.
 
 ## Targets
@@ -41,8 +42,8 @@ and the top's with ten cells resized.
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
 | Gallop of a lane alone, leader in line 1,000 | at most 195 cycles (Gallop section) | 152, probes as the model | 154, 48 requests | tile testbench, `+test=gallop,gallop_alone` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.6 ps on the former failing path, `func` and `mbist`, in the timing reports of a run of slack and electrical on 7a1699f that was stopped before its verdict | sign-off |
-| Hold at FF | no negative slack | +10.1 ps | none negative | sign-off |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.6 ps, `func` and `mbist`, on the path that failed on 734ad27 | sign-off (slack, 84 of 84 items) |
+| Hold at FF | no negative slack | +10.1 ps | +7.8 ps | sign-off (slack) |
 | Flat timing, top with eight tiles | no negative slack | | +8.3 ps setup (`func` and `mbist` at SS), +8.0 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,127 ps setup and +91.3 ps hold | `make own-checks` |
 | Router DRC | none | 0 | 0 in the router's own report; the routing check had not reported on this layout | sign-off; `scripts/check_routed.py` |
 | Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | not reported on this layout; 1.48% VDD, 1.39% VSS on that of d2e66a9 | sign-off |
@@ -56,7 +57,7 @@ and the top's with ten cells resized.
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (run on e64aa98) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs and drc passed | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs, drc, parasitics, electrical, slack and corners passed | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -108,7 +109,7 @@ Noticed and left as they are:
 - The repair at both corners before the setup stage still reads port paths a few picoseconds off from
   sign-off, and so do the setup figures of the final stage's report, which loads both corners; the
   setup stage's figures and sign-off's are the ones to read. The hold repair has no stage of the fast
-  corner alone: sign-off reads +8.0 ps of hold at the top and +10.1 ps in the tile.
+  corner alone: sign-off reads +7.8 ps of hold at the top and +10.1 ps in the tile.
 - A resize moves clock arrivals, and with them the budgets' reference registers, so the setup stage
   keeps a round only if it leaves setup no worse than it found it. A port path can thus gain or lose
   several picoseconds from a change elsewhere: on a tile database that the kept flow does not make, one
