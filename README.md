@@ -57,7 +57,7 @@ and the top's with ten cells resized.
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (run on e64aa98) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs, drc, parasitics, electrical, slack and corners passed | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs, drc, parasitics, electrical, slack, corners, power, exceptions, clocks, constrained and sdc passed; routing, ir, levels, goals and record had not reported | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
