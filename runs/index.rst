@@ -301,6 +301,16 @@ diagnosis and the fix.
      - 0
      - 4,330
      - signoff_tile.rst
+   * - top
+     - e64aa98
+     - sign-off with record: fails ir (VDD 1.645% against 1.6%); 28 checks pass
+     - +7.6
+     - 0
+     - +7.8
+     -
+     - 0
+     - 10,894
+     - signoff_cluster.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.

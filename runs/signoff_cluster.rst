@@ -294,4 +294,18 @@ on 734ad27, and +88.1 ps in ``shift`` and ``capture``.
 The top's whole run with ``--record`` on a clean checkout of e64aa98 first started at 23:06 UTC on
 eleven cores, beside the tile's run and that run of slack and electrical; the kernel stopped it for lack
 of memory ten minutes in. It started again at 23:57 UTC on thirteen cores, with only the own checks and
-a clean-checkout CI run beside it.
+a clean-checkout CI run beside it, and ended at 04:38 UTC with::
+
+    PASS  slack        84 of 84 items passed   (setup +7.6 ps at SS, fill_valid to u_memory.u_fill.write_last; hold +7.8 ps)
+    PASS  mutants      2 of 2 items passed     (survivors 1 and 21)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.6454 % (at most 1.6), 11.5 mV at clkbuf_3_0__f__014878_ (343.44, 180.09)
+    PASS  routing      6 of 6 items passed     (0 violations, opens and shorts of 80,946 signal nets)
+    PASS  goals        2 of 2 items passed     (15.927 leaders per cycle; die 208,910 um2)
+    SIGNOFF FAIL sju_cluster (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+VSS reads 1.312%. The power check gives 281.8 mW at the workload, against 283.2 mW on the layout of
+d2e66a9, whose VDD drop was 1.48% on the same power grid; the cause of the rise was not traced, and
+``signoff/pending`` lists it. The routing check's first pass over strips of the die reported router
+markers on small patch rectangles, which its later passes over other strips did not; its verdict
+counts no violation. The record wrote its figures to ``runs/signoff.csv``.

@@ -9,8 +9,9 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The tile is signed off on commit e64aa98. The top is not yet: its whole sign-off run on e64aa98 was
-still running at this commit, and every check that had reported had passed. No release was made.**
+**The tile is signed off on commit e64aa98. The top is not: its whole sign-off run with `--record` on
+e64aa98 passed 28 checks and failed one, ir, whose VDD drop at the workload is 1.645% against the
+limit of 1.6% (`signoff/pending`). No release was made.**
 Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address and data arrive in
 different cycles are answered, a fill or BIST start requested during a load no longer reopens the leader
 slots for a cycle, a core reset low across a single `clk` edge resets every unit, the scan phases start
@@ -24,8 +25,8 @@ configuration entry that commit 234e82b corrects. Commit 7a1699f adds a layout s
 at the slow corner alone, with the constraints read after the parasitics, as sign-off does (see Open
 items). Both levels were built again on it: the tile's layout is that of 734ad27, and the top's has ten
 cells resized. On that build the tile's sign-off run with `--record` gave SIGNOFF PASS (27 checks),
-`make own-checks` passed all nine groups, and the top's whole sign-off run had passed slack (+7.6 ps of
-setup on the former failing path, +7.8 ps of hold) and every other check that had reported.
+`make own-checks` passed all nine groups, and the top's whole run passed slack (+7.6 ps of setup on the
+former failing path, +7.8 ps of hold), routing and every other check but ir.
 `runs/top_mends.rst` records the defects, the mends and the builds, and the
 sign-off records give the runs.
 
@@ -45,19 +46,19 @@ and the top's with ten cells resized.
 | Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.6 ps, `func` and `mbist`, on the path that failed on 734ad27 | sign-off (slack, 84 of 84 items) |
 | Hold at FF | no negative slack | +10.1 ps | +7.8 ps | sign-off (slack) |
 | Flat timing, top with eight tiles | no negative slack | | +8.3 ps setup (`func` and `mbist` at SS), +8.0 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,127 ps setup and +91.3 ps hold | `make own-checks` |
-| Router DRC | none | 0 | 0 in the router's own report; the routing check had not reported on this layout | sign-off; `scripts/check_routed.py` |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | not reported on this layout; 1.48% VDD, 1.39% VSS on that of d2e66a9 | sign-off |
+| Router DRC | none | 0 | 0 (routing: no violation, open or short) | sign-off |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | **1.645% VDD** (pending), 1.312% VSS, at 281.8 mW | sign-off |
 | Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.96% VSS (together) | `make own-checks` |
 | SLVT share | at most 32% | 7.8% | 26.6% | `make own-checks` |
 | Hold buffers | under 7% of cell area | 0.97% | 4.23% | `make own-checks` |
 | Tile utilization | 72% | 72.1% | | `make own-checks` |
-| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (outline unchanged; goals had not reported) | sign-off (goals) |
+| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 | sign-off (goals) |
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 4.9%, 40 chains of 1,509 to 1,586 registers | `make own-checks` |
 | Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (run on e64aa98) | sign-off (mutants) |
-| Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | whole run on e64aa98 in progress at this commit: lock, size, design, structure, bench, equiv, coverage, placement, rtl, gatesim, mutants, grid, macros, crossings, lvs, drc, parasitics, electrical, slack, corners, power, exceptions, clocks, constrained and sdc passed; routing, ir, levels, goals and record had not reported | sign-off with `--record` |
+| Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items, e64aa98) | sign-off (coverage) |
+| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | FAIL on e64aa98: ir (VDD 1.645%, pending); 28 checks passed | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -66,7 +67,13 @@ the figures that bind at a release.
 
 ## Open items
 
-`signoff/pending` is empty. On the layout of 734ad27 sign-off found setup at SS -2.6 ps from
+`signoff/pending` lists the one check that fails: the top's static VDD drop at the workload, 1.645%
+against 1.6%, worst at a clock buffer in the SRAM spine (343.44 um, 180.09 um). VSS reads 1.312%. On
+the layout of d2e66a9 the same check read 1.48% at 283.2 mW; this layout draws 281.8 mW on the same
+power grid, and the cause of the rise was not traced. A mend needs a denser grid or more supply points over the spine, another layout and another
+whole sign-off run of the top, which takes over four and a half hours.
+
+On the layout of 734ad27 sign-off found setup at SS -2.6 ps from
 `fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read
 at +9.1 ps. The port budgets count from a reference register that the constraints choose when they are
 read, and the repair read them before extraction with both corners loaded, where that choice is made
@@ -94,8 +101,6 @@ Noticed and left as they are:
 - The kit's sequential Liberty conditions the clock gate's arc with `SE`, so a timer that reads it
   unchanged times nothing behind the lanes' clock gates in shift. The sign-off timer reads it with the
   condition removed, and the integration notes tell the chip to do the same.
-- On the layout of d2e66a9 the top's VDD drop at the workload stood 0.12 points under its limit, over the
-  lower tile row. The ir check had not reported on the layout of 734ad27.
 - The top's SLVT share was 31.3% on the layout of d2e66a9, 0.7 points under its limit, after the first
   setup repair at global route moved 7,198 cells to a faster threshold voltage. On the layout of 734ad27
   it is 26.6%. The flow was not changed for it.
