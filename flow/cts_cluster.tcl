@@ -158,6 +158,7 @@ puts [format "cts: %d hold buffers, %.1f um2, %.2f%% of the cell area" $hold_cou
   [expr {100 * $hold_share}]]
 
 clock_wires
+source [file join [file dirname [info script]] row_end_straps.tcl]
 save_stage cts
 report_stage cts
 report_clock_skew >> $pnr_dir/cts.rpt
