@@ -223,7 +223,8 @@ $(CLUSTER_PNR)/place.odb: $(call pnr_stamp,$(CLUSTER_INPUTS) flow/place.tcl flow
 # the tile's fast view as well, for hold at both corners
 CLUSTER_TIMING_INPUTS = $(CLUSTER_INPUTS) $(TILE_VIEWS)/sju_tile_fast.lib
 
-$(CLUSTER_PNR)/cts.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/cts_cluster.tcl $(CLUSTER_PNR)/place.odb)
+$(CLUSTER_PNR)/cts.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/cts_cluster.tcl flow/row_end_straps.tcl \
+  $(CLUSTER_PNR)/place.odb)
 	$(call pnr_stage,sju_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_PNR),cts_cluster)
 
 $(CLUSTER_PNR)/route.odb: $(call pnr_stamp,$(CLUSTER_TIMING_INPUTS) flow/route.tcl $(CLUSTER_PNR)/cts.odb)
