@@ -437,7 +437,7 @@ The plan keeps each half of a tile's return select in its half of the spine, so 
 Power
 -----
 
-Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins, and M5 straps over the SRAMs reach the macros' M4 supply pins.
+Bumps at 50 um pitch, alternating VDD and VSS, feed straps on M9 and M8. M7 straps carry the supply over the tiles down to the tiles' M6 supply pins, and M5 straps over the SRAMs reach the macros' M4 supply pins. Over the logic, M6 straps every 5.4 um and M5 straps every 3.6 um for each net feed the M1 and M2 rails. A row that ends at a macro or at the core's edge is fed from one side only, so each net has an M5 strap within 0.9 um of every row end.
 
 Static IR drop is held to 3% per rail at 1.25 times the peak functional workload. Drop is linear in current, so the limit at the workload itself is 3% / 1.25 = 2.4%. The tile's drop adds to the top's drop at the tile's pins, so the budget is divided between the levels.
 

@@ -11,7 +11,9 @@ full scan shifted on four staggered phases.
 
 **The tile is signed off on commit e64aa98. The top is not: its whole sign-off run with `--record` on
 e64aa98 passed 28 checks and failed one, ir, whose VDD drop at the workload is 1.645% against the
-limit of 1.6% (`signoff/pending`). No release was made.**
+limit of 1.6% (`signoff/pending`). Commit ebc40e2 adds an M5 strap of each net beside every row end
+that its straps left more than 0.9 um out, which a scratch estimate puts at 1.30% on VDD; the sign-off
+command has not yet been run on that layout. No release was made.**
 Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address and data arrive in
 different cycles are answered, a fill or BIST start requested during a load no longer reopens the leader
 slots for a cycle, a core reset low across a single `clk` edge resets every unit, the scan phases start
@@ -67,11 +69,14 @@ the figures that bind at a release.
 
 ## Open items
 
-`signoff/pending` lists the one check that fails: the top's static VDD drop at the workload, 1.645%
-against 1.6%, worst at a clock buffer in the SRAM spine (343.44 um, 180.09 um). VSS reads 1.312%. On
-the layout of d2e66a9 the same check read 1.48% at 283.2 mW; this layout draws 281.8 mW on the same
-power grid, and the cause of the rise was not traced. A mend needs a denser grid or more supply points over the spine, another layout and another
-whole sign-off run of the top, which takes over four and a half hours.
+`signoff/pending` lists the one check that fails on e64aa98: the top's static VDD drop at the workload,
+1.645% against 1.6%, worst at a clock buffer in the SRAM spine (343.44 um, 180.09 um). VSS reads
+1.312%. That buffer sits at the left end of a row, 2.9 um of M1 and M2 rail from the last VDD strap,
+and its rail lies 6 mV below its neighbours. Commit ebc40e2 adds an M5 strap of each net within 0.9 um
+of every row end, after the clock tree, so that placement and tree stay those of e64aa98. A scratch
+estimate from sign-off's instance power reads 1.77% on VDD before and 1.30% after (it reads 0.12 to
+0.16 points above sign-off); the whole sign-off run of the top on that layout, over four and a half
+hours, is still to be made (`runs/ir_cluster.rst`, Row ends).
 
 On the layout of 734ad27 sign-off found setup at SS -2.6 ps from
 `fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read
