@@ -249,9 +249,9 @@ The block has one supply, VDD and VSS, with no power switch and no retention. Su
 Static IR drop
 --------------
 
-``make handoff`` runs ``make handoff-ir`` (``flow/ir_handoff.tcl`` and ``scripts/ir_handoff_summary.py``), which solves each level's grid at the typical corner and 0.7 V. The top is fed at the 760 bump points that its power grid stage writes and the tile over its M6 supply pins, and each tile instance of the top draws the tile's own power at the same workload. The figures below come from the build of commit 223b1b4 (run record Build of 223b1b4). The sign-off command's ir check judges the functional drop and ``make own-ir`` the shift drop, so these reports are figures for the chip team, not a check.
+``make handoff`` runs ``make handoff-ir`` (``flow/ir_handoff.tcl`` and ``scripts/ir_handoff_summary.py``), which solves each level's grid at the typical corner and 0.7 V. The top is fed at the 760 bump points that its power grid stage writes and the tile over its M6 supply pins, and each tile instance of the top draws the tile's own power at the same workload. The figures below come from the build of commit ebc40e2, at the power that the sign-off run on e64aa98 recorded. The sign-off command's ir check judges the functional drop and ``make own-ir`` the shift drop, so these reports are figures for the chip team, not a check.
 
-The flow leaves no activity file of the testbench's workload. The functional activity is therefore a uniform toggle rate on register outputs and data inputs, set for each level so that its power equals its power figure in ``runs/signoff.csv``: 15.79 mW for the tile (0.043 toggles a cycle) and 283.18 mW for the top, of which 126.3 mW are the eight tiles, 48 mW the sixteen SRAMs at the 3 mW estimate and 108.9 mW the top's own cells (0.41 toggles a cycle). The drop follows the recorded total, not the workload's spread over the die. The shift activity is that of ``flow/ir_shift.tcl``: half the registers and the scan inputs toggle on every edge of their 4 ns phase, and the SRAMs draw only the clock pin power of their Liberty model. A static drop is linear in the current, so the figure at 1.25 times the power is 1.25 times the drop. The top's functional figures rest on the 3 mW SRAM estimate and are estimates.
+The flow leaves no activity file of the testbench's workload. The functional activity is therefore a uniform toggle rate on register outputs and data inputs, set for each level so that its power equals its power figure in ``runs/signoff.csv``: 15.77 mW for the tile (0.043 toggles a cycle) and 281.80 mW for the top, of which 126.1 mW are the eight tiles, 48 mW the sixteen SRAMs at the 3 mW estimate and 107.7 mW the top's own cells (0.41 toggles a cycle). The drop follows the recorded total, not the workload's spread over the die. The shift activity is that of ``flow/ir_shift.tcl``: half the registers and the scan inputs toggle on every edge of their 4 ns phase, and the SRAMs draw only the clock pin power of their Liberty model. A static drop is linear in the current, so the figure at 1.25 times the power is 1.25 times the drop. The top's functional figures rest on the 3 mW SRAM estimate and are estimates.
 
 .. list-table:: Worst static drop, percent of 0.7 V (mV in brackets)
    :header-rows: 1
@@ -262,58 +262,58 @@ The flow leaves no activity file of the testbench's workload. The functional act
      - At the power
      - At 1.25 times
      - Where
-   * - tile, functional (15.79 mW)
+   * - tile, functional (15.77 mW)
      - VDD
-     - 0.655% (4.58)
-     - 0.818%
-     - (1.86, 46.71) um, a leader FIFO register of lane 0
+     - 0.646% (4.52)
+     - 0.807%
+     - (72.44, 2.97) um, ``clkbuf_leaf_28_clk``
    * - tile, functional
      - VSS
      - 0.678% (4.75)
      - 0.848%
      - (24.84, 74.52) um, ``clkbuf_leaf_50__06345_``
-   * - top, functional (283.18 mW, estimate)
+   * - top, functional (281.80 mW, estimate)
      - VDD
-     - 1.460% (10.22)
-     - 1.825%
+     - 1.458% (10.20)
+     - 1.822%
      - (234.79, 39.42) um, supply pin of ``u_tile5``
    * - top, functional (estimate)
      - VSS
-     - 1.277% (8.94)
-     - 1.596%
-     - (298.65, 212.22) um, beside bank 8's SRAM
+     - 1.256% (8.79)
+     - 1.570%
+     - (248.56, 242.46) um, ``load_slew23976`` beside bank 6's SRAM
    * - both levels, functional
      - VDD / VSS
-     - 2.115% / 1.955%
-     - 2.643% / 2.444%
+     - 2.104% / 1.934%
+     - 2.629% / 2.418%
      - tile share 31% / 35%
-   * - tile, shift (6.71 mW)
+   * - tile, shift (6.73 mW)
      - VDD
      - 0.292% (2.04)
      - 0.365%
-     - (77.89, 1.35) um, ``g_lane[1].g_used.out_data[25]``
+     - (78.06, 1.89) um, ``g_lane[1].g_used.out_data[22]``
    * - tile, shift
      - VSS
-     - 0.249% (1.74)
-     - 0.311%
+     - 0.253% (1.77)
+     - 0.316%
      - (26.57, 77.22) um
-   * - top, shift (120.41 mW)
+   * - top, shift (119.83 mW)
      - VDD
-     - 0.609% (4.26)
-     - 0.761%
+     - 0.608% (4.26)
+     - 0.760%
      - (234.79, 39.42) um, supply pin of ``u_tile5``
    * - top, shift
      - VSS
-     - 0.505% (3.54)
-     - 0.631%
-     - (298.54, 192.24) um, beside bank 8's SRAM
+     - 0.443% (3.10)
+     - 0.554%
+     - (220.10, 141.48) um, below bank 5's SRAM
    * - both levels, shift
      - VDD / VSS
-     - 0.901% / 0.754%
-     - 1.126% / 0.942%
-     - tile share 32% / 33%
+     - 0.900% / 0.696%
+     - 1.125% / 0.870%
+     - tile share 32% / 36%
 
-At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.36 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.94% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 8's SRAM. The sign-off command's own check on the simulated workload gave 1.48% on VDD and 1.39% on VSS at the top and 0.76% and 0.64% in the tile on the same build.
+At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.37 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.87% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 6's SRAM. The sign-off command's own check on the simulated workload gave 0.76% on VDD and 0.64% on VSS in the tile, and 1.645% and 1.312% at the top on the layout of e64aa98, before the M5 straps at the row ends.
 
 The reports (``sju_tile_func.txt``, ``sju_tile_shift.txt``, ``sju_cluster_func.txt``, ``sju_cluster_shift.txt``), the summary ``ir_summary.txt`` and the drop maps of the top (``sju_cluster_func_VDD.png`` and the three others) are in the hand-off folder under ``ir``. The maps average the drop over bins of a few micrometres, so their hottest colour can lie below the worst node that the reports give.
 

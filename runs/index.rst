@@ -311,6 +311,16 @@ diagnosis and the fix.
      - 0
      - 10,894
      - signoff_cluster.rst
+   * - top
+     - ebc40e2
+     - routed with M5 straps at the row ends; setup stage at the slow corner alone (flow timing)
+     - +7.1
+     - 0
+     - +8.3 (both corners)
+     -
+     - 0
+     - 10,643
+     - ir_cluster.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.
