@@ -309,3 +309,35 @@ d2e66a9, whose VDD drop was 1.48% on the same power grid; the cause of the rise 
 ``signoff/pending`` lists it. The routing check's first pass over strips of the die reported router
 markers on small patch rectangles, which its later passes over other strips did not; its verdict
 counts no violation. The record wrote its figures to ``runs/signoff.csv``.
+
+Eleventh run, commit e85cf85, with M5 straps at the row ends
+-------------------------------------------------------------
+
+Commit ebc40e2 adds an M5 strap of each net beside every row end that its straps left more than
+0.9 um out (``runs/ir_cluster.rst``, Row ends), and e85cf85 makes the tree stage depend on it. The
+top was built again from the tile's layout of e64aa98, which no input of the tile changed, and a
+clean checkout of e85cf85 took that build. The whole run with ``--record`` started at 05:42 UTC on
+thirteen cores. The own checks and a hand-off IR run (``make handoff-ir``) ran beside it, and at
+07:13 UTC, with the drc, ir, routing and timing checks running together, the kernel stopped one of
+its Python processes for lack of memory (18.4 GB resident), which ended the run with no verdict.
+These checks had passed by then::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed   (survivors 1 and 21, as on e64aa98)
+    PASS  grid         7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  power        3 of 3 items passed
+
+The loss was found at 08:37 UTC, too late for another whole run of over four and a half hours in
+the time left. Slack, electrical, clocks, levels, routing, drc, lvs, goals and record did not report
+on this layout, so the top is not signed off on it, and this run wrote nothing to
+``runs/signoff.csv``.
