@@ -318,7 +318,7 @@ Commit ebc40e2 adds an M5 strap of each net beside every row end that its straps
 top was built again from the tile's layout of e64aa98, which no input of the tile changed, and a
 clean checkout of e85cf85 took that build. The whole run with ``--record`` started at 05:42 UTC on
 thirteen cores. The own checks and a hand-off IR run (``make handoff-ir``) ran beside it, and at
-07:13 UTC, with the drc, ir, routing and timing checks running together, the kernel stopped one of
+07:13 UTC, with its drc, ir and routing checks started, the kernel stopped one of
 its Python processes for lack of memory (18.4 GB resident), which ended the run with no verdict.
 These checks had passed by then::
 
