@@ -337,7 +337,10 @@ These checks had passed by then::
     PASS  crossings    11 of 11 items passed
     PASS  power        3 of 3 items passed
 
-The loss was found at 08:37 UTC, too late for another whole run of over four and a half hours in
-the time left. Slack, electrical, clocks, levels, routing, drc, lvs, goals and record did not report
+The build folder of that checkout also lacked the tile's own run, which the top reads for each
+tile's power and for its levels check. The power check therefore counted the tiles at what their
+Liberty states, about nothing, and its pass does not stand for the workload, while levels would have
+found no run of the tile. The loss was found at 08:37 UTC, too late for another whole run of over
+four and a half hours in the time left. Slack, electrical, clocks, levels, routing, drc, lvs, goals and record did not report
 on this layout, so the top is not signed off on it, and this run wrote nothing to
 ``runs/signoff.csv``.
