@@ -321,6 +321,16 @@ diagnosis and the fix.
      - 0
      - 10,643
      - ir_cluster.rst
+   * - top
+     - e85cf85
+     - sign-off checks ir and slack alone on the layout of ebc40e2, no sign-off: VDD 1.469%, VSS 1.191%; the whole run was stopped for lack of memory after 14 checks passed
+     - +7.5
+     - 0
+     - +8.1
+     -
+     -
+     - 10,643
+     - signoff_cluster.rst
 
 The function checks after RTL freeze, which change no layout, are recorded in function.rst. The probe of the tile's surviving mutant 100, which changes no file of the design, is recorded in
 mutant_probe.rst.

@@ -344,3 +344,27 @@ found no run of the tile. The loss was found at 08:37 UTC, too late for another 
 four and a half hours in the time left. Slack, electrical, clocks, levels, routing, drc, lvs, goals and record did not report
 on this layout, so the top is not signed off on it, and this run wrote nothing to
 ``runs/signoff.csv``.
+
+Runs of ir, slack and routing alone on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the time left, the checks that the row-end straps can move were run alone (``--only``) on the same
+checkout and build, which is no sign-off. A first run of ir alone, still without the tile's run,
+counted 155 mW and read 1.08% on VDD; it does not stand for the workload. The tile's run on e64aa98,
+whose GDS is the same file (equal SHA-256), was then copied into the build folder, and the second run
+of ir alone counted 281 mW::
+
+    PASS  drop/VDD     1.4686 % (at most 1.6), 10.3 mV at u_tile5 (234.792, 39.42)
+    PASS  drop/VSS     1.1914 % (at most 1.6), 8.34 mV at clkbuf_2_0__f__014875_ (255.312, 199.26)
+    FAIL  pending/drop/VDD  nothing fails under the pending row sju_cluster:ir:drop/VDD: remove the row
+
+The worst VDD pin is now the supply pin of a tile in the lower row, and no longer a row end
+in the spine. The pending row was removed. The run of slack alone passed 84 of 84 items::
+
+    setup/func/SS   +7.5 ps  fill_valid to u_memory.u_fill.write_last$_DFF_P_/D   (also mbist)
+    hold/func/FF    +8.1 ps  u_memory.g_return[6].u_return.taken[4] to u_memory.g_return[2].u_return.taken[4] (SI)
+    setup/shift/SS  +87.7 ps
+
+The top's whole run with ``--record`` on this layout, which also judges clocks, electrical, levels,
+drc, lvs and goals, has not been made, so the top is not signed off and ``runs/signoff.csv`` keeps the
+figures of the run on e64aa98.

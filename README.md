@@ -9,11 +9,13 @@ full scan shifted on four staggered phases.
 
 ![Routed top level, 560 x 373 um, tiles above and below the SRAM spine](doc/images/sju_cluster.png)
 
-**The tile is signed off on commit e64aa98. The top is not: its whole sign-off run with `--record` on
-e64aa98 passed 28 checks and failed one, ir, whose VDD drop at the workload is 1.645% against the
-limit of 1.6% (`signoff/pending`). Commit ebc40e2 adds an M5 strap of each net beside every row end
-that its straps left more than 0.9 um out, which a scratch estimate puts at 1.30% on VDD; the sign-off
-command has not yet been run on that layout. No release was made.**
+**The tile is signed off on commit e64aa98, and no input of its layout has changed since. The top is
+not signed off. Its whole sign-off run with `--record` on e64aa98 passed 28 checks and failed ir, with
+a VDD drop at the workload of 1.645% against the limit of 1.6%. Commit ebc40e2 adds an M5 strap of
+each net beside every row end, and on that layout runs of the sign-off command's ir and slack checks
+alone pass (VDD 1.469%, VSS 1.191%; setup +7.5 ps, hold +8.1 ps). The whole run on it was stopped by
+the kernel for lack of memory after 14 checks had passed, and has not been made again. `signoff/pending`
+holds no row, and the top awaits its whole run. No release was made.**
 Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address and data arrive in
 different cycles are answered, a fill or BIST start requested during a load no longer reopens the leader
 slots for a cycle, a core reset low across a single `clk` edge resets every unit, the scan phases start
@@ -34,9 +36,10 @@ sign-off records give the runs.
 
 ## Targets
 
-Figures come from the build of commit 7a1699f and the runs on it and on e64aa98, which changes no input
-of the layout, unless the row names another run. That build gave the tile's layout of 734ad27 again,
-and the top's with ten cells resized.
+Tile figures come from the build of commit 7a1699f and the runs on it and on e64aa98, whose tile layout
+is that of 734ad27 and is unchanged since. Top figures come from the build of commit ebc40e2 and the
+runs on it, unless the row names another run; the top's sign-off figures that only a whole run gives
+are those of e64aa98.
 `runs/index.rst` lists every deciding run, and `runs/signoff_tile.rst`, `runs/signoff_cluster.rst` and
 `runs/top_mends.rst` record the sign-off runs.
 
@@ -45,22 +48,22 @@ and the top's with ten cells resized.
 | Throughput, sustained workload | at least 15.6 leaders per cycle | | 15.927 | testbench `+test=workload` |
 | Uncontended line miss | 7 cycles | | 7 | testbench `+test=gallop` |
 | Gallop of a lane alone, leader in line 1,000 | at most 195 cycles (Gallop section) | 152, probes as the model | 154, 48 requests | tile testbench, `+test=gallop,gallop_alone` |
-| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.6 ps, `func` and `mbist`, on the path that failed on 734ad27 | sign-off (slack, 84 of 84 items) |
-| Hold at FF | no negative slack | +10.1 ps | +7.8 ps | sign-off (slack) |
-| Flat timing, top with eight tiles | no negative slack | | +8.3 ps setup (`func` and `mbist` at SS), +8.0 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,127 ps setup and +91.3 ps hold | `make own-checks` |
-| Router DRC | none | 0 | 0 (routing: no violation, open or short) | sign-off |
-| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | **1.645% VDD** (pending), 1.312% VSS, at 281.8 mW | sign-off |
-| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.96% VSS (together) | `make own-checks` |
-| SLVT share | at most 32% | 7.8% | 26.6% | `make own-checks` |
-| Hold buffers | under 7% of cell area | 0.97% | 4.23% | `make own-checks` |
+| Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.5 ps, `func` and `mbist`, `fill_valid` to `u_memory.u_fill.write_last` | sign-off (slack, 84 of 84 items; top: slack alone on ebc40e2) |
+| Hold at FF | no negative slack | +10.1 ps | +8.1 ps | sign-off (slack; top: slack alone on ebc40e2) |
+| Flat timing, top with eight tiles | no negative slack | | +7.1 ps setup (`func` and `mbist` at SS), +8.3 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,146 ps setup and +104.2 ps hold | `make own-checks` |
+| Router DRC | none | 0 | 0 (routing: no violation, open or short, on e64aa98) | sign-off |
+| Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.469% VDD, 1.191% VSS, at 281 mW (1.645% VDD on e64aa98) | sign-off (top: ir alone on ebc40e2) |
+| Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.86% VSS (together) | `make own-checks` |
+| SLVT share | at most 32% | 7.8% | 27.4% | `make own-checks` |
+| Hold buffers | under 7% of cell area | 0.97% | 3.68% | `make own-checks` |
 | Tile utilization | 72% | 72.1% | | `make own-checks` |
-| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 | sign-off (goals) |
+| Die area | tile 6,500 um2, top 211,000 um2 | 6,387 | 208,911 (e64aa98; the outline is unchanged) | sign-off (goals) |
 | Channels between tiles | at most 10 um | | 9.94 um | `make own-checks` |
 | Scan chains balanced | within 5% | 0.0% | 4.9%, 40 chains of 1,509 to 1,586 registers | `make own-checks` |
-| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 20.3 ps off | `make own-checks` |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (run on e64aa98) | sign-off (mutants) |
+| Shift phase offsets | 1.0 ns apart within 100 ps | | worst 16.0 ps off | `make own-checks` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 19 of 20 | 28 of 30 (survivors 1 and 21), control passed (e64aa98, and again in the stopped run on e85cf85) | sign-off (mutants) |
 | Coverage, lines and branches | 90% each | 100%, 100% | passed (3 of 3 items, e64aa98) | sign-off (coverage) |
-| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | FAIL on e64aa98: ir (VDD 1.645%, pending); 28 checks passed | sign-off with `--record` |
+| Sign-off | SIGNOFF PASS | PASS (27 checks, e64aa98) | not signed off: FAIL on e64aa98 (ir, VDD 1.645%); the whole run on e85cf85 was stopped after 14 checks passed | sign-off with `--record` |
 
 Figures that rest on the SRAM model (3 mW per SRAM, typical-only timing with a 10% derate) are
 estimates: the top's power and drop at the workload and every SRAM path. The tile's mutant figures count
@@ -69,14 +72,17 @@ the figures that bind at a release.
 
 ## Open items
 
-`signoff/pending` lists the one check that fails on e64aa98: the top's static VDD drop at the workload,
-1.645% against 1.6%, worst at a clock buffer in the SRAM spine (343.44 um, 180.09 um). VSS reads
-1.312%. That buffer sits at the left end of a row, 2.9 um of M1 and M2 rail from the last VDD strap,
-and its rail lies 6 mV below its neighbours. Commit ebc40e2 adds an M5 strap of each net within 0.9 um
-of every row end, after the clock tree, so that placement and tree stay those of e64aa98. A scratch
-estimate from sign-off's instance power reads 1.77% on VDD before and 1.30% after (it reads 0.12 to
-0.16 points above sign-off); the whole sign-off run of the top on that layout, over four and a half
-hours, is still to be made (`runs/ir_cluster.rst`, Row ends).
+The top's whole sign-off run with `--record` is still to be made on the layout of ebc40e2. It takes
+over four and a half hours alone and needs the tile's run in the same build folder
+(`build/signoff/sju_tile`), since the top counts each tile at that run's power and its levels check
+reads it. The run on e64aa98 failed only ir: VDD dropped 1.645% against 1.6%, worst at a clock buffer
+at the left end of a row in the SRAM spine (343.44 um, 180.09 um), 2.9 um of M1 and M2 rail from the
+last VDD strap, with its rail 6 mV below its neighbours. Commit ebc40e2 adds an M5 strap of each net
+within 0.9 um of every row end, after the clock tree, so that placement and tree stay those of
+e64aa98. On that layout the ir check alone reads 1.469% on VDD, now at a tile's supply pin, and
+1.191% on VSS, and the slack check alone passes 84 of 84 items (`runs/ir_cluster.rst`, Row ends, and
+`runs/signoff_cluster.rst`, Eleventh run). The whole run on e85cf85 was stopped by the kernel for
+lack of memory, with a hand-off IR run beside it, and had been started without the tile's run.
 
 On the layout of 734ad27 sign-off found setup at SS -2.6 ps from
 `fill_valid` to `u_memory.u_fill.write_last` in `func` and `mbist`, a path that the routed repair read
