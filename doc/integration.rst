@@ -313,7 +313,7 @@ The flow leaves no activity file of the testbench's workload. The functional act
      - 1.125% / 0.870%
      - tile share 32% / 36%
 
-At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.37 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.87% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 6's SRAM. The sign-off command's own check on the simulated workload gave 0.76% on VDD and 0.64% on VSS in the tile, and 1.645% and 1.312% at the top on the layout of e64aa98, before the M5 straps at the row ends.
+At the functional workload the tile's drop is within its 0.8% and the top's within its 1.6%, and the two levels together stay within the 3% a rail at 1.25 times the power, with 0.37 points to spare on VDD. In shift both levels together reach 1.13% on VDD and 0.87% on VSS at 1.25 times the power. The top's worst VDD node is the supply pin of ``u_tile5`` in the lower tile row, where the tile's current enters, and its worst VSS node lies in the spine beside bank 6's SRAM. The sign-off command's own check on the simulated workload gave 0.76% on VDD and 0.64% on VSS in the tile, and 1.469% and 1.191% at the top on the layout of ebc40e2 (ir check alone; 1.645% and 1.312% on e64aa98, before the M5 straps at the row ends).
 
 The reports (``sju_tile_func.txt``, ``sju_tile_shift.txt``, ``sju_cluster_func.txt``, ``sju_cluster_shift.txt``), the summary ``ir_summary.txt`` and the drop maps of the top (``sju_cluster_func_VDD.png`` and the three others) are in the hand-off folder under ``ir``. The maps average the drop over bins of a few micrometres, so their hottest colour can lie below the worst node that the reports give.
 
