@@ -323,12 +323,12 @@ diagnosis and the fix.
      - ir_cluster.rst
    * - top
      - e85cf85
-     - sign-off checks ir and slack alone on the layout of ebc40e2, no sign-off: VDD 1.469%, VSS 1.191%; the whole run was stopped for lack of memory after 14 checks passed
+     - sign-off checks ir, slack and routing alone on the layout of ebc40e2, no sign-off: VDD 1.469%, VSS 1.191%; the whole run was stopped for lack of memory after 14 checks passed
      - +7.5
      - 0
      - +8.1
      -
-     -
+     - 0
      - 10,643
      - signoff_cluster.rst
 

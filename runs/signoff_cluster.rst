@@ -365,6 +365,9 @@ in the spine. The pending row was removed. The run of slack alone passed 84 of 8
     hold/func/FF    +8.1 ps  u_memory.g_return[6].u_return.taken[4] to u_memory.g_return[2].u_return.taken[4] (SI)
     setup/shift/SS  +87.7 ps
 
+The run of routing alone passed 6 of 6 items: no violation, open or short on 80,652 signal nets, and
+no net above M7.
+
 The top's whole run with ``--record`` on this layout, which also judges clocks, electrical, levels,
 drc, lvs and goals, has not been made, so the top is not signed off and ``runs/signoff.csv`` keeps the
 figures of the run on e64aa98.

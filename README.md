@@ -12,10 +12,10 @@ full scan shifted on four staggered phases.
 **The tile is signed off on commit e64aa98, and no input of its layout has changed since. The top is
 not signed off. Its whole sign-off run with `--record` on e64aa98 passed 28 checks and failed ir, with
 a VDD drop at the workload of 1.645% against the limit of 1.6%. Commit ebc40e2 adds an M5 strap of
-each net beside every row end, and on that layout runs of the sign-off command's ir and slack checks
-alone pass (VDD 1.469%, VSS 1.191%; setup +7.5 ps, hold +8.1 ps). The whole run on it was stopped by
-the kernel for lack of memory after 14 checks had passed, and has not been made again. `signoff/pending`
-holds no row, and the top awaits its whole run. No release was made.**
+each net beside every row end. On that layout the sign-off command's ir, slack and routing checks,
+run alone, pass (VDD 1.469%, VSS 1.191%; setup +7.5 ps, hold +8.1 ps; no router violation). The whole
+run on it was stopped by the kernel for lack of memory after 14 checks had passed, and has not been
+made again. `signoff/pending` holds no row, and the top awaits its whole run. No release was made.**
 Commit 734ad27 carries six mends of the top level: AXI4-Lite writes whose address and data arrive in
 different cycles are answered, a fill or BIST start requested during a load no longer reopens the leader
 slots for a cycle, a core reset low across a single `clk` edge resets every unit, the scan phases start
@@ -51,7 +51,7 @@ are those of e64aa98.
 | Setup at SS, 714 ps, 5% OCV | no negative slack | +4.6 ps | +7.5 ps, `func` and `mbist`, `fill_valid` to `u_memory.u_fill.write_last` | sign-off (slack, 84 of 84 items; top: slack alone on ebc40e2) |
 | Hold at FF | no negative slack | +10.1 ps | +8.1 ps | sign-off (slack; top: slack alone on ebc40e2) |
 | Flat timing, top with eight tiles | no negative slack | | +7.1 ps setup (`func` and `mbist` at SS), +8.3 ps hold (FF); `scan_en` timed to 62,837 of 62,837 scan registers, worst +2,146 ps setup and +104.2 ps hold | `make own-checks` |
-| Router DRC | none | 0 | 0 (routing: no violation, open or short, on e64aa98) | sign-off |
+| Router DRC | none | 0 | 0 (routing: no violation, open or short) | sign-off (top: routing alone on ebc40e2) |
 | Static IR drop, workload | tile 0.8%, top 1.6% | 0.76% | 1.469% VDD, 1.191% VSS, at 281 mW (1.645% VDD on e64aa98) | sign-off (top: ir alone on ebc40e2) |
 | Static IR drop, shift, 1.25 times | 3% a rail, both levels | 0.36% | 1.12% VDD, 0.86% VSS (together) | `make own-checks` |
 | SLVT share | at most 32% | 7.8% | 27.4% | `make own-checks` |
@@ -80,7 +80,7 @@ at the left end of a row in the SRAM spine (343.44 um, 180.09 um), 2.9 um of M1 
 last VDD strap, with its rail 6 mV below its neighbours. Commit ebc40e2 adds an M5 strap of each net
 within 0.9 um of every row end, after the clock tree, so that placement and tree stay those of
 e64aa98. On that layout the ir check alone reads 1.469% on VDD, now at a tile's supply pin, and
-1.191% on VSS, and the slack check alone passes 84 of 84 items (`runs/ir_cluster.rst`, Row ends, and
+1.191% on VSS, the slack check alone passes 84 of 84 items and the routing check alone 6 of 6 (`runs/ir_cluster.rst`, Row ends, and
 `runs/signoff_cluster.rst`, Eleventh run). The whole run on e85cf85 was stopped by the kernel for
 lack of memory, with a hand-off IR run beside it, and had been started without the tile's run.
 
